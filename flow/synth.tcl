@@ -28,7 +28,30 @@ chformal -remove
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top $top -flatten -noabc -booth -arith_tree -extra-map +/choices/kogge-stone.v
+# The coarse steps of synth are listed here so that memory runs with
+# -nowiden. Widening packs the stages of a register array into wide words,
+# and the flip-flops then lose the RTL names that equivalence pairs them by.
+synth -top $top -flatten -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+arith_tree
+share
+opt
+memory -nomap -nowiden
+opt_clean
+synth -top $top -flatten -noabc -booth -arith_tree -extra-map +/choices/kogge-stone.v -run fine:
 opt -fast -purge
 
 # Name every flip-flop after the register it holds, so that equivalence and
