@@ -42,7 +42,46 @@ if {$problems > 0} {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Detailed routing of run r09 left most of its markers where wires squeeze
+# past the macros: the street and the column on either side of the
+# context_state stack, and both ends of the phase buffer. Global placement
+# keeps those areas at 20% so that their tracks serve the through routes.
+# The blockages are taken out again before legalization, which failed on
+# them at 40%.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                   [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  fail "no macro matches $pattern"
+}
+set core_box [[ord::get_db_block] getCoreArea]
+set core_west  [expr {[$core_box xMin] / 1000.0}]
+set core_north [expr {[$core_box yMax] / 1000.0}]
+set inner      [expr {[[[ord::get_db_block] getDieArea] dx] / 2000.0 - $core_margin}]
+lassign [macro_box *context_state0*] stack_west - stack_east -
+lassign [macro_box *context_state4*] - stack_south - -
+lassign [macro_box *phase_buffer*] buffer_west buffer_south buffer_east -
+set crowded [list \
+  [list $core_west [expr {$stack_south - $macro_halo}] [expr {$stack_west - $macro_halo}] $core_north] \
+  [list [expr {$stack_east + $macro_halo}] [expr {$stack_south - $macro_halo}] $inner $core_north] \
+  [list [expr {$buffer_west - $macro_halo - 178.0}] [expr {$buffer_south - 80.0}] [expr {$buffer_west - $macro_halo}] [expr {$inner + 9.0}]] \
+  [list [expr {$buffer_east + $macro_halo}] [expr {$buffer_south - $macro_halo}] [expr {$buffer_east + 199.0}] [expr {$inner + 9.0}]]]
+set crowded_density 20
+foreach region $crowded {
+  create_blockage -region $region -max_density $crowded_density
+}
+
 global_placement -timing_driven -density $place_density
+
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSystemReserved] && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
