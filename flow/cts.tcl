@@ -231,6 +231,58 @@ foreach entry $sram_clocks {
 }
 close $file
 puts "cts: SRAM clocks hung at [expr {[clock seconds] - $start}] s"
+
+# ----------------------------------------------------------------------------
+# Clock net fanout
+# ----------------------------------------------------------------------------
+# The tree builder gave the gated shadow clock one root buffer for all of its
+# 16 branches (run r09), over the library's fanout limit of 8. Such a net is
+# split from west to east under one buffer for each group of up to 8 loads,
+# so that every branch gains the same stage.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [location [$iterm getInst]] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "[$net getName]_split$group"
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [location [[lindex $member 1] getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $net
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  puts "cts: [$net getName] split from [llength $loads] loads into $groups branches"
+  incr split_nets
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
