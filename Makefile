@@ -4,6 +4,7 @@
 
 BUILD    := build
 THREADS  := 8
+ROUTE_THREADS := 12
 CONTEXTS := 32
 PYTHON   := python3
 FLOW_DIR := $(BUILD)/flow

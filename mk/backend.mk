@@ -33,7 +33,7 @@ $(BACKEND_DIR)/cts.key: $(BACKEND_DIR)/stitch.odb FORCE
 	$(call backend_key,$< flow/cts.tcl flow/balance.tcl flow/hold.tcl $(BACKEND_COMMON),THREADS=$(THREADS) HOLD=$(HOLD_ROUNDS))
 
 $(BACKEND_DIR)/route.key: $(BACKEND_DIR)/cts.odb FORCE
-	$(call backend_key,$< flow/route.tcl $(BACKEND_COMMON),THREADS=$(THREADS))
+	$(call backend_key,$< flow/route.tcl $(BACKEND_COMMON),THREADS=$(ROUTE_THREADS))
 
 $(BACKEND_DIR)/finish.key: $(BACKEND_DIR)/route.odb FORCE
 	$(call backend_key,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON),THREADS=$(THREADS))
@@ -61,9 +61,11 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.key
 	mv $(BACKEND_DIR)/hold_input.odb $@
 	@cat $(BACKEND_DIR)/cts_sram_clocks.txt $(BACKEND_DIR)/balance.txt
 
+# Detailed routing is most of the run, so the route stage takes more threads
+# than the others. Its result, like every stage's, depends on the count.
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.key
 	BACKEND_DIR=$(BACKEND_DIR) \
-	  $(BACKEND_OPENROAD) flow/route.tcl > $(BACKEND_DIR)/route.log 2>&1 || { tail -20 $(BACKEND_DIR)/route.log; exit 1; }
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route.tcl > $(BACKEND_DIR)/route.log 2>&1 || { tail -20 $(BACKEND_DIR)/route.log; exit 1; }
 	@cat $(BACKEND_DIR)/route_summary.txt
 
 $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/finish.key
