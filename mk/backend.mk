@@ -2,7 +2,7 @@
 # backend.mk : scan, clock trees, hold, routing and views of ipm
 # ============================================================================
 
-.PHONY: stitch cts route finish backend check-clock-trees check-hold-cells check-top-layer
+.PHONY: stitch cts route eco finish backend check-clock-trees check-hold-cells check-top-layer
 
 BACKEND_DIR     := $(BUILD)/backend
 BACKEND_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
@@ -78,6 +78,50 @@ cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 finish: $(BACKEND_DIR)/final.gds
 backend: finish
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# One session for each extraction, repair round and report. The first failure
+# stops the stage with its log's tail and leaves no eco.odb. The stage is not
+# yet between route and finish, because on run r09's and r10's databases it
+# made setup worse (see the run records).
+ECO_ROUNDS  := setup:func:slow hold:func:fast hold:func:typical hold:func:slow hold:shift:fast hold:shift:typical hold:shift:slow
+ECO_CHECKS  := func:slow func:typical func:fast shift:slow shift:typical shift:fast
+ECO_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+
+$(BACKEND_DIR)/eco.key: $(BACKEND_DIR)/route.odb FORCE
+	$(call backend_key,$< flow/eco.tcl $(BACKEND_COMMON) $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules,THREADS=$(ROUTE_THREADS) ECO=$(ECO_ROUNDS))
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.key
+	@set -e; \
+	eco() { log=$(BACKEND_DIR)/eco_$$1.log; shift; \
+	  env BACKEND_DIR=$(BACKEND_DIR) "$$@" $(ECO_OPENROAD) flow/eco.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; rm -f $(BACKEND_DIR)/eco.odb; exit 1; }; }; \
+	report() { for check in $(ECO_CHECKS); do \
+	  eco report_$$1_$${check%:*}_$${check#*:} ECO_STEP=report ECO_LABEL=$$1 ECO_MODE=$${check%:*} \
+	    ECO_CORNER=$${check#*:} ECO_DATABASE=$(BACKEND_DIR)/$$2 ECO_SPEF=$(BACKEND_DIR)/eco_$$1.spef; \
+	done; }; \
+	rm -f $(BACKEND_DIR)/eco.odb $(BACKEND_DIR)/eco_*.txt $(BACKEND_DIR)/eco_*.spef; \
+	eco extract_before ECO_STEP=extract ECO_DATABASE=$(BACKEND_DIR)/route.odb ECO_SPEF=$(BACKEND_DIR)/eco_before.spef; \
+	report before route.odb; \
+	cp $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/eco_input.odb; \
+	cp $(BACKEND_DIR)/eco_before.spef $(BACKEND_DIR)/eco_input.spef; \
+	for round in $(ECO_ROUNDS); do \
+	  name=$$(echo $$round | tr : _); set -- $$(echo $$round | tr : ' '); \
+	  [ -f $(BACKEND_DIR)/eco_input.spef ] || eco extract_$$name ECO_STEP=extract \
+	    ECO_DATABASE=$(BACKEND_DIR)/eco_input.odb ECO_SPEF=$(BACKEND_DIR)/eco_input.spef; \
+	  eco repair_$$name ECO_STEP=repair ECO_ROUND=$$1 ECO_MODE=$$2 ECO_CORNER=$$3; \
+	  mv $(BACKEND_DIR)/eco_output.odb $(BACKEND_DIR)/eco_input.odb; \
+	  rm $(BACKEND_DIR)/eco_input.spef; \
+	done; \
+	eco route ECO_STEP=route; \
+	eco extract_after ECO_STEP=extract ECO_DATABASE=$(BACKEND_DIR)/eco.odb ECO_SPEF=$(BACKEND_DIR)/eco_after.spef; \
+	report after eco.odb; \
+	eco summary ECO_STEP=summary "ECO_ROUNDS=$(ECO_ROUNDS)"; \
+	cat $(BACKEND_DIR)/eco_summary.txt
+
+eco: $(BACKEND_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Checks on the routed design
