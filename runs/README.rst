@@ -12,7 +12,9 @@ setup uncertainty and scan flip-flops, on placement parasitics. Hold is the
 worst after the last repair round over every mode and corner. Cells are the
 placed instances without fill. Area is the standard-cell area. For r09 the
 slack is sign-off's on extracted parasitics, and the DRC count is the
-router's violations after its second pass.
+router's violations after its second pass. For r10 the slack is on
+global-route parasitics after repair, and the DRC count is the router's
+after its seventh pass.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -27,6 +29,7 @@ r06   placement               -0.291    -0.356    not run   not run  not run   9
 r07   global route            -0.554    -4.09     +0.049    166,330  not run   --        1,725,739
 r08   global route (trial)    -0.348    -4.35     +0.048    1,080    not run   --        --
 r09   sign-off, dirty route   -1.692    -358.3    -0.173    0        74,655    --        1,767,490
+r10   detailed route, pass 6  -1.835    -598.0    -0.562    0        6,985     118,063   1,755,423
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized
