@@ -41,8 +41,54 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  tee -quiet -variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || $missing > 0} {
+
+  # Extraction fills the database only, so the timer reads its parasitics
+  # back from a file.
+  set spef $::env(BACKEND_DIR)/clock_trees_${mode}_${corner}.spef
+  write_spef $spef
+  read_spef $spef
+
+  # Unused inputs and the tree's dummy loads drive nets without loads and
+  # without wires, so only drivers with loads must be annotated.
+  tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+  set block [ord::get_db_block]
+  set missing ""
+  set names [regexp -all -inline -line {^ \S+$} $annotation]
+  if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]
+      && [regexp {Found 0 partially unannotated drivers} $annotation]
+      && $count == [llength $names]} {
+    set missing 0
+    foreach name $names {
+      set name  [string map {\\ ""} [string trim $name]]
+      set parts [split $name /]
+      if {[llength $parts] == 1} {
+        set term [$block findBTerm $name]
+        set own  1
+      } else {
+        set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [lindex $parts end]]}]
+        set own  0
+      }
+      if {$term eq "NULL"} {
+        incr missing
+        continue
+      }
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [expr {[llength [$net getBTerms]] - $own}]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        incr missing
+      }
+    }
+  }
+  if {$missing eq "" || $missing > 0} {
     puts "clock_trees $mode $corner: FAIL: extraction left drivers unannotated"
     puts $annotation
     exit 1
