@@ -113,17 +113,16 @@ set_output_delay {*}$dclk_outside -min 0.0 $readout_outputs
 # ----------------------------------------------------------------------------
 # Scan ports, idle
 # ----------------------------------------------------------------------------
-# The scan ports only shift in shift mode. Here they keep a budget of a
-# quarter period of their chain's clock, so that they stay constrained.
-# Chains 0 to 4 are on bclk and 5, 6 and 7 on aclk, adc_clk and dclk.
+# The scan ports only shift in shift mode. Here they keep a budget of 2 ns
+# against their chain's clock, so that they stay constrained. Chains 0 to 4
+# are on bclk and 5, 6 and 7 on aclk, adc_clk and dclk.
 set adc_outside [at_mean_arrival adc_clk]
-foreach {chains outside quarter} [list {0 1 2 3 4} $bclk_outside 2.0 {5} $aclk_outside 4.0 \
-    {6} $adc_outside 2.0 {7} $dclk_outside 2.5] {
+foreach {chains outside} [list {0 1 2 3 4} $bclk_outside {5} $aclk_outside {6} $adc_outside {7} $dclk_outside] {
   foreach chain $chains {
-    set_input_delay  {*}$outside -max $quarter [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside -min 0.0      [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max $quarter [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0.0      [get_ports "scan_out\[$chain\]"]
+    set_input_delay  {*}$outside -max 2.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 2.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
   }
 }
 

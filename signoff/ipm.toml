@@ -29,6 +29,24 @@ name = "shift"
 sdc  = ["constraints/ipm_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan ports in func mode
+# ----------------------------------------------------------------------------
+# Idle outside shift mode, they keep 2 ns against their chain's clock.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+driver    = "sg13g2_buf_8"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_8"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
 # Functional ports in shift mode
 # ----------------------------------------------------------------------------
 # The tester holds them still while it shifts, and they get the scan ports'
