@@ -150,6 +150,93 @@ corner, or west of it. The next run moves the phase buffer out of that
 throat (against the west edge, which leaves about 350 um at the inner corner),
 judged at global route and then by detailed routing.
 
+Sign-off
+========
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran to its end: finish, the
+stream to GDS, the whole ``signoff run`` in both modes at all three corners,
+and the project's own scripts. The verdict was SIGNOFF FAIL: 19 checks
+passed, rtl, clocks and constrained failed only because their pending rows
+had nothing left under them (the rows are removed), record failed because
+runs/signoff.csv was written by this run, and sdc failed on the scan ports'
+func-mode budgets, which had no ``[[timing.port]]``. With that entry in
+signoff/ipm.toml, ``signoff run --only sdc`` on the same database passed
+every item.
+
+=========== ==============================================================
+Check       Result
+=========== ==============================================================
+slack       setup -1.890 ns at slow in func, 1,089 endpoints, TNS -563.5
+            ns, ``reciprocal.divisor_stage[4][14]`` to
+            ``remainder_stage[200]``; hold -0.633, -0.269 and -0.139 ns in
+            func and -0.110, -0.041 and -0.077 ns in shift
+electrical  66 pins over the slew limit at slow (context_state2
+            ``A_DIN[31]`` 1.071 ns against 0.595), 47 over the capacitance
+            limit (``divisor_stage[4][14]`` Q 411.2 fF against 300)
+antenna     212 nets over the ratio limit (worst about 234 against 200)
+routing     6,985 router violations; the check finds 2,584 Metal2, 1,113
+            Metal3, 1,202 Metal4 and 573 Metal5 shorts
+lvs         72 shorts (r09: 3,236), and no wire on a macro's inner layers
+drc         512 M2.b, 190 M4.b, 56 M3.b, 19 M5.b, 5 M5.e, 6 M2.a and 1
+            V2.b marker (r09: 12,988 M2.b and about 900 others)
+rtl         passed: every register proved or matched on random runs, with
+            279 of 37,034 points on 20,000 random cycles
+=========== ==============================================================
+
+Lock, design, size, bench, placement, structure, grid, crossings,
+coverage, equiv, parasitics, corners, macros, power, IR drop, exceptions,
+gatesim, mutants and goals passed. The figures of the run are in
+runs/signoff.csv.
+
+The worst path of each mode and corner, from the slack check:
+
+====== ====== ======= ========== =====================================================
+Check  Mode   Corner  Slack (ns) Path
+====== ====== ======= ========== =====================================================
+setup  func   slow    -1.890     ``reciprocal.divisor_stage[4][14]`` to ``remainder_stage[200]``
+setup  func   typical +1.949     ``lane_start[10]`` to ``g_multiplier[3].multiplier.b[13]``
+setup  func   fast    +2.561     ``injection_trigger`` to ``trigger_q``
+setup  shift  slow    +22.025    ``s_axi_awvalid`` to ``write_data[10]``
+hold   func   slow    -0.633     ``threshold[10]`` to ``cfg_threshold[10]``
+hold   func   typical -0.269     ``threshold[10]`` to ``cfg_threshold[10]``
+hold   func   fast    -0.139     ``s_axi_awaddr[2]`` to ``write_address[2]``
+hold   shift  slow    -0.110     ``threshold[10]`` to ``cfg_threshold[10]``
+hold   shift  typical -0.041     ``threshold[10]`` to ``cfg_threshold[10]``
+hold   shift  fast    -0.077     ``context_state2.write_data[60]`` to its SRAM input
+====== ====== ======= ========== =====================================================
+
+The shadow registers' hold miss grew from -0.165 ns (r09) to -0.633 ns.
+The split of the shadow clock's root net gave that tree one more stage
+than the AXI registers that feed it, and the repair at global route left
+the path short.
+
+The project's own scripts on the same database:
+
+======================= =====================================================
+Script                  Result
+======================= =====================================================
+scan shift              SCAN PASS, 8 chains, longest 2,031
+four-state reset        FOURSTATE PASS, 24 turns after reset, 16 words out
+hold-cell area          1,070 cells, 17,450.9 um2, 0.994% of 1,755,423 um2
+                        (limit 8%)
+TopMetal2               no shape in the database or the GDS
+clock trees             failed in make signoff in every mode and corner,
+                        because the script never read the extracted
+                        parasitics back into the timer. Fixed (write_spef and
+                        read_spef, and drivers of nets without loads, unused
+                        inputs and dummy loads, are not asked for wires), and
+                        run again on the same database: bclk skew 0.839,
+                        0.682 and 0.573 ns at slow, typical and fast against
+                        0.6; bclk insertion 2.903 ns in func and 3.159 ns in
+                        shift at slow against 2.7, and dclk 2.763 ns in shift
+                        at slow; the phase buffer's B_CLK arrives 0.117 to
+                        0.194 ns after its feeding flip-flops instead of 0.2
+                        to 0.4 ns ahead. Every other tree, corner and SRAM
+                        pin passed. On the unrouted database the script
+                        fails.
+floorplan rules         pass
+======================= =====================================================
+
 Trial: streets beside the flush macros
 ======================================
 

@@ -13,12 +13,13 @@ fill pattern are written over AXI4-Lite. The block has four clock domains
 (bclk, aclk, adc_clk, dclk), a scan shift mode on one test clock, eight SRAM
 macros and an L-shaped outline whose north-east notch is left to the ADC.
 
-![Placed layout, run r09](runs/r09-place.png)
+![Placed layout, run r10](runs/r10-place.png)
 
-The picture is run r09 after placement: flip-flops coloured by unit (fit
+The picture is run r10 after placement: flip-flops coloured by unit (fit
 engine red, context table orange, detector green, divider purple, estimator
 brown, sample input pink, registers cyan, result FIFO olive), other gates
-grey, macros hatched.
+grey, macros hatched. The sparse areas beside the context_state stack and
+at both ends of the phase buffer are held at 20% during global placement.
 
 ## Targets and results
 
@@ -31,12 +32,12 @@ named below unless a run is named.
 | Fit updates made of updates due | at least 100% | 100.0% | bench, workload |
 | Injection veto latency, sample register to veto | at most 11 bclk cycles | 10.00 worst over all runs | bench, adc_phase |
 | Result latency, window close to last record word | at most 2 turns | 1.45 worst over all runs | bench, config |
-| Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -0.185 ns | run r09 |
-| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -1.692 ns at slow (731 endpoints), hold -0.173 ns worst (4 to 31 endpoints a corner), sign-off on extracted parasitics of an unfinished route (missed) | run r09 |
-| Hold cells, all corners and modes | under 8% of cell area | 0.93% (1,006 cells, 16,399 um2) | run r09 |
-| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | bclk skew 0.589 ns, insertion 2.698 ns in func and 2.78 to 2.94 ns in shift at slow (missed in shift), placement parasitics | run r09 |
-| Static IR drop per rail | 3% | passed in sign-off, supplies fed over their TopMetal1 pins | run r09 |
-| Synthesized size | planned 31,000 instances, ceiling 93,000 | 85,679 cells at 32 contexts | commit 74158c1 |
+| Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -0.051 ns | run r10 |
+| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -1.890 ns at slow (1,089 endpoints), hold -0.633 ns worst (2 to 34 endpoints a corner), sign-off on extracted parasitics of an unfinished route (missed) | run r10 |
+| Hold cells, all corners and modes | under 8% of cell area | 0.99% (1,070 cells, 17,451 um2) | run r10 |
+| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | bclk skew 0.839, 0.682 and 0.573 ns at slow, typical and fast, insertion 2.903 ns in func and 3.159 ns in shift at slow (missed), extracted; other trees within limits except dclk insertion 2.763 ns in shift at slow | run r10 |
+| Static IR drop per rail | 3% | passed in sign-off, supplies fed over their TopMetal1 pins | run r10 |
+| Synthesized size | planned 31,000 instances, ceiling 93,000 | 86,018 cells at 32 contexts | commit eee22d3 |
 
 The size is 2.8 times the plan. No context count in the accepted range comes
 near 31,000, so `CONTEXTS` is 32 (the nearest) and the specification's size
@@ -48,7 +49,9 @@ The RTL is frozen at commit `74158c1`. Its synthesized cell area fixes the
 outline: a bounding box of 2,177.28 x 2,177.28 um with a notch of
 1,088.64 x 1,088.64 um at the north-east corner (53% utilization of cells
 and macros over the L). After the freeze an RTL change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. Synthesis has run its memory
+pass without widening since commit `eee22d3`, so that every flip-flop keeps
+its RTL name; the outline is unchanged.
 
 Closed:
 - Full-size RTL of every unit, with the bit-exact reference model and a
@@ -58,26 +61,27 @@ Closed:
 - Constraints for the `func` and `shift` modes, the flow through placement
   on the L floorplan, `signoff run --early` on the placed database and the
   floorplan and scan rule check, all in CI.
-- One whole `signoff run` of a routed database and its GDS, in both modes
-  and at all three corners (run r09). Lock, design, size, bench, coverage,
-  mutants, crossings, gate-level simulation, equivalence, placement, macros,
-  grid, power, IR drop, corners, parasitics, SDC and exceptions pass.
-- Scan shift simulation through all eight chains, the four-state reset run,
-  the hold-cell area (0.93% against 8%) and the TopMetal2 check pass on the
-  same database.
+- `make signoff` ran to its end on run r10 (the route stage's detailed route
+  restarted by hand with its passes capped; see the run record). Lock,
+  design, size, bench, placement, structure, grid, crossings, coverage,
+  equivalence, RTL equivalence, parasitics, corners, macros, power, IR
+  drop, constrained endpoints, clocks, exceptions, gate-level simulation
+  and mutants pass. The scan shift simulation through all eight chains, the
+  four-state reset run, the hold-cell area (0.99% against 8%) and the
+  TopMetal2 check pass on the same database.
 
 Open:
-- The design is **not signed off**. Detailed routing does not converge
-  (74,655 violations after two passes, mostly Metal2), so routing, LVS,
-  antennas and DRC (12,988 Metal2 spacing markers among others) fail on an
-  unfinished route, and setup (-1.692 ns), hold
-  (-0.173 ns), pin slew and capacitance miss their limits. The shift-mode
-  insertion delay misses 2.7 ns at the slow corner, and the project's clock
-  tree script can't extract the unfinished route. `signoff/pending` lists
-  each miss with its figure.
-- `make signoff` (mk/signoff.mk) has not run end to end. Run r09's sign-off
-  ran its steps by hand on a route restarted with capped passes; see the
-  run record.
+- The design is **not signed off**. Detailed routing stopped after seven
+  passes with 6,985 violations (r09: 74,655 after three), 95% of them at
+  the two ends of the phase buffer, so routing, LVS (72 shorts), antennas
+  (212 nets) and DRC (512 Metal2 spacing markers among others) fail, and
+  setup (-1.890 ns), hold (-0.633 ns), pin slew and capacitance miss their
+  limits. The bclk tree misses the skew and insertion targets. The sdc
+  check failed on the scan ports' func-mode budgets, which the
+  configuration now lists. `signoff/pending` lists each miss with its
+  figure.
+- The post-route ECO stage (`make eco`) exists but is not between route
+  and finish, because it made setup worse on the databases it was tried on.
 - The design is flat, so no timing script across levels is needed.
 
 ## Tools
@@ -103,9 +107,9 @@ Other targets: `make lint`, `make bench` (the testbench without signoff),
 `make vectors` (the model's expected results), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
-`finish`, and `make signoff`. The route stage restarts at detailed routing
-with `DETAILED_ROUTE_ONLY=1`, and `DETAILED_ROUTE_ITERATIONS` caps its
-passes.
+`finish`, `eco`, and `make signoff` (`SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv). The route stage restarts at detailed routing with
+`DETAILED_ROUTE_ONLY=1`, and `DETAILED_ROUTE_ITERATIONS` caps its passes.
 
 ## Layout of the repository
 
