@@ -260,6 +260,14 @@ The worst path after repair moved from the reciprocal (the fill pattern
 detour) to the covariance update (``theta_new``, ``p_new``). The trial did
 not go on to detailed routing.
 
+A second trial, after the detailed route's markers were read, also moved
+the phase buffer against the west core edge (its west blockage dropped),
+which leaves about 350 um between the macro and the inner corner. It had no
+overflow at global route, setup -5.071 ns there and -1.539 ns after repair,
+and hold -0.370 ns. Its guide picture shows the crowding moved to the
+macro's east end rather than gone, so the throat still needs a detailed
+route to judge. Neither trial is in the committed flow.
+
 .. figure:: r10-place.png
 
    r10 after placement: flip-flops coloured by unit, macros hatched. The
