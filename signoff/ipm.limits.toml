@@ -122,3 +122,9 @@ max = 11
 [[goal]]
 figure = "bench_max_result_latency_turns"      # window close to the record's last word out
 max = 2
+
+# Outline fixed at RTL freeze: 53% starting utilization over the L gives a
+# 2,177.28 um square bounding box with a 1,088.64 um notch at the north-east
+[[goal]]
+figure = "die_area_um2"                        # bounding box of the L
+max = 4740549
