@@ -7,7 +7,7 @@ set out $::env(BACKEND_DIR)
 
 read_db $out/cts_tree.odb
 read_timing_views slow
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_parasitic_model slow
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $route_layers
 set clock_tree_built 1

@@ -11,37 +11,20 @@ proc elapsed {} {
   return "[expr {([clock seconds] - $::start) / 60}] min"
 }
 
-# The extraction rules are nominal. The slow and fast corners scale every
-# capacitance by 1.12 and 0.88, the spread of the kit's other rule sets, as
-# sign-off does.
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set capacitance_scale(slow)    1.12
-set capacitance_scale(typical) 1.0
-set capacitance_scale(fast)    0.88
-
 proc load_timing {mode corner} {
   read_timing_views $corner
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_parasitic_model $corner
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::route_layers -clock $::route_layers
   set ::clock_tree_built 1
   read_constraints constraints/ipm_$mode.sdc $::out/eco_${mode}_${corner}_sdc.log
-
-  # Sign-off times with on-chip variation, which removes the pessimism of
-  # the common clock path, and with recovery, removal and gating checks.
-  set_operating_conditions -analysis_type on_chip_variation
-  set ::sta_recovery_removal_checks_enabled 1
-  set ::sta_gated_clock_checks_enabled 1
 }
 
 # Nets without wires keep their placement estimate, because the extracted
 # file only replaces the nets that it holds.
 proc read_parasitics {spef corner} {
   estimate_parasitics -placement
-  set scaled $::out/eco_parasitics_$corner.spef
-  exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $::capacitance_scale($corner) PF/" $spef > $scaled
-  read_spef $scaled
-  file delete $scaled
+  read_routed_parasitics $spef $corner
 }
 
 # The fanout count is read from the report, because the timer's own counter
@@ -91,27 +74,7 @@ proc write_figures {path figures} {
 if {$step eq "extract"} {
   read_db $::env(ECO_DATABASE)
 
-  # The database holds the platform's via resistance, a tenth of the LEF's.
-  # Extraction takes the LEF's values, as sign-off does.
-  set file [open $tech_lef]
-  regsub -all {#[^\n]*} [read $file] {} text
-  close $file
-  set layer ""
-  set cut 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      set cut 0
-    }
-  }
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $::env(ECO_SPEF)
+  extract_routed_parasitics $::env(ECO_SPEF)
   puts "eco: parasitics of $::env(ECO_DATABASE) extracted after [elapsed]"
   exit 0
 }

@@ -7,7 +7,7 @@ set out $::env(BACKEND_DIR)
 
 read_db $out/route.odb
 read_timing_views slow
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_parasitic_model slow
 set clock_tree_built 1
 read_constraints constraints/ipm_func.sdc $out/finish_sdc.log
 

@@ -16,7 +16,7 @@ read_db $out/hold_input.odb
 # would time the capture clock with the slow cells and the launch with the
 # fast ones, which showed 1.2 ns of false hold violation.
 read_timing_views $corner
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_parasitic_model $corner
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $route_layers
 

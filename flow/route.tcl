@@ -14,7 +14,7 @@ if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
 }
 read_db [expr {$detailed_only ? "$out/route_input.odb" : "$out/cts.odb"}]
 read_timing_views slow
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_parasitic_model slow
 set_dont_use $dont_use_cells
 set clock_tree_built 1
 read_constraints constraints/ipm_func.sdc $out/route_sdc.log

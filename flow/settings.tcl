@@ -5,12 +5,16 @@
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
+# The cells' Liberty is the platform's copy, which sign-off reads. The kit's
+# own release of it has different tables, and repairs made against it did
+# not hold at sign-off.
 set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef     $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef     $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib(slow)    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(typical) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_lib(fast)    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(slow)    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typical) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast)    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -90,7 +94,8 @@ proc read_timing_views {corner} {
 }
 
 # A constraint that matches nothing only warns in OpenSTA, so every SDC is
-# read through this check and the stage stops on such a warning.
+# read through this check and the stage stops on such a warning. The
+# analysis then takes the settings that sign-off times with.
 proc read_constraints {sdc log} {
   tee -file $log [list read_sdc $sdc]
   set file [open $log]
@@ -100,6 +105,59 @@ proc read_constraints {sdc log} {
     puts "error: $sdc: $line"
     exit 1
   }
+  set_operating_conditions -analysis_type on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Estimates take the platform's layer values and the cut resistances of the
+# technology LEF, which extraction also uses (the platform's script sets a
+# tenth of them). Capacitance is scaled by corner as sign-off scales its
+# extracted files, by the spread of the kit's other rule sets.
+set rcx_rules $kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+array set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+array set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
+proc set_parasitic_model {corner} {
+  set scale $::capacitance_scale($corner)
+  set layers 0
+  set file [open $::platform/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+      incr layers
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+      set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+  }
+  close $file
+  if {$layers != 5} {
+    fail "parasitic model: $layers layer values read from $::platform/setRC.tcl, expected 5"
+  }
+  foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    set_layer_rc -via $via -resistance [expr {$::cut_ohms($via) / 1000.0}]
+  }
+}
+
+# Extraction fills the database only, so the timer reads its parasitics
+# back from a file, scaled for the corner.
+proc extract_routed_parasitics {spef} {
+  foreach layer [array names ::cut_ohms] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $::cut_ohms($layer)
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+}
+
+proc read_routed_parasitics {spef corner} {
+  set scaled [file rootname $spef]_$corner.scaled.spef
+  exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $::capacitance_scale($corner) PF/" $spef > $scaled
+  read_spef $scaled
+  file delete $scaled
 }
 
 proc fail {message} {

@@ -91,7 +91,7 @@ ECO_CHECKS  := func:slow func:typical func:fast shift:slow shift:typical shift:f
 ECO_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 
 $(BACKEND_DIR)/eco.key: $(BACKEND_DIR)/route.odb FORCE
-	$(call backend_key,$< flow/eco.tcl $(BACKEND_COMMON) $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules,THREADS=$(ROUTE_THREADS) ECO=$(ECO_ROUNDS))
+	$(call backend_key,$< flow/eco.tcl $(BACKEND_COMMON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,THREADS=$(ROUTE_THREADS) ECO=$(ECO_ROUNDS))
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.key
 	@set -e; \

@@ -8,9 +8,9 @@ set corner $::env(CHECK_CORNER)
 
 read_db $::env(DATABASE)
 read_timing_views $corner
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_parasitic_model $corner
 set clock_tree_built 1
-read_sdc constraints/ipm_$mode.sdc
+read_constraints constraints/ipm_$mode.sdc $::env(BACKEND_DIR)/clock_trees_${mode}_${corner}_sdc.log
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -39,14 +39,11 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
   set source estimated
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-
   # Extraction fills the database only, so the timer reads its parasitics
   # back from a file.
   set spef $::env(BACKEND_DIR)/clock_trees_${mode}_${corner}.spef
-  write_spef $spef
-  read_spef $spef
+  extract_routed_parasitics $spef
+  read_routed_parasitics $spef $corner
 
   # Unused inputs and the tree's dummy loads drive nets without loads and
   # without wires, so only drivers with loads must be annotated.
