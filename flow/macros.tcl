@@ -72,28 +72,33 @@ for {set index 0} {$index < 5} {incr index} {
 # ----------------------------------------------------------------------------
 # Fill pattern
 # ----------------------------------------------------------------------------
-# South-east quadrant against the east edge, under the strip that holds the
+# South-east quadrant near the east edge, under the strip that holds the
 # sample FIFO, estimator and detector, with its pins facing that strip.
+# Flush against the edge in run r10, it sent a 363 um net on a 1.4 mm
+# detour round its west end, so it keeps a street to the edge.
 set cluster 150.0
 set inst [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist *fill_pattern*]
 lassign [macro_size $inst] w h
-put_macro $inst [expr {$east - $w}] [expr {$inner - $cluster - $h}] MX
+put_macro $inst [expr {$east - $street - $w}] [expr {$inner - $cluster - $h}] MX
 
 # ----------------------------------------------------------------------------
 # Phase buffer
 # ----------------------------------------------------------------------------
-# West half below the notch level, between the divider at the inner corner
-# and the fit engine, with its pins facing the fit engine to the north.
-set divider 80.0
+# Against the west edge below the notch level, with its pins facing the fit
+# engine to the north. Every net between the fit engine in the arm and the
+# front end to the south-east passes its east end. In run r10 that end
+# stood 80 um from the inner corner and held half of the router's markers,
+# so the macro is flush west and leaves about 350 um there.
 set inst [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist *phase_buffer*]
 lassign [macro_size $inst] w h
-put_macro $inst [expr {$inner - $divider - $w}] [expr {$inner - 60.0 - $h}] MX
+put_macro $inst $west [expr {$inner - 60.0 - $h}] MX
 
 # ----------------------------------------------------------------------------
 # Result RAM
 # ----------------------------------------------------------------------------
-# Against the west edge, above the band along the south edge that holds the
-# result FIFO, the readout and the AXI registers, with its pins facing it.
+# Near the west edge, above the band along the south edge that holds the
+# result FIFO, the readout and the AXI registers, with its pins facing it,
+# and with a street to the edge as the fill pattern has.
 set band 180.0
 set inst [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist *result_ram*]
-put_macro $inst $west [expr {$south + $band}] R0
+put_macro $inst [expr {$west + $street}] [expr {$south + $band}] R0

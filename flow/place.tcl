@@ -42,12 +42,12 @@ if {$problems > 0} {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# Detailed routing of run r09 left most of its markers where wires squeeze
-# past the macros: the street and the column on either side of the
-# context_state stack, and both ends of the phase buffer. Global placement
-# keeps those areas at 20% so that their tracks serve the through routes.
-# The blockages are taken out again before legalization, which failed on
-# them at 40%.
+# Detailed routing of runs r09 and r10 left most of its markers where wires
+# squeeze past the macros: the street and the column on either side of the
+# context_state stack, and the ends of the phase buffer. Global placement
+# keeps those areas, and the streets between the flush macros and the core
+# edge, at 20% so that their tracks serve the through routes. The blockages
+# are taken out again before legalization, which failed on them at 40%.
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -60,16 +60,20 @@ proc macro_box {pattern} {
 }
 set core_box [[ord::get_db_block] getCoreArea]
 set core_west  [expr {[$core_box xMin] / 1000.0}]
+set core_east  [expr {[$core_box xMax] / 1000.0}]
 set core_north [expr {[$core_box yMax] / 1000.0}]
 set inner      [expr {[[[ord::get_db_block] getDieArea] dx] / 2000.0 - $core_margin}]
 lassign [macro_box *context_state0*] stack_west - stack_east -
 lassign [macro_box *context_state4*] - stack_south - -
-lassign [macro_box *phase_buffer*] buffer_west buffer_south buffer_east -
+lassign [macro_box *phase_buffer*] - buffer_south buffer_east -
+lassign [macro_box *fill_pattern*] fill_west fill_south fill_east fill_north
+lassign [macro_box *result_ram*] result_west result_south - result_north
 set crowded [list \
   [list $core_west [expr {$stack_south - $macro_halo}] [expr {$stack_west - $macro_halo}] $core_north] \
   [list [expr {$stack_east + $macro_halo}] [expr {$stack_south - $macro_halo}] $inner $core_north] \
-  [list [expr {$buffer_west - $macro_halo - 178.0}] [expr {$buffer_south - 80.0}] [expr {$buffer_west - $macro_halo}] [expr {$inner + 9.0}]] \
-  [list [expr {$buffer_east + $macro_halo}] [expr {$buffer_south - $macro_halo}] [expr {$buffer_east + 199.0}] [expr {$inner + 9.0}]]]
+  [list [expr {$buffer_east + $macro_halo}] [expr {$buffer_south - $macro_halo}] [expr {$buffer_east + 199.0}] [expr {$inner + 9.0}]] \
+  [list [expr {$fill_east + $macro_halo}] [expr {$fill_south - $macro_halo}] $core_east [expr {$fill_north + $macro_halo}]] \
+  [list $core_west [expr {$result_south - $macro_halo}] [expr {$result_west - $macro_halo}] [expr {$result_north + $macro_halo}]]]
 set crowded_density 20
 foreach region $crowded {
   create_blockage -region $region -max_density $crowded_density
