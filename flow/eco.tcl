@@ -11,20 +11,20 @@ proc elapsed {} {
   return "[expr {([clock seconds] - $::start) / 60}] min"
 }
 
-proc load_timing {mode corner} {
+# The parasitics go ahead of the constraints, because the SDC picks each
+# port budget's reference register from the clock arrivals as it is read.
+# Read the other way round, shift setup moved by 0.46 ns on run r10. Nets
+# without wires keep their placement estimate, because the extracted file
+# only replaces the nets that it holds.
+proc load_timing {mode corner spef} {
   read_timing_views $corner
   set_parasitic_model $corner
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::route_layers -clock $::route_layers
-  set ::clock_tree_built 1
-  read_constraints constraints/ipm_$mode.sdc $::out/eco_${mode}_${corner}_sdc.log
-}
-
-# Nets without wires keep their placement estimate, because the extracted
-# file only replaces the nets that it holds.
-proc read_parasitics {spef corner} {
   estimate_parasitics -placement
   read_routed_parasitics $spef $corner
+  set ::clock_tree_built 1
+  read_constraints constraints/ipm_$mode.sdc $::out/eco_${mode}_${corner}_sdc.log
 }
 
 # The fanout count is read from the report, because the timer's own counter
@@ -95,8 +95,7 @@ if {$step eq "repair"} {
   # leave the estimator with stale nets, and repair stops on EST-0104.
   read_db $out/eco_input.odb
   remove_fillers
-  load_timing $mode $corner
-  read_parasitics $out/eco_input.spef $corner
+  load_timing $mode $corner $out/eco_input.spef
   set figures [dict create before [timing_figures]]
 
   global_route -start_incremental
@@ -329,8 +328,7 @@ if {$step eq "report"} {
   set label  $::env(ECO_LABEL)
 
   read_db $::env(ECO_DATABASE)
-  load_timing $mode $corner
-  read_parasitics $::env(ECO_SPEF) $corner
+  load_timing $mode $corner $::env(ECO_SPEF)
   write_figures $out/eco_timing_${label}_${mode}_${corner}.txt [timing_figures]
   tee -file $out/eco_timing_${label}_${mode}_${corner}.rpt {report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end}
   exit 0

@@ -20,6 +20,9 @@ set_parasitic_model $corner
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $route_layers
 
+# Port budgets take the reference register from the clock arrivals as the
+# SDC is read, so the wires are estimated first.
+estimate_parasitics -placement
 set clock_tree_built 1
 read_constraints constraints/ipm_$mode.sdc $out/hold_${mode}_${corner}_sdc.log
 estimate_parasitics -placement

@@ -16,6 +16,9 @@ read_db [expr {$detailed_only ? "$out/route_input.odb" : "$out/cts.odb"}]
 read_timing_views slow
 set_parasitic_model slow
 set_dont_use $dont_use_cells
+# Port budgets take the reference register from the clock arrivals as the
+# SDC is read, so the wires are estimated first.
+estimate_parasitics -placement
 set clock_tree_built 1
 read_constraints constraints/ipm_func.sdc $out/route_sdc.log
 
@@ -113,11 +116,35 @@ write_db $out/route_input.odb
 # The routing layers are those of set_routing_layers above. Metal2 carried
 # 2.38 m of wire and Metal4 0.75 m in run r09, and the first pass ended with
 # 102,840 violations, 50,572 of them Metal2 shorts.
-detailed_route \
-  -output_drc $out/route_drc.rpt \
-  -droute_end_iter $detailed_passes \
-  -verbose 1
+set route_options [list -output_drc $out/route_drc.rpt -droute_end_iter $detailed_passes -verbose 1]
+detailed_route {*}$route_options
 puts "route: detailed route done after [elapsed]"
+
+# ----------------------------------------------------------------------------
+# Antennas on the routed nets
+# ----------------------------------------------------------------------------
+# The router's own wiring breaks the ratio on nets that the global-route
+# repair passed (212 nets in run r10). Diodes go in place of fill, and the
+# router takes the changed nets again, up to three turns, stopping when a
+# turn gains nothing.
+set antenna_rounds 0
+set antenna_nets [check_antennas]
+set antenna_before $antenna_nets
+while {$antenna_nets > 0 && $antenna_rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_options
+  incr antenna_rounds
+  set previous $antenna_nets
+  set antenna_nets [check_antennas]
+  puts "route: antenna turn $antenna_rounds left $antenna_nets nets after [elapsed]"
+  if {$antenna_nets >= $previous} {
+    break
+  }
+}
+check_placement -verbose
 
 tee -file $out/route_antennas.log {check_antennas -report_file $out/route_antennas.rpt}
 
@@ -134,10 +161,13 @@ if {[file exists $out/route_drc.rpt]} {
 }
 set file [open $out/route_summary.txt w]
 puts $file [format "%-20s %10d" drc_markers $markers]
-set antenna_nets -1
 set log [open $out/route_antennas.log]
-regexp {Found (\d+) net violations} [read $log] -> antenna_nets
+if {![regexp {Found (\d+) net violations} [read $log] -> antenna_nets]} {
+  fail "$out/route_antennas.log holds no antenna count"
+}
 close $log
+puts $file [format "%-20s %10d" antenna_nets_before $antenna_before]
+puts $file [format "%-20s %10d" antenna_turns $antenna_rounds]
 puts $file [format "%-20s %10d" antenna_nets $antenna_nets]
 puts $file [format "%-20s %10s" run_time [elapsed]]
 close $file

@@ -121,16 +121,42 @@ set rcx_rules $kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 array set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 array set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 
+# Calibration against extraction
+# The factors scale the platform's values to match the extracted totals of
+# run r10's routed database. Extraction gives 0.44 ohm/um on Metal2 to
+# Metal5 and 0.18 to 0.21 fF/um, against 0.63 to 2.5 ohm/um and 0.09 to
+# 0.18 fF/um from the platform. Global routing lays 25% more wire than the
+# router, so its layer values are taken at 0.80 of the extracted ones for
+# resistance and 0.87 for capacitance. Placement estimates count one via a
+# pin, against 2.5 in the routed nets, so their resistance per um keeps the
+# vias folded in.
+#                       resistance  capacitance
+array set layer_rc_scale {
+  Metal1                {1.0        1.0}
+  Metal2                {0.138      0.911}
+  Metal3                {0.227      0.979}
+  Metal4                {0.554      0.991}
+  Metal5                {0.512      2.029}
+}
+array set wire_rc_scale {
+  signal                {1.062      1.295}
+  clock                 {0.845      1.209}
+}
+
 proc set_parasitic_model {corner} {
   set scale $::capacitance_scale($corner)
   set layers 0
   set file [open $::platform/setRC.tcl]
   foreach line [split [read $file] \n] {
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
-      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+      lassign $::layer_rc_scale($layer) ohms_scale farads_scale
+      set_layer_rc -layer $layer -resistance [expr {$ohms * $ohms_scale}] \
+        -capacitance [expr {$farads * $farads_scale * $scale}]
       incr layers
     } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
-      set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+      lassign $::wire_rc_scale($kind) ohms_scale farads_scale
+      set_wire_rc -$kind -resistance [expr {$ohms * $ohms_scale}] \
+        -capacitance [expr {$farads * $farads_scale * $scale}]
     }
   }
   close $file
@@ -154,7 +180,7 @@ proc extract_routed_parasitics {spef} {
 }
 
 proc read_routed_parasitics {spef corner} {
-  set scaled [file rootname $spef]_$corner.scaled.spef
+  set scaled [file rootname $spef]_${corner}_[pid].spef
   exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $::capacitance_scale($corner) PF/" $spef > $scaled
   read_spef $scaled
   file delete $scaled

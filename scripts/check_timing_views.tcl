@@ -1,0 +1,186 @@
+# ============================================================================
+# check_timing_views.tcl : netlist, SPEF and standalone SDC timed again
+# ============================================================================
+
+source flow/settings.tcl
+set dir    $::env(HANDOFF_DIR)
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set view   ${mode}_$corner
+set failures 0
+
+proc verdict {ok text} {
+  if {$ok} {
+    puts "timing_views $::view: pass: $text"
+  } else {
+    puts "timing_views $::view: FAIL: $text"
+    incr ::failures
+  }
+}
+
+proc read_figures {path} {
+  if {![file exists $path]} {
+    puts "timing_views $::view: FAIL: no figures in $path"
+    exit 1
+  }
+  set file [open $path]
+  set figures [dict create]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      dict set figures {*}$line
+    }
+  }
+  close $file
+  return $figures
+}
+set expected [read_figures $dir/work/ipm_${view}_figures.txt]
+
+# The output of one command as text. A failing command stops the check.
+proc capture {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} result]
+  set text [sta::redirect_string_end]
+  if {$code} {
+    puts "timing_views $::view: FAIL: $script: $result"
+    exit 1
+  }
+  return $text
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The session starts from the views alone, with no database. The mean clock
+# arrival leaves out the SRAM clock pins, which it finds by the LEF masters.
+read_views $corner
+read_verilog $dir/ipm.v
+link_design ipm
+read_spef $dir/ipm_$corner.spef
+
+set report [capture {report_parasitic_annotation}]
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+    || ![regexp {Found 0 partially unannotated drivers} $report]} {
+  puts "timing_views $view: FAIL: parasitic annotation report not understood:\n$report"
+  exit 1
+}
+verdict [expr {$unannotated == [dict get $expected unannotated_drivers]}] \
+  "$unannotated drivers unannotated, OpenROAD [dict get $expected unannotated_drivers] (drivers without loads)"
+
+# The standalone SDC must stand alone: it sources nothing and has no
+# procedures to call.
+set file [open $dir/ipm_$view.sdc]
+set text [read $file]
+close $file
+verdict [expr {![regexp -line {^\s*(source|proc)\s} $text] && ![regexp {reference_pin|at_mean_arrival|mean_clock_arrival} $text]}] \
+  "ipm_$view.sdc sources no file and names no reference pin"
+
+set messages [capture {read_sdc $dir/ipm_$view.sdc}]
+set complaints [regexp -all -inline -line {^.*(Warning|Error|not found).*$} $messages]
+verdict [expr {![llength $complaints]}] "ipm_$view.sdc read with [llength $complaints] warnings or errors"
+foreach line $complaints {
+  puts "timing_views $view: $line"
+}
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# ----------------------------------------------------------------------------
+# Timing against the session that wrote the views
+# ----------------------------------------------------------------------------
+# The SPEF holds capacitance to four decimals, so slacks may move by a
+# picosecond.
+set found [dict create \
+  setup_slack [format %.4f [worst_slack -max]] \
+  setup_tns   [format %.4f [total_negative_slack -max]] \
+  hold_slack  [format %.4f [worst_slack -min]] \
+  hold_tns    [format %.4f [total_negative_slack -min]]]
+dict for {name value} $found {
+  set wanted [dict get $expected $name]
+  set tolerance [expr {[string match *tns $name] ? 0.05 : 0.002}]
+  verdict [expr {abs($value - $wanted) <= $tolerance}] [format "%-12s %10.4f ns, from the database %10.4f ns" $name $value $wanted]
+}
+
+# ----------------------------------------------------------------------------
+# Port delays against the mean clock arrival
+# ----------------------------------------------------------------------------
+# Measured again from the views alone, as sign-off measures it.
+source /opt/signoff/sdc.tcl
+set clock_tree_built 1
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set mean [mean_clock_arrival $name]
+  if {![dict exists $expected mean_$name]} {
+    verdict 0 "clock $name not in the figures"
+    continue
+  }
+  verdict [expr {abs($mean - [dict get $expected mean_$name]) <= 0.001}] \
+    [format "mean arrival of %-8s %.4f ns, written from %.4f ns" $name $mean [dict get $expected mean_$name]]
+}
+
+# ----------------------------------------------------------------------------
+# Slack of every port
+# ----------------------------------------------------------------------------
+# With a reference pin, OpenSTA takes the pin's late arrival for an input's
+# setup and an output's setup, and its early arrival for hold, so against the
+# derated tree the numbers of the standalone SDC move each input's slack up
+# and each output's slack down by a known amount. An output's capture edge
+# also takes the source latency range of its clock. Ports timed against the
+# clock at the pin must not move.
+set early [dict get $expected derate_early]
+set late  [dict get $expected derate_late]
+set file [open $dir/work/ipm_${view}_reference_slacks.txt]
+set reference [split [string trim [read $file]] \n]
+close $file
+
+set compared 0
+set worst 0.0
+set rows {}
+foreach row $reference {
+  lassign $row name direction clock setup hold
+  set port [get_ports $name]
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    set path [lindex [find_timing_paths $option $port -path_delay $side -group_path_count 1] 0]
+    set slack($side) [expr {$path eq "" ? "none" : [format %.4f [sta::time_sta_ui [$path slack]]]}]
+  }
+  lappend rows [format "%-24s %10s %10s" $name $slack(max) $slack(min)]
+  set shift(max) 0.0
+  set shift(min) 0.0
+  if {$clock ne "-"} {
+    set offset [dict get $expected offset_$clock]
+    set range  [dict get $expected source_range_$clock]
+    if {$direction eq "input"} {
+      set shift(max) [expr {($late - 1.0) * $offset}]
+      set shift(min) [expr {(1.0 - $early) * $offset}]
+    } else {
+      set shift(max) [expr {-($late - 1.0) * $offset - $range}]
+      set shift(min) [expr {-(1.0 - $early) * $offset - $range}]
+    }
+  }
+  foreach side {max min} before [list $setup $hold] {
+    if {$before eq "none" || $slack($side) eq "none"} {
+      if {$before ne $slack($side)} {
+        verdict 0 "$name $side slack $slack($side), with reference pins $before"
+      }
+      continue
+    }
+    set error [expr {$slack($side) - $before - $shift($side)}]
+    set worst [expr {max($worst, abs($error))}]
+    incr compared
+    if {abs($error) > 0.005} {
+      verdict 0 [format "%s %s slack %.4f ns, with reference pins %.4f ns, expected move %.4f ns" $name $side $slack($side) $before $shift($side)]
+    }
+  }
+}
+verdict [expr {$compared > 0}] [format "%d port slacks within %.4f ns of the reference pins' after the expected move" $compared $worst]
+
+# Kept for the read-back of the Liberty model.
+set file [open $dir/work/ipm_${view}_port_slacks.txt w]
+puts $file [join $rows \n]
+close $file
+
+if {$failures} {
+  puts "timing_views $view: $failures failures"
+  exit 1
+}
+puts "timing_views $view: netlist, ipm_$corner.spef and ipm_$view.sdc agree with OpenROAD"
