@@ -10,33 +10,106 @@ Veneer-IPM Injection Phase Monitor: Integration Notes
 =================
 
 The block is delivered as one hard macro named ``ipm`` with the views below,
-all built by make from the repository and the installed tools. The corners
-are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C). The kit characterises its SRAM macros at -55 C for the fast corner,
-and the block's fast views use those models.
+all built by ``make handoff`` into ``build/handoff`` from the final database
+of the back end. The corners are the kit's slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterises its SRAM
+macros at -55 C for the fast corner, and the block's fast views use those
+models. Every generated file names the database and the run that it comes
+from. The figures in these notes are from run r10.
 
-========================= ================================================================
-View                      Contents
-========================= ================================================================
-GDS                       Final layout with the SRAM macros and the kit cells
-LEF abstract              Bounding box as SIZE, the L as an overlap polygon, pins, and
-                          obstructions over the L only. The notch is left free
-Liberty, per corner       Timing model of the ports in functional mode, slow, typical
-                          and fast
-Netlist                   Verilog of the final database, scan chains stitched
-SPEF, per corner          Extracted parasitics of the final routing
-SDC, per mode             ``func`` and ``shift``, with every exception and its reason
-Hold-cell area            Area of the cells inserted for hold, per corner and mode,
-                          measured on the final database
-========================= ================================================================
+============================== ==================================================================
+File                           Contents
+============================== ==================================================================
+``ipm.gds``                    Final layout with the SRAM macros and the kit cells, a copy of the
+                               streamed GDS that sign-off reads
+``ipm.lef``                    Abstract: bounding box as SIZE, the L as an OVERLAP polygon, pins,
+                               and obstructions over the L only (section 7.2)
+``ipm_MODE_CORNER.lib``        Timing model for ``func`` at slow, typical and fast and for
+                               ``shift`` at slow and fast (section 1.2)
+``ipm.v``, ``ipm_pg.v``        Verilog of the final database without and with supply pins, scan
+                               chains stitched, fill cells left out
+``ipm_CORNER.spef``            Parasitics extracted from the final routing, capacitance scaled by
+                               1.12, 1.0 and 0.88 for slow, typical and fast as sign-off scales it
+``ipm_MODE_CORNER.sdc``        Standalone constraints for the five timing views, port delays as
+                               numbers for the routed tree (section 3.2)
+``hold_cells.rst``             Area of the cells inserted for hold, per corner and mode
+                               (section 10)
+``pins.rst``                   Pin, supply strap and SRAM tie tables of sections 5, 7 and 9
+============================== ==================================================================
 
 The abstract must show the notch as free space with no obstruction, because
 the chip places the front-end ADC and its reference there. Note that the
 block's own floorplan puts obstructions on every routing layer over the notch
 to keep its tools out, and these are not part of the abstract.
 
-Figures that rest on the SRAM Liberty models or the LEF abstracts of the
-macros are estimates until they are measured on the routed block.
+1.1 Read-back
+-------------
+
+``make handoff`` reads every view back once with a tool that uses it, and
+fails on any error, on a check that cannot run, and on any check below that
+is not met. Each check has been seen to fail on a deliberately broken copy of
+its view.
+
+================= ============== ===============================================================
+View              Tool           Check
+================= ============== ===============================================================
+GDS               KLayout        One top cell ``ipm``, extent within the box, no shape on any
+                                 layer reaching into the notch
+LEF               OpenROAD       Read beside the database: every pin with the shapes, type and
+                                 direction of its port and on an edge of the die polygon,
+                                 OVERLAP equal to the L, obstructions inside the L on Metal1 to
+                                 TopMetal1 that cover it all except the pins and their spacing,
+                                 none on TopMetal2
+Netlists          OpenROAD       Linked on the kit's LEF and Liberty, instance count by cell as
+                                 in the database, and in ``ipm_pg.v`` every supply pin on VDD or
+                                 VSS
+SPEF and SDC      OpenROAD       Netlist, SPEF and standalone SDC of each view: SDC read without
+                                 warning, sources no file, every loaded net annotated, paths
+                                 between registers and macros as in the database to 2 ps, every
+                                 port's slack as with sign-off's SDC after the move of section
+                                 3.2 to 5 ps, mean clock arrivals as written to 1 ps
+Liberty           OpenSTA        The model linked in a netlist of one instance with the block's
+                                 ports and timed with the standalone SDC: read without warning,
+                                 every port that the flat netlist times is timed through the
+                                 model
+================= ============== ===============================================================
+
+In run r10 every check passed. In each view the paths between registers and
+macros timed from the netlist and SPEF exactly as on the database, for
+example -1.890 ns of setup and -0.633 ns of hold slack in ``func`` at the
+slow corner.
+
+1.2 Timing models
+-----------------
+
+Each model is written in an OpenROAD session of its own, with only its
+corner's Liberty loaded, on the extracted parasitics and with propagated
+clocks. With several corners in one session a fast model would take the
+slow corner's clock-to-output and hide hold misses at the chip. The models
+are written from the mode's SDC without ``set_driving_cell``, because a
+driving cell on a clock port is counted into every arc of a model. Each
+clock pin carries the tree's insertion delay as minimum and maximum clock
+tree path arcs. VDD and VSS are supply pins of the cell on a voltage map at
+the corner's voltage, and the cell area is that of the L (3,555,411 um2).
+
+The setup and hold arcs of the models carry no on-chip variation. Without
+derates, four inputs timed through the ``func`` slow model agreed with the
+flat netlist within 0.04 ns. With the block's 5% derates in the constraints,
+the port slacks through the models differ from the flat netlist's by at
+most the figures below (model less flat, so a
+positive figure is optimistic). The chip must keep this margin at the
+block's inputs or time the block flat. The reset inputs are left out, since
+the flat netlist bounds them with ``set_max_delay`` (section 8).
+
+======= ======== ============================ ============================ ======================================
+Mode    Corner   Inputs, setup / hold (ns)    Outputs, setup / hold (ns)   Largest at
+======= ======== ============================ ============================ ======================================
+func    slow     +0.355 / +0.221              -0.092 / +0.109              ``s_axi_awvalid``, ``scan_in[1]``
+func    typical  +0.215 / +0.143              -0.062 / +0.067              ``s_axi_awvalid``, ``scan_in[1]``
+func    fast     +0.135 / +0.098              -0.041 / +0.045              ``s_axi_awvalid``, ``scan_in[1]``
+shift   slow     +0.333 / +0.306              +0.032 / +0.052              ``s_axi_awvalid``, ``sample_data[66]``
+shift   fast     +0.144 / +0.118              -0.030 / +0.035              ``s_axi_awvalid``, ``sample_data[66]``
+======= ======== ============================ ============================ ======================================
 
 2. Clocks at the ports
 ======================
@@ -56,12 +129,36 @@ offset and slow drift but no frequency difference. Its phase against bclk is
 free. dclk is asynchronous to every other clock.
 
 Inside the block each clock has its own tree from a mux beside its pin. The
-insertion delay is at most 2.7 ns and the skew within each domain at most
-0.6 ns, SRAM clock pins included. The Liberty views carry the insertion delay
-of each corner.
+targets are an insertion delay of at most 2.7 ns and a skew within each
+domain of at most 0.6 ns, SRAM clock pins included. The insertion measured
+on the routed database of run r10 with extracted parasitics is listed below,
+as the earliest and the latest sink arrival after the clock at its port. In
+``shift`` every tree is reached from ``scan_clk`` through its root mux.
+
+======== ======= ================ ================ ================
+Tree     Mode    Slow (ns)        Typical (ns)     Fast (ns)
+======== ======= ================ ================ ================
+bclk     func    2.168 to 3.058   1.328 to 2.011   0.866 to 1.401
+aclk     func    1.215 to 1.368   0.745 to 0.861   0.483 to 0.574
+adc_clk  func    1.086 to 1.273   0.673 to 0.808   0.441 to 0.550
+dclk     func    0.687 to 1.110   0.415 to 0.693   0.262 to 0.456
+bclk     shift   2.435 to 3.325   1.490 to 2.174   0.966 to 1.501
+aclk     shift   2.376 to 2.529   1.480 to 1.596   0.979 to 1.070
+adc_clk  shift   2.599 to 2.786   1.642 to 1.776   1.104 to 1.213
+dclk     shift   2.411 to 2.834   1.503 to 1.782   1.001 to 1.196
+======== ======= ================ ================ ================
+
+In run r10 the bclk tree misses both targets at the slow corner (skew
+0.890 ns, insertion 3.058 ns in ``func`` and 3.325 ns in ``shift``) and the
+skew target at the typical corner (0.683 ns). In ``shift`` at the slow
+corner the adc_clk and dclk trees also exceed 2.7 ns. The Liberty models
+carry the insertion of their own corner and mode.
 
 3. Port budgets
 ===============
+
+3.1 Budgets by mode
+-------------------
 
 The port budgets are locked and are listed in *Interface*, section 1. The
 sample bus is budgeted against adc_clk at its pin, so the chip must deliver
@@ -72,9 +169,80 @@ block's port registers, which is the clock at the pin plus the block's mean
 insertion delay of that corner. Every minimum port delay is 0 ns, so the
 block closes hold at its port registers with no help from the chip.
 
+The budgets of each mode, as the committed constraints set them, are listed
+below. Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns,
+with derates of 5% early and late on cells and nets.
+
+========================================== ======= ========== ================= ==================
+Ports                                      Mode    Clock      Maximum delay     Counted from
+========================================== ======= ========== ================= ==================
+``sample_data``, ``sample_valid``,         func    adc_clk    in 3.2 ns         clock at the pin
+``sample_marker``
+``turn_marker``, ``injection_trigger``     func    bclk       in 4.4 ns         mean arrival
+``injection_veto``                         func    bclk       out 4.0 ns        mean arrival
+``s_axi_*``                                func    aclk       in and out 7.2 ns mean arrival
+``readout_*``                              func    dclk       in and out 4.5 ns mean arrival
+``scan_in[i]``, ``scan_out[i]``            func    chain's    in and out 2.0 ns mean arrival
+                                                   clock
+``scan_in``, ``scan_out`` and every        shift   scan_clk   in and out 10 ns  mean arrival
+functional data port
+``test_mode``, ``scan_en``                 both    static     0 in func, 1 in
+                                                              shift
+========================================== ======= ========== ================= ==================
+
+In ``func`` the scan ports keep a budget against the clock of their chain
+(chains 0 to 4 bclk, 5 aclk, 6 adc_clk, 7 dclk), so that they stay
+constrained. In ``shift`` the tester holds the functional ports still, and
+they are timed against ``scan_clk`` with the scan budget because some reach
+SRAM pins and output registers through logic that ``scan_en`` does not
+block. The reset ports are listed in section 8.
+
 The drivers and loads assumed at the ports are the kit's ``sg13g2_buf_4``
 with 20 fF on signal ports, and ``sg13g2_buf_8`` with 20 fF on clock, reset
 and static ports.
+
+3.2 Standalone constraints
+--------------------------
+
+The committed SDC finds the mean clock arrival when it is read, and gives
+each budget a reference register whose clock arrives at that mean. The
+standalone SDC of each view gives the same budgets as numbers against the
+clock at its port: an input delay is the budget plus the mean arrival, and
+an output delay the budget less the mean arrival, with aclk's source latency
+left out of the mean. The mean arrivals of run r10 are listed below.
+
+========== =========== ============== ============ ============= ============
+Clock      func slow   func typical   func fast    shift slow    shift fast
+========== =========== ============== ============ ============= ============
+bclk       2.599 ns    1.642 ns       1.098 ns
+aclk       1.255 ns    0.785 ns       0.520 ns
+adc_clk    1.194 ns    0.741 ns       0.487 ns
+dclk       1.065 ns    0.658 ns       0.427 ns
+scan_clk                                           2.844 ns      1.190 ns
+========== =========== ============== ============ ============= ============
+
+For example, at the slow corner ``turn_marker`` must be valid 4.4 ns after
+bclk reaches the block's registers, which is 6.999 ns after the bclk edge at
+the block's pin.
+
+The numbers time the ports slightly differently from the committed SDC. With
+a reference register, OpenSTA takes that register's late clock arrival for
+setup and its early arrival for hold, both for inputs and for outputs, and
+the capture edge of an output shares aclk's source latency with its launch.
+Against the numbers, an input's slack therefore rises by 5% of the mean
+arrival of its clock, and an output's slack falls by as much and, on aclk,
+by the 0.40 ns range of the source latency as well. In run r10 the
+standalone SDC shows AXI outputs short of hold where the committed SDC
+shows none, as listed below. The 14 AXI inputs that miss hold in ``func`` at
+the fast corner (worst -0.139 ns on ``s_axi_awaddr[2]``) miss it with both.
+
+====== ======== ================= ===================================
+Mode   Corner   Outputs short     Worst hold slack
+====== ======== ================= ===================================
+func   typical  10                -0.101 ns, ``s_axi_rdata[11]``
+func   fast     38                -0.234 ns, ``s_axi_rdata[11]``
+shift  fast     4                 -0.033 ns, ``s_axi_rdata[11]``
+====== ======== ================= ===================================
 
 4. Sample timing against turn_marker
 ====================================
@@ -102,6 +270,22 @@ north to south, a same-net pitch of 75.6 um), which reach the Metal1 rails by
 stacked vias at every crossing. The core has no Metal5 straps.
 The SRAMs have their own Metal5 grids over their Metal4 supply pins, joined to
 the TopMetal1 straps. The notch carries no straps.
+
+The straps of run r10 are listed below. Those east of x = 1088.64 um end
+below the notch, and those west of it run the full height of the west arm.
+
+=== ========= ========== ====== ============ =========== ========== ===============
+Net Layer     Width (um) Straps First x (um) Last x (um) Pitch (um) y (um)
+=== ========= ========== ====== ============ =========== ========== ===============
+VDD TopMetal1 4.00       14     1117.48      2100.28     75.6       7.34 to 1087.00
+VDD TopMetal1 4.00       14     59.08        1041.88     75.6       7.34 to 2169.94
+VSS TopMetal1 4.00       14     1155.28      2138.08     75.6       6.93 to 1087.00
+VSS TopMetal1 4.00       15     21.28        1079.68     75.6       6.93 to 2170.35
+=== ========= ========== ====== ============ =========== ========== ===============
+
+In the abstract each strap is a pin shape, and the TopMetal1 obstruction
+keeps 1.64 um (the layer's spacing) clear on either side of it, so the chip
+can land TopVia2 on any strap from above.
 
 5.2 Feed points and IR budget
 -----------------------------
@@ -134,7 +318,9 @@ The chip's TopMetal2 over the block must meet the kit rule TM2.bR. Where a
 TopMetal2 line is wider than 5 um and runs beside another for more than
 50 um, the two must be at least 5 um apart. This applies to the chip's power
 straps and rings over the block as well as to signals. The block has no
-TopMetal2 and therefore adds nothing to this check.
+TopMetal2 and its abstract has no TopMetal2 obstruction, so the whole layer
+is free to the chip over the L and the notch, and the block adds nothing to
+this check.
 
 6. Scan
 =======
@@ -158,3 +344,184 @@ scan port registers are kept on one clock arrival across the trees. In
 ``test_mode`` every reset synchronizer is bypassed, so the reset ports drive
 the internal resets directly and must be held high during shift, as
 *Resets*, section 4 states.
+
+The chains of run r10, stitched by placement, are listed below. A pattern
+needs 2,031 shift cycles to fill the longest chain.
+
+====== ========= ==================
+Chain  Domain    Flip-flops
+====== ========= ==================
+0 to 4 bclk      2,031 each
+5      aclk      229
+6      adc_clk   764
+7      dclk      265
+====== ========= ==================
+
+7. Outline and pins
+===================
+
+7.1 Outline
+-----------
+
+The outline is an L, a square box of 2,177.28 um with a notch of
+1,088.64 um at its north-east corner. The die polygon has the vertices
+below, in um, and encloses 3,555,411 um2. The notch, from (1088.64, 1088.64)
+to (2177.28, 2177.28), carries no rows, pins, supply straps or routing.
+
+======== ============ ============
+Vertex   x (um)       y (um)
+======== ============ ============
+1        0.00         0.00
+2        0.00         2177.28
+3        1088.64      2177.28
+4        1088.64      1088.64
+5        2177.28      1088.64
+6        2177.28      0.00
+======== ============ ============
+
+7.2 Abstract
+------------
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole L,
+except the pin shapes and a ring of the layer's spacing around each of them
+(0.21 um on Metal2 and Metal3, 1.64 um on TopMetal1). Each signal pin lies
+on the die edge, so the chip reaches it from outside the L on the pin's own
+layer. The notch is free on every layer, and TopMetal2 is free everywhere.
+The OVERLAP polygon of the abstract is the L, for placers that read it.
+
+7.3 Pins
+--------
+
+Signal pins are 0.20 um by 0.72 um on Metal2 on the south edges and 0.72 um
+by 0.20 um on Metal3 on the west edges, on the signal tracks. The pins of
+run r10 are listed below in order along each edge, with the position of the
+pin's centre along its edge (x on the south edges, y on the west edges).
+A bus is listed from its lowest position, and its bits rise with the
+position. The notch's south edge lies at y = 1088.64 um and its west edge at
+x = 1088.64 um.
+
+====================== ========= =========== ====== ========== ========= ====
+Ports                  Direction Edge        Layer  First (um) Last (um) Pins
+====================== ========= =========== ====== ========== ========= ====
+``test_mode``          input     south       Metal2 39.84      39.84     1
+``scan_en``            input     south       Metal2 46.56      46.56     1
+``scan_in[0:7]``       input     south       Metal2 52.80      98.40     8
+``scan_out[0:7]``      output    south       Metal2 104.64     149.76    8
+``aclk``               input     south       Metal2 169.92     169.92    1
+``aclk_rst_n``         input     south       Metal2 175.20     175.20    1
+``s_axi_awaddr[0:11]`` input     south       Metal2 200.16     247.20    12
+``s_axi_awready``      output    south       Metal2 251.52     251.52    1
+``s_axi_awvalid``      input     south       Metal2 255.84     255.84    1
+``s_axi_wdata[0:31]``  input     south       Metal2 260.16     392.64    32
+``s_axi_wready``       output    south       Metal2 396.96     396.96    1
+``s_axi_wstrb[0:3]``   input     south       Metal2 401.28     414.24    4
+``s_axi_wvalid``       input     south       Metal2 418.56     418.56    1
+``s_axi_bready``       input     south       Metal2 422.88     422.88    1
+``s_axi_bresp[0:1]``   output    south       Metal2 427.20     431.52    2
+``s_axi_bvalid``       output    south       Metal2 435.84     435.84    1
+``s_axi_araddr[0:11]`` input     south       Metal2 440.16     487.20    12
+``s_axi_arready``      output    south       Metal2 491.52     491.52    1
+``s_axi_arvalid``      input     south       Metal2 495.84     495.84    1
+``s_axi_rdata[0:31]``  output    south       Metal2 500.16     632.64    32
+``s_axi_rready``       input     south       Metal2 636.96     636.96    1
+``s_axi_rresp[0:1]``   output    south       Metal2 641.28     645.60    2
+``s_axi_rvalid``       output    south       Metal2 649.92     649.92    1
+``turn_marker``        input     south       Metal2 1040.64    1040.64   1
+``injection_trigger``  input     south       Metal2 1050.24    1050.24   1
+``scan_clk``           input     south       Metal2 1059.84    1059.84   1
+``bclk``               input     south       Metal2 1069.44    1069.44   1
+``bclk_rst_n``         input     south       Metal2 1079.04    1079.04   1
+``injection_veto``     output    south       Metal2 1088.64    1088.64   1
+``adc_clk``            input     notch south Metal2 1098.72    1098.72   1
+``adc_rst_n``          input     notch south Metal2 1104.00    1104.00   1
+``sample_valid``       input     notch south Metal2 1109.76    1109.76   1
+``sample_data[0:39]``  input     notch south Metal2 1115.52    1333.44   40
+``sample_marker``      input     notch west  Metal3 1098.72    1098.72   1
+``sample_data[40:79]`` input     notch west  Metal3 1104.60    1333.50   40
+``dclk``               input     west        Metal3 29.82      29.82     1
+``dclk_rst_n``         input     west        Metal3 34.02      34.02     1
+``readout_ready``      input     west        Metal3 38.22      38.22     1
+``readout_valid``      output    west        Metal3 42.42      42.42     1
+``readout_last``       output    west        Metal3 46.62      46.62     1
+``readout_data[0:31]`` output    west        Metal3 50.82      180.18    32
+====================== ========= =========== ====== ========== ========= ====
+
+8. Resets
+=========
+
+Each clock domain has its own active-low reset port, released through a
+reset synchronizer on its own clock, as *Resets*, section 1 describes. The
+constraints treat every reset port as asynchronous and bound its path to
+the synchronizer, with no hold check. The chip must meet the minimum
+lengths of *Resets*, section 3.2, with every clock that the reset reaches
+running, and must hold every reset port high during shift.
+
+============== ========= ====================== ================= ================= ===============
+Port           Clock     Assertion              Bound in func     Bound in shift    Minimum length
+============== ========= ====================== ================= ================= ===============
+``bclk_rst_n`` bclk      fifth bclk edge        8.0 ns            40.0 ns           64.04 ns
+``aclk_rst_n`` aclk      second aclk edge       16.0 ns           40.0 ns           32.02 ns
+``adc_rst_n``  adc_clk   immediate              8.0 ns            40.0 ns           64.04 ns
+``dclk_rst_n`` dclk      immediate              10.0 ns           40.0 ns           30.00 ns
+============== ========= ====================== ================= ================= ===============
+
+The Liberty models time a reset input against a setup check that includes
+the clock's insertion, so at the chip they read the reset paths differently
+from the block's bound. The bound above is the one that the block is signed
+off against.
+
+9. Memories
+===========
+
+The eight SRAM macros are internal and have no pin at the block's boundary.
+Their BIST inputs are held low and their ``A_DLY`` and ``B_DLY`` inputs high,
+as the macro datasheet requires, each by a tie cell. The ties of run r10,
+read from the final database, are listed below.
+
+=========================================== =============================== ============= =============
+Instance                                    Macro                           BIST pins low DLY pins high
+=========================================== =============================== ============= =============
+``phase_buffer.macro``                      RM_IHPSG13_2P_256x32_c2_bm_bist 154           2
+``u_fit_engine.context_state0.macro``       RM_IHPSG13_1P_64x64_c2_bm_bist  139           1
+``u_fit_engine.context_state1.macro``       RM_IHPSG13_1P_64x64_c2_bm_bist  139           1
+``u_fit_engine.context_state2.macro``       RM_IHPSG13_1P_64x64_c2_bm_bist  139           1
+``u_fit_engine.context_state3.macro``       RM_IHPSG13_1P_64x64_c2_bm_bist  139           1
+``u_fit_engine.context_state4.macro``       RM_IHPSG13_1P_64x64_c2_bm_bist  139           1
+``u_injection_detector.fill_pattern.macro`` RM_IHPSG13_2P_512x32_c2_bm_bist 156           2
+``u_result_fifo.result_ram.macro``          RM_IHPSG13_2P_256x32_c2_bm_bist 154           2
+=========================================== =============================== ============= =============
+
+10. Hold cells
+==============
+
+Cells inserted for hold, over all corners and modes, must stay under 8% of
+the standard-cell area. Hold repair renames every cell that it inserts after
+its mode and corner, and each cell is counted once, under the round that
+inserted it. The rounds run one after another in the order func fast,
+typical and slow, then shift fast, typical and slow, so a later round adds
+cells only where the earlier ones left hold missed at its own mode and
+corner. Every cell is counted at the area of its cell in the final database.
+Standard-cell area leaves out the macros and fill.
+
+The hold cells of run r10 are listed below. They take 17,451 um2 of
+1,755,423 um2 of standard-cell area (0.99%), against the budget of 8%.
+
+===== =========== ===== ========== =========
+Mode  Corner      Cells Area (um2) Share (%)
+===== =========== ===== ========== =========
+func  fast        865   14,103     0.80
+func  typical     2     33         0.00
+func  slow        82    1,339      0.08
+func  all corners 949   15,475     0.88
+shift fast        121   1,976      0.11
+shift typical     0     0          0.00
+shift slow        0     0          0.00
+shift all corners 121   1,976      0.11
+both  fast        986   16,079     0.92
+both  typical     2     33         0.00
+both  slow        82    1,339      0.08
+both  all corners 1,070 17,451     0.99
+===== =========== ===== ========== =========
+
+All but three of them are ``sg13g2_dlygate4sd3_1`` delay cells (1,067 cells,
+17,424 um2). The other three are ``sg13g2_buf_2``.

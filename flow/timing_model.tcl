@@ -75,8 +75,43 @@ puts "timing_model $view: parasitics on every loaded net, $unloaded drivers with
 # driving cell on a clock port is counted into every arc of the model.
 set clock_tree_built 1
 read_constraints $out/work/ipm_${mode}_model.sdc $out/work/${view}_model_sdc.log
-write_timing_model -library_name ipm_$view -cell_name ipm $out/ipm_$view.lib
-puts "timing_model $view: $out/ipm_$view.lib"
+set model $out/ipm_$view.lib
+write_timing_model -library_name ipm_$view -cell_name ipm $model
+
+# write_timing_model lists VDD and VSS as signal inputs and gives the cell
+# the area of its instances. The supplies are made pg_pins on a voltage map
+# at the corner's voltage, so that a netlist without supplies leaves no
+# input open, and the area becomes that of the L, as in the abstract.
+set file [open $model]
+set liberty [read $file]
+close $file
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+  set group "\n    pin\\(\"$pin\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}"
+  if {[regsub -all $group $liberty "\n    pg_pin(\"$pin\") \{\n      voltage_name : $pin;\n      pg_type : $type;\n    \}" liberty] != 1} {
+    fail "$model: supply pin $pin not found once"
+  }
+}
+if {![regexp {\n  nom_voltage +: ([0-9.]+);\n} $liberty -> voltage]} {
+  fail "$model: no nominal voltage"
+}
+regsub {\n  nom_voltage +: [0-9.]+;\n} $liberty "&  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" liberty
+
+set polygon_points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set twice 0.0
+for {set i 0} {$i < [$polygon_points size]} {incr i} {
+  set a [$polygon_points get $i]
+  set b [$polygon_points get [expr {($i + 1) % [$polygon_points size]}]]
+  set twice [expr {$twice + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+}
+set outline_area [format %.3f [expr {abs($twice) / 2.0 / $dbu / $dbu}]]
+if {[regsub {\n    area : [0-9.]+ *;?\n} $liberty "\n    area : $outline_area;\n" liberty] != 1} {
+  fail "$model: no cell area"
+}
+set file [open $model w]
+puts -nonewline $file $liberty
+close $file
+puts "timing_model $view: $model, supplies as pg_pins at $voltage V, area $outline_area um2"
 
 # ----------------------------------------------------------------------------
 # Drivers
@@ -204,6 +239,23 @@ foreach line $lines {
   }
 }
 
+# Worst slack and total negative slack of the paths between registers and
+# macros alone, which the port delays cannot move.
+proc register_figures {side} {
+  set registers [all_registers]
+  set worst ""
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  set total 0.0
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay $side \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+  }
+  return [list $worst $total]
+}
+
 set file [open $out/work/ipm_${view}_figures.txt w]
 dict for {clock time} $means {
   set range 0.0
@@ -220,6 +272,12 @@ puts $file [format "%-24s %.4f" setup_slack [worst_slack -max]]
 puts $file [format "%-24s %.4f" setup_tns   [total_negative_slack -max]]
 puts $file [format "%-24s %.4f" hold_slack  [worst_slack -min]]
 puts $file [format "%-24s %.4f" hold_tns    [total_negative_slack -min]]
+foreach side {max min} {
+  lassign [register_figures $side] register_slack register_tns
+  set name [expr {$side eq "max" ? "setup" : "hold"}]
+  puts $file [format "%-24s %.4f" register_${name}_slack $register_slack]
+  puts $file [format "%-24s %.4f" register_${name}_tns $register_tns]
+}
 puts $file [format "%-24s %d" unannotated_drivers $unloaded]
 close $file
 

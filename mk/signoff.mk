@@ -16,7 +16,7 @@ signoff:
 	$(MAKE) finish
 	@failed=""; \
 	signoff run signoff/ipm.toml -D backend=$(BACKEND_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in check-floorplan check-clock-trees check-hold-cells check-top-layer fourstate; do \
+	for check in check-floorplan check-clock-trees check-hold-cells check-top-layer fourstate handoff; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) scan-shift SCAN_DB=$(BACKEND_DIR)/final.odb || failed="$$failed scan-shift"; \

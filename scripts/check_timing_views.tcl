@@ -64,7 +64,7 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
   exit 1
 }
 verdict [expr {$unannotated == [dict get $expected unannotated_drivers]}] \
-  "$unannotated drivers unannotated, OpenROAD [dict get $expected unannotated_drivers] (drivers without loads)"
+  "$unannotated drivers unannotated, from the database [dict get $expected unannotated_drivers] (drivers without loads)"
 
 # The standalone SDC must stand alone: it sources nothing and has no
 # procedures to call.
@@ -85,39 +85,6 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # ----------------------------------------------------------------------------
-# Timing against the session that wrote the views
-# ----------------------------------------------------------------------------
-# The SPEF holds capacitance to four decimals, so slacks may move by a
-# picosecond.
-set found [dict create \
-  setup_slack [format %.4f [worst_slack -max]] \
-  setup_tns   [format %.4f [total_negative_slack -max]] \
-  hold_slack  [format %.4f [worst_slack -min]] \
-  hold_tns    [format %.4f [total_negative_slack -min]]]
-dict for {name value} $found {
-  set wanted [dict get $expected $name]
-  set tolerance [expr {[string match *tns $name] ? 0.05 : 0.002}]
-  verdict [expr {abs($value - $wanted) <= $tolerance}] [format "%-12s %10.4f ns, from the database %10.4f ns" $name $value $wanted]
-}
-
-# ----------------------------------------------------------------------------
-# Port delays against the mean clock arrival
-# ----------------------------------------------------------------------------
-# Measured again from the views alone, as sign-off measures it.
-source /opt/signoff/sdc.tcl
-set clock_tree_built 1
-foreach clock [get_clocks *] {
-  set name [get_full_name $clock]
-  set mean [mean_clock_arrival $name]
-  if {![dict exists $expected mean_$name]} {
-    verdict 0 "clock $name not in the figures"
-    continue
-  }
-  verdict [expr {abs($mean - [dict get $expected mean_$name]) <= 0.001}] \
-    [format "mean arrival of %-8s %.4f ns, written from %.4f ns" $name $mean [dict get $expected mean_$name]]
-}
-
-# ----------------------------------------------------------------------------
 # Slack of every port
 # ----------------------------------------------------------------------------
 # With a reference pin, OpenSTA takes the pin's late arrival for an input's
@@ -126,15 +93,17 @@ foreach clock [get_clocks *] {
 # and each output's slack down by a known amount. An output's capture edge
 # also takes the source latency range of its clock. Ports timed against the
 # clock at the pin must not move.
-set early [dict get $expected derate_early]
-set late  [dict get $expected derate_late]
 set file [open $dir/work/ipm_${view}_reference_slacks.txt]
 set reference [split [string trim [read $file]] \n]
 close $file
+set early [dict get $expected derate_early]
+set late  [dict get $expected derate_late]
 
 set compared 0
 set worst 0.0
 set rows {}
+set failing(max) 0
+set failing(min) 0
 foreach row $reference {
   lassign $row name direction clock setup hold
   set port [get_ports $name]
@@ -164,6 +133,9 @@ foreach row $reference {
       }
       continue
     }
+    if {$before < 0.0 || $slack($side) < 0.0} {
+      incr failing($side)
+    }
     set error [expr {$slack($side) - $before - $shift($side)}]
     set worst [expr {max($worst, abs($error))}]
     incr compared
@@ -179,8 +151,61 @@ set file [open $dir/work/ipm_${view}_port_slacks.txt w]
 puts $file [join $rows \n]
 close $file
 
+# ----------------------------------------------------------------------------
+# Timing against the session that wrote the views
+# ----------------------------------------------------------------------------
+# Paths between registers and macros must time as in the database, within a
+# picosecond, since the SPEF holds capacitance to four decimals. The totals
+# over the design also hold the port paths, which the standalone SDC moves
+# as above, so they are only reported.
+proc register_figures {side} {
+  set registers [all_registers]
+  set worst ""
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1] {
+    set path_slack [sta::time_sta_ui [$path slack]]
+    set worst [expr {$worst eq "" ? $path_slack : min($worst, $path_slack)}]
+  }
+  set total 0.0
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay $side \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+  }
+  return [list $worst $total]
+}
+
+foreach side {max min} {
+  set name [expr {$side eq "max" ? "setup" : "hold"}]
+  lassign [register_figures $side] register_slack register_tns
+  foreach figure [list register_${name}_slack register_${name}_tns] value [list $register_slack $register_tns] {
+    set wanted [dict get $expected $figure]
+    set tolerance [expr {[string match *tns $figure] ? 0.05 : 0.002}]
+    verdict [expr {abs($value - $wanted) <= $tolerance}] [format "%-22s %10.4f ns, from the database %10.4f ns" $figure $value $wanted]
+  }
+  foreach figure [list ${name}_slack ${name}_tns] value [list [worst_slack -$side] [total_negative_slack -$side]] {
+    puts [format "timing_views %s: %-22s %10.4f ns, with reference pins %10.4f ns, %d port paths failing %s" \
+      $view $figure $value [dict get $expected $figure] $failing($side) $name]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port delays against the mean clock arrival
+# ----------------------------------------------------------------------------
+# Measured again from the views alone, as sign-off measures it.
+source /opt/signoff/sdc.tcl
+set clock_tree_built 1
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set mean [mean_clock_arrival $name]
+  if {![dict exists $expected mean_$name]} {
+    verdict 0 "clock $name not in the figures"
+    continue
+  }
+  verdict [expr {abs($mean - [dict get $expected mean_$name]) <= 0.001}] \
+    [format "mean arrival of %-8s %.4f ns, written from %.4f ns" $name $mean [dict get $expected mean_$name]]
+}
+
 if {$failures} {
   puts "timing_views $view: $failures failures"
   exit 1
 }
-puts "timing_views $view: netlist, ipm_$corner.spef and ipm_$view.sdc agree with OpenROAD"
+puts "timing_views $view: netlist, ipm_$corner.spef and ipm_$view.sdc time as the database"
