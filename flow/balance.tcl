@@ -10,9 +10,9 @@ read_timing_views slow
 set_parasitic_model slow
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers -clock $route_layers
-# Port budgets take the reference register from the clock arrivals as the
-# SDC is read, so the wires are estimated first.
-estimate_parasitics -placement
+# The wires are estimated only after the feeds are rebuilt below, because
+# estimates made ahead of direct database edits stop the timer with
+# EST-0104. This stage times no port budget.
 set clock_tree_built 1
 read_constraints constraints/ipm_shift.sdc $out/balance_sdc.log
 
