@@ -14,7 +14,9 @@ placed instances without fill. Area is the standard-cell area. For r09 the
 slack is sign-off's on extracted parasitics, and the DRC count is the
 router's violations after its second pass. For r10 the slack is on
 global-route parasitics after repair, and the DRC count is the router's
-after its seventh pass.
+after its seventh pass. For r11 the slack is on global-route parasitics
+after repair on the flow's old timer, and the DRC count is the router's
+after its fourth pass.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -30,6 +32,7 @@ r07   global route            -0.554    -4.09     +0.049    166,330  not run   -
 r08   global route (trial)    -0.348    -4.35     +0.048    1,080    not run   --        --
 r09   sign-off, dirty route   -1.692    -358.3    -0.173    0        74,655    --        1,767,490
 r10   detailed route, pass 6  -1.835    -598.0    -0.562    0        6,985     118,063   1,755,423
+r11   detailed route, pass 3  -1.619    -674.6    -0.455    0        17,299    119,266   1,767,955
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized
