@@ -42,31 +42,25 @@ set inner [expr {$half - $core_margin}]
 # ----------------------------------------------------------------------------
 # Context state strips
 # ----------------------------------------------------------------------------
-# Five strips against the north core edge, in pairs whose pins face a shared
-# channel for the fit engine. The last strip faces the fit engine area below
-# the stack. Back-to-back strips keep two halos between them. The fit engine
-# joins the five state words, so its nets cross the stack from channel to
-# channel. Against the west edge they could leave a channel only at its east
-# end, and global route put 982 overflows over the strips (run r08), so a
-# street is left between the stack and the west edge.
-# Each shared channel carries the data, address and control nets of two
-# strips out of its east mouth. At 100 um (60 um of rows between the halos)
-# the r02 pass overflowed over the strips and in the channels, so the
-# channels are 140 um.
-set channel 140.0
+# Five strips against the north core edge, every one facing south. Each
+# gap between strips is a routing channel for the pins of the strip above
+# it, with two rows between the halos for the output buffers and tie
+# cells, so that the state registers and the whole write-back arithmetic
+# of the fit engine lie together under the stack. The covariance words
+# (strips 0 to 2) are nearest to it, and strip 1 faces it directly. A
+# street is left between the stack and the west edge, because against the
+# edge the channels would open only to the east (run r08).
 set street  80.0
-set back_to_back [expr {2.0 * $macro_halo}]
+set routing_channel 52.92
 set y $north
-set orientations {R0 MX R0 MX R0}
-set gaps [list $channel $back_to_back $channel $back_to_back 0]
-for {set index 0} {$index < 5} {incr index} {
+foreach index {3 4 2 0 1} gap [list $routing_channel $routing_channel $routing_channel $routing_channel 0] {
   set inst [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *context_state${index}*]
   lassign [macro_size $inst] w h
   set y [expr {$y - $h}]
-  put_macro $inst [expr {$west + $street}] $y [lindex $orientations $index]
+  put_macro $inst [expr {$west + $street}] $y R0
 
   # The next gap counts from the row-snapped position, which lies lower.
-  set y [expr {[[$inst getBBox] yMin] / double($dbu) - [lindex $gaps $index]}]
+  set y [expr {[[$inst getBBox] yMin] / double($dbu) - $gap}]
 }
 
 # ----------------------------------------------------------------------------
@@ -84,14 +78,14 @@ put_macro $inst [expr {$east - $street - $w}] [expr {$inner - $cluster - $h}] MX
 # ----------------------------------------------------------------------------
 # Phase buffer
 # ----------------------------------------------------------------------------
-# Against the west edge below the notch level, with its pins facing the fit
-# engine to the north. Every net between the fit engine in the arm and the
-# front end to the south-east passes its east end. In run r10 that end
-# stood 80 um from the inner corner and held half of the router's markers,
-# so the macro is flush west and leaves about 350 um there.
+# Against the south edge of the south-east quarter, with its pins facing the
+# front end that writes it. The fit engine, which reads it, fills the arm
+# and the south-west quarter. In the middle of that area (runs r10 and r11)
+# the macro split the fit engine, and its east end held the fullest gcells
+# and half of the router's markers.
 set inst [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist *phase_buffer*]
 lassign [macro_size $inst] w h
-put_macro $inst $west [expr {$inner - 60.0 - $h}] MX
+put_macro $inst [expr {$inner + 80.0}] $south MX
 
 # ----------------------------------------------------------------------------
 # Result RAM

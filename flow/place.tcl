@@ -43,11 +43,12 @@ if {$problems > 0} {
 # Global placement
 # ----------------------------------------------------------------------------
 # Detailed routing of runs r09 and r10 left most of its markers where wires
-# squeeze past the macros: the street and the column on either side of the
-# context_state stack, and the ends of the phase buffer. Global placement
-# keeps those areas, and the streets between the flush macros and the core
-# edge, at 20% so that their tracks serve the through routes. The blockages
-# are taken out again before legalization, which failed on them at 40%.
+# squeeze past the macros, such as the street and the column on either side
+# of the context_state stack. Global placement keeps those areas, the
+# streets between macros and the core edge, and the routing channels
+# between the strips at 20%, so that their tracks serve the through routes.
+# The blockages are taken out again before legalization, which failed on
+# them at 40%.
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -63,17 +64,29 @@ set core_west  [expr {[$core_box xMin] / 1000.0}]
 set core_east  [expr {[$core_box xMax] / 1000.0}]
 set core_north [expr {[$core_box yMax] / 1000.0}]
 set inner      [expr {[[[ord::get_db_block] getDieArea] dx] / 2000.0 - $core_margin}]
-lassign [macro_box *context_state0*] stack_west - stack_east -
-lassign [macro_box *context_state4*] - stack_south - -
-lassign [macro_box *phase_buffer*] - buffer_south buffer_east -
+set strips {}
+for {set index 0} {$index < 5} {incr index} {
+  lappend strips [macro_box *context_state${index}*]
+}
+set strips [lsort -real -index 1 $strips]
+lassign [lindex $strips 0] stack_west stack_south stack_east -
 lassign [macro_box *fill_pattern*] fill_west fill_south fill_east fill_north
 lassign [macro_box *result_ram*] result_west result_south - result_north
 set crowded [list \
   [list $core_west [expr {$stack_south - $macro_halo}] [expr {$stack_west - $macro_halo}] $core_north] \
   [list [expr {$stack_east + $macro_halo}] [expr {$stack_south - $macro_halo}] $inner $core_north] \
-  [list [expr {$buffer_east + $macro_halo}] [expr {$buffer_south - $macro_halo}] [expr {$buffer_east + 199.0}] [expr {$inner + 9.0}]] \
   [list [expr {$fill_east + $macro_halo}] [expr {$fill_south - $macro_halo}] $core_east [expr {$fill_north + $macro_halo}]] \
   [list $core_west [expr {$result_south - $macro_halo}] [expr {$result_west - $macro_halo}] [expr {$result_north + $macro_halo}]]]
+
+# Gaps of under 60 um between strips are routing channels, whose rows are
+# kept for the buffers and tie cells at the pins.
+for {set index 1} {$index < 5} {incr index} {
+  set lower_north [lindex $strips [expr {$index - 1}] 3]
+  set upper_south [lindex $strips $index 1]
+  if {$upper_south - $lower_north < 60.0} {
+    lappend crowded [list [expr {$stack_west - $macro_halo}] $lower_north [expr {$stack_east + $macro_halo}] $upper_south]
+  }
+}
 set crowded_density 20
 foreach region $crowded {
   create_blockage -region $region -max_density $crowded_density
