@@ -6,14 +6,14 @@
 
 BACKEND_DIR     ?= $(BUILD)/backend
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_RUN     := r10
+HANDOFF_RUN     ?= commit-$(shell git rev-parse --short HEAD)
 HANDOFF_VIEWS   := func:slow func:typical func:fast shift:slow shift:fast
 HANDOFF_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 HANDOFF_STA      = sta -threads $(THREADS) -no_init -no_splash -exit
 
 # HANDOFF_RUN names the run that the database belongs to in every generated
-# file. The views are built from the final database as it stands, so run
-# 'make finish' first, and set HANDOFF_RUN when the run changes.
+# file, by default the commit that built it. The views are built from the
+# final database as it stands, so run 'make finish' first.
 #
 # Each step runs in a session of its own with its log in work/. A step fails
 # on its exit status and on any error or FAIL line in its log, so a check
