@@ -16,7 +16,9 @@ router's violations after its second pass. For r10 the slack is on
 global-route parasitics after repair, and the DRC count is the router's
 after its seventh pass. For r11 the slack is on global-route parasitics
 after repair on the flow's old timer, and the DRC count is the router's
-after its fourth pass.
+after its fourth pass. For r13 the slack and area are sign-off's on
+extracted parasitics, and the DRC count is the router's at the end of the
+route stage (sign-off's DRC, LVS and antenna checks passed too).
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -33,6 +35,7 @@ r08   global route (trial)    -0.348    -4.35     +0.048    1,080    not run   -
 r09   sign-off, dirty route   -1.692    -358.3    -0.173    0        74,655    --        1,767,490
 r10   detailed route, pass 6  -1.835    -598.0    -0.562    0        6,985     118,063   1,755,423
 r11   detailed route, pass 3  -1.619    -674.6    -0.455    0        17,299    119,266   1,767,955
+r13   sign-off                -0.440    -5.50     -0.354    0        0         --        1,770,490
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

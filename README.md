@@ -13,13 +13,14 @@ fill pattern are written over AXI4-Lite. The block has four clock domains
 (bclk, aclk, adc_clk, dclk), a scan shift mode on one test clock, eight SRAM
 macros and an L-shaped outline whose north-east notch is left to the ADC.
 
-![Placed layout, run r10](runs/r10-place.png)
+![Placed layout, run r13](runs/r13-place.png)
 
-The picture is run r10 after placement: flip-flops coloured by unit (fit
+The picture is run r13 after placement: flip-flops coloured by unit (fit
 engine red, context table orange, detector green, divider purple, estimator
 brown, sample input pink, registers cyan, result FIFO olive), other gates
-grey, macros hatched. The sparse areas beside the context_state stack and
-at both ends of the phase buffer are held at 20% during global placement.
+grey, macros hatched. The five context_state strips face south over routing
+channels at the top of the arm, and the phase buffer stands against the
+south edge of the south-east quarter.
 
 ## Targets and results
 
@@ -32,11 +33,11 @@ named below unless a run is named.
 | Fit updates made of updates due | at least 100% | 100.0% | bench, workload |
 | Injection veto latency, sample register to veto | at most 11 bclk cycles | 10.00 worst over all runs | bench, adc_phase |
 | Result latency, window close to last record word | at most 2 turns | 1.45 worst over all runs | bench, config |
-| Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -0.051 ns | run r10 |
-| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -1.890 ns at slow (1,089 endpoints), hold -0.633 ns worst (2 to 34 endpoints a corner), sign-off on extracted parasitics of an unfinished route (missed) | run r10 |
+| Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -1.355 ns (missed), on wire estimates calibrated to extraction; r10's -0.051 ns was read with estimates 0.6 to 1.2 ns too fast | run r13 |
+| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -0.440 ns at slow in func (39 endpoints, TNS -5.50 ns), hold -0.354, -0.319 and -0.285 ns at slow, typical and fast (missed), sign-off on extracted parasitics | run r13 |
 | Hold cells, all corners and modes | under 8% of cell area | 0.99% (1,070 cells, 17,451 um2) | run r10 |
-| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | bclk skew 0.839, 0.682 and 0.573 ns at slow, typical and fast, insertion 2.903 ns in func and 3.159 ns in shift at slow (missed), extracted; other trees within limits except dclk insertion 2.763 ns in shift at slow | run r10 |
-| Static IR drop per rail | 3% | passed in sign-off, supplies fed over their TopMetal1 pins | run r10 |
+| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | bclk skew 1.144, 0.832 and 0.642 ns at slow, typical and fast, insertion 3.139 ns in func and 3.400 ns in shift at slow (missed), extracted; in shift at slow aclk 2.742, adc_clk 3.121 and dclk 2.763 ns (missed); four context_state clocks and the result RAM's write clock land late | run r13 |
+| Static IR drop per rail | 3% | passed in sign-off, supplies fed over their TopMetal1 pins | run r13 |
 | Synthesized size | planned 31,000 instances, ceiling 93,000 | 86,018 cells at 32 contexts | commit eee22d3 |
 
 The size is 2.8 times the plan. No context count in the accepted range comes
@@ -61,27 +62,38 @@ Closed:
 - Constraints for the `func` and `shift` modes, the flow through placement
   on the L floorplan, `signoff run --early` on the placed database and the
   floorplan and scan rule check, all in CI.
-- `make signoff` ran to its end on run r10 (the route stage's detailed route
-  restarted by hand with its passes capped; see the run record). Lock,
-  design, size, bench, placement, structure, grid, crossings, coverage,
-  equivalence, RTL equivalence, parasitics, corners, macros, power, IR
-  drop, constrained endpoints, clocks, exceptions, gate-level simulation
-  and mutants pass. The scan shift simulation through all eight chains, the
-  four-state reset run, the hold-cell area (0.99% against 8%) and the
-  TopMetal2 check pass on the same database.
+- `make signoff` ran to its end on run r13 (commit `fcd474f`, the flow of
+  `41517fe`) with no step by hand. Detailed routing ended with no
+  violation inside the route stage's own budget, and the stage's antenna
+  turns left no antenna net. Routing, antenna, DRC (the kit's decks, no
+  waiver), LVS, lock, design, size, bench, placement, structure, grid,
+  crossings, coverage, equivalence, RTL equivalence, parasitics, corners,
+  macros, power, IR drop, constrained endpoints, exceptions, SDC,
+  gate-level simulation and mutants pass. runs/signoff.csv is from that
+  run.
+- The flow's timer equals sign-off's: on r10's routed database the flow's
+  own extraction and timing gave sign-off's slack to the picosecond in both
+  modes at all three corners (`scripts/flow_timing.tcl`), and the wire
+  estimates are calibrated to extraction.
+- `make handoff` (also run by `make signoff`) builds the hand-off views
+  (GDS, LEF abstract of the L, Liberty per corner and mode, netlists, SPEF,
+  standalone SDC, hold-cell and pin tables) and reads each one back; see
+  doc/integration.rst.
 
 Open:
-- The design is **not signed off**. Detailed routing stopped after seven
-  passes with 6,985 violations (r09: 74,655 after three), 95% of them at
-  the two ends of the phase buffer, so routing, LVS (72 shorts), antennas
-  (212 nets) and DRC (512 Metal2 spacing markers among others) fail, and
-  setup (-1.890 ns), hold (-0.633 ns), pin slew and capacitance miss their
-  limits. The bclk tree misses the skew and insertion targets. The sdc
-  check failed on the scan ports' func-mode budgets, which the
-  configuration now lists. `signoff/pending` lists each miss with its
+- The design is **not signed off**. Sign-off of r13 gave SIGNOFF FAIL:
+  setup -0.440 ns at slow (39 endpoints, the context_state3 read path),
+  hold -0.354 ns (write data into the context_state4 and context_state2
+  SRAMs), 28 SRAM pins over the slew limit and 17 over the capacitance
+  limit, and clock slew 185 ps against 150 at typical on two flip-flops.
+  All of them sit at the SRAMs of the stack, whose clocks the tree builder
+  lands late. bclk misses the skew and insertion targets. Routing,
+  antenna, DRC and LVS failed in that run only on their pending rows from
+  r10, which are removed. `signoff/pending` lists each miss with its
   figure.
 - The post-route ECO stage (`make eco`) exists but is not between route
-  and finish, because it made setup worse on the databases it was tried on.
+  and finish, because it made setup worse on the databases it was tried on
+  before the flow's timer was aligned with sign-off's.
 - The design is flat, so no timing script across levels is needed.
 
 ## Tools
@@ -101,13 +113,14 @@ signoff/ipm.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`. It took
-about 11 minutes on 8 threads in a clean clone.
+about 12 minutes on 8 threads in a clean clone, and 20 minutes on a
+machine busy with a route.
 
 Other targets: `make lint`, `make bench` (the testbench without signoff),
 `make vectors` (the model's expected results), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
-`finish`, `eco`, and `make signoff` (`SIGNOFF_FLAGS=--record` renews
+`finish`, `eco`, `handoff`, and `make signoff` (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). The route stage restarts at detailed routing with
 `DETAILED_ROUTE_ONLY=1`, and `DETAILED_ROUTE_ITERATIONS` caps its passes.
 
