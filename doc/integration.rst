@@ -503,25 +503,27 @@ cells only where the earlier ones left hold missed at its own mode and
 corner. Every cell is counted at the area of its cell in the final database.
 Standard-cell area leaves out the macros and fill.
 
-The hold cells of run r10 are listed below. They take 17,451 um2 of
-1,755,423 um2 of standard-cell area (0.99%), against the budget of 8%.
+The hold cells of run r13 are listed below. They take 12,378 um2 of
+1,770,492 um2 of standard-cell area (0.70%), against the budget of 8%.
+``make handoff`` writes the table from the final database.
 
 ===== =========== ===== ========== =========
 Mode  Corner      Cells Area (um2) Share (%)
 ===== =========== ===== ========== =========
-func  fast        865   14,103     0.80
-func  typical     2     33         0.00
-func  slow        82    1,339      0.08
-func  all corners 949   15,475     0.88
-shift fast        121   1,976      0.11
+func  fast        668   10,908     0.62
+func  typical     1     16         0.00
+func  slow        48    784        0.04
+func  all corners 717   11,708     0.66
+shift fast        41    670        0.04
 shift typical     0     0          0.00
 shift slow        0     0          0.00
-shift all corners 121   1,976      0.11
-both  fast        986   16,079     0.92
-both  typical     2     33         0.00
-both  slow        82    1,339      0.08
-both  all corners 1,070 17,451     0.99
+shift all corners 41    670        0.04
+both  fast        709   11,578     0.65
+both  typical     1     16         0.00
+both  slow        48    784        0.04
+both  all corners 758   12,378     0.70
 ===== =========== ===== ========== =========
 
-All but three of them are ``sg13g2_dlygate4sd3_1`` delay cells (1,067 cells,
-17,424 um2). The other three are ``sg13g2_buf_2``.
+Every one of them is an ``sg13g2_dlygate4sd3_1`` delay cell. Sign-off of r13
+still found hold misses at the SRAM data inputs of the stack (-0.354 ns at
+slow), where the SRAM clocks land after the flip-flops that feed them.

@@ -212,3 +212,24 @@ Next
   SRAM clock lands early.
 * A hold round after the global-route repair, and ``repair_antennas`` with
   one iteration after detailed routing.
+
+The project's own scripts on the same database, run by ``make signoff``:
+
+======================= =====================================================
+Script                  Result
+======================= =====================================================
+scan shift              SCAN PASS, 8 chains, longest 2,031
+four-state reset        FOURSTATE PASS, 24 turns after reset, 16 words out
+hold-cell area          758 cells, 12,378 um2, 0.70% of 1,770,492 um2
+                        (limit 8%)
+TopMetal2               no shape in the database or the GDS
+floorplan rules         pass
+hand-off views          every view built and read back
+clock trees             failed: bclk skew 1.144, 0.832 and 0.642 ns at slow,
+                        typical and fast; bclk insertion 3.139 ns in func
+                        and 3.400 ns in shift at slow, and aclk 2.742,
+                        adc_clk 3.121 and dclk 2.763 ns in shift at slow;
+                        the context_state0, 2, 3 and 4 clocks and the
+                        result RAM's write clock land -0.134 to 0.159 ns
+                        ahead of their flip-flops instead of 0.2 to 0.4
+======================= =====================================================

@@ -35,7 +35,7 @@ named below unless a run is named.
 | Result latency, window close to last record word | at most 2 turns | 1.45 worst over all runs | bench, config |
 | Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -1.355 ns (missed), on wire estimates calibrated to extraction; r10's -0.051 ns was read with estimates 0.6 to 1.2 ns too fast | run r13 |
 | Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -0.440 ns at slow in func (39 endpoints, TNS -5.50 ns), hold -0.354, -0.319 and -0.285 ns at slow, typical and fast (missed), sign-off on extracted parasitics | run r13 |
-| Hold cells, all corners and modes | under 8% of cell area | 0.99% (1,070 cells, 17,451 um2) | run r10 |
+| Hold cells, all corners and modes | under 8% of cell area | 0.70% (758 cells, 12,378 um2), table in doc/integration.rst | run r13 |
 | Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | bclk skew 1.144, 0.832 and 0.642 ns at slow, typical and fast, insertion 3.139 ns in func and 3.400 ns in shift at slow (missed), extracted; in shift at slow aclk 2.742, adc_clk 3.121 and dclk 2.763 ns (missed); four context_state clocks and the result RAM's write clock land late | run r13 |
 | Static IR drop per rail | 3% | passed in sign-off, supplies fed over their TopMetal1 pins | run r13 |
 | Synthesized size | planned 31,000 instances, ceiling 93,000 | 86,018 cells at 32 contexts | commit eee22d3 |
@@ -45,6 +45,10 @@ near 31,000, so `CONTEXTS` is 32 (the nearest) and the specification's size
 table gives the measured size of each unit.
 
 ## Status
+
+**The block is not signed off.** Release 1.0 (tag `v1.0`) is built from the
+best routed database, run r13, whose sign-off gave SIGNOFF FAIL with the
+misses listed under Open below.
 
 The RTL is frozen at commit `74158c1`. Its synthesized cell area fixes the
 outline: a bounding box of 2,177.28 x 2,177.28 um with a notch of
@@ -95,6 +99,18 @@ Open:
   and finish, because it made setup worse on the databases it was tried on
   before the flow's timer was aligned with sign-off's.
 - The design is flat, so no timing script across levels is needed.
+
+## Hand-off views
+
+`make handoff` builds the views for chip integration from the final
+database into `build/handoff`, and `make signoff` runs it: the GDS, a LEF
+abstract of the L (the notch and TopMetal2 free), Liberty models for
+`func` at slow, typical and fast and for `shift` at slow and fast, the
+netlist with and without supplies, SPEF for each corner, standalone SDC
+for each mode with the port delays as numbers, and the hold-cell and pin
+tables. Each view is read back by a tool that uses it, and the target
+fails if one can't be read. doc/integration.rst gives the outline, pins,
+supplies, clocks, budgets, resets, scan chains and hold cells.
 
 ## Tools
 
