@@ -38,7 +38,7 @@ $(FLOW_DIR)/grid.key: $(FLOW_DIR)/scan.odb FORCE
 	$(call flow_key,$< flow/grid.tcl $(FLOW_TCL),)
 
 $(FLOW_DIR)/place.key: $(FLOW_DIR)/grid.odb FORCE
-	$(call flow_key,$< flow/place.tcl $(FLOW_TCL) constraints/ipm_func.sdc,THREADS=$(THREADS))
+	$(call flow_key,$< flow/place.tcl flow/macro_pins.tcl $(FLOW_TCL) constraints/ipm_func.sdc,THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -46,9 +46,11 @@ table gives the measured size of each unit.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 (tag `v1.0`) is built from the
-best routed database, run r13, whose sign-off gave SIGNOFF FAIL with the
-misses listed under Open below.
+**The block is not signed off.** Release 1.0 is commit `a92f74b` (tag
+`v1.0`), built from the best routed database, run r13, whose sign-off gave
+SIGNOFF FAIL with the misses listed under Open below. Since the release,
+placement buffers every SRAM pin and the nets that cross an SRAM
+(`flow/macro_pins.tcl`); no run past placement has been made with it.
 
 The RTL is frozen at commit `74158c1`. Its synthesized cell area fixes the
 outline: a bounding box of 2,177.28 x 2,177.28 um with a notch of
