@@ -15,7 +15,9 @@ of the back end. The corners are the kit's slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterises its SRAM
 macros at -55 C for the fast corner, and the block's fast views use those
 models. Every generated file names the database and the run that it comes
-from. The figures in these notes are from run r10.
+from. The figures in these notes are from run r10, except the clock
+insertion and the hold cells, which are from run r13 (release 1.0). The
+pins are placed by the same script in both runs.
 
 ============================== ==================================================================
 File                           Contents
@@ -131,28 +133,29 @@ free. dclk is asynchronous to every other clock.
 Inside the block each clock has its own tree from a mux beside its pin. The
 targets are an insertion delay of at most 2.7 ns and a skew within each
 domain of at most 0.6 ns, SRAM clock pins included. The insertion measured
-on the routed database of run r10 with extracted parasitics is listed below,
-as the earliest and the latest sink arrival after the clock at its port. In
-``shift`` every tree is reached from ``scan_clk`` through its root mux.
+on the routed database of run r13 (release 1.0) with extracted parasitics is
+listed below, as the earliest and the latest sink arrival after the clock at
+its port. In ``shift`` every tree is reached from ``scan_clk`` through its
+root mux.
 
 ======== ======= ================ ================ ================
 Tree     Mode    Slow (ns)        Typical (ns)     Fast (ns)
 ======== ======= ================ ================ ================
-bclk     func    2.168 to 3.058   1.328 to 2.011   0.866 to 1.401
-aclk     func    1.215 to 1.368   0.745 to 0.861   0.483 to 0.574
-adc_clk  func    1.086 to 1.273   0.673 to 0.808   0.441 to 0.550
-dclk     func    0.687 to 1.110   0.415 to 0.693   0.262 to 0.456
-bclk     shift   2.435 to 3.325   1.490 to 2.174   0.966 to 1.501
-aclk     shift   2.376 to 2.529   1.480 to 1.596   0.979 to 1.070
-adc_clk  shift   2.599 to 2.786   1.642 to 1.776   1.104 to 1.213
-dclk     shift   2.411 to 2.834   1.503 to 1.782   1.001 to 1.196
+bclk     func    1.994 to 3.139   1.259 to 2.091   0.845 to 1.486
+aclk     func    1.387 to 1.648   0.835 to 1.031   0.525 to 0.679
+adc_clk  func    1.226 to 1.409   0.745 to 0.885   0.475 to 0.586
+dclk     func    0.692 to 1.069   0.418 to 0.662   0.264 to 0.431
+bclk     shift   2.256 to 3.400   1.418 to 2.251   0.944 to 1.585
+aclk     shift   2.480 to 2.742   1.527 to 1.723   0.993 to 1.147
+adc_clk  shift   2.938 to 3.121   1.842 to 1.982   1.231 to 1.342
+dclk     shift   2.386 to 2.763   1.486 to 1.731   0.990 to 1.157
 ======== ======= ================ ================ ================
 
-In run r10 the bclk tree misses both targets at the slow corner (skew
-0.890 ns, insertion 3.058 ns in ``func`` and 3.325 ns in ``shift``) and the
-skew target at the typical corner (0.683 ns). In ``shift`` at the slow
-corner the adc_clk and dclk trees also exceed 2.7 ns. The Liberty models
-carry the insertion of their own corner and mode.
+In run r13 the bclk tree misses both targets at the slow corner (skew
+1.144 ns, insertion 3.139 ns in ``func`` and 3.400 ns in ``shift``) and the
+skew target at the typical and fast corners (0.832 and 0.642 ns). In
+``shift`` at the slow corner every other tree also exceeds 2.7 ns. The
+Liberty models carry the insertion of their own corner and mode.
 
 3. Port budgets
 ===============
