@@ -224,6 +224,26 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
+# The nets at SRAM pins and round SRAM ends are dont_touch from placement,
+# and the database refuses a new load on them (ODB-0373). A scan input
+# taps such a net through a buffer of its own beside the flip-flop, so
+# that hold repair in shift mode can still work on the scan net.
+set scan_taps 0
+proc connect_load {iterm net} {
+  if {![$net isDoNotTouch]} {
+    $iterm connect $net
+    return
+  }
+  set name scan_tap_[incr ::scan_taps]
+  set tap [place_buffer $name [[$iterm getInst] getLocation]]
+  $net setDoNotTouch 0
+  [$tap findITerm A] connect $net
+  $net setDoNotTouch 1
+  set tap_net [odb::dbNet_create $::block $name]
+  [$tap findITerm X] connect $tap_net
+  $iterm connect $tap_net
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -245,7 +265,7 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
     if {[$data getNet] ne "NULL"} {
       fail "[$flop getName] is stitched twice"
     }
-    $data connect $previous
+    connect_load $data $previous
     if {[[$flop findITerm SCE] getNet] ne $scan_enable} {
       fail "[$flop getName] is not enabled by scan_en"
     }
@@ -254,7 +274,7 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 
   set out_term [$block findBTerm "scan_out\[$k\]"]
   set tail [place_buffer scan_out_buffer_$k [port_location "scan_out\[$k\]"]]
-  [$tail findITerm A] connect $previous
+  connect_load [$tail findITerm A] $previous
   set tail_net [odb::dbNet_create $block scan_chain${k}_tail]
   $out_term disconnect
   $out_term connect $tail_net
