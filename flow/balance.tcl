@@ -25,7 +25,9 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # In functional mode scan_clk is a plain net, so repair_design had left one
 # buf_8 driving 2 mm of wire to two muxes, which put 1 ns ahead of the bclk
 # tree in shift mode. That feed is replaced by one chain of buf_16 per mux,
-# a repeater every 400 um from the mux back to the pin.
+# a repeater every 400 um from the mux back to the pin. A mux within one
+# step of the pin takes the pin's net with no repeater, because the bclk
+# mux beside the pin got a stage of 0.28 ns that no other tree needed.
 set scan_net [$block findNet scan_clk]
 set feed_buffers {}
 set mux_inputs {}
@@ -62,11 +64,15 @@ set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMax] / $dbu + 10.0}]
 set step 400.0
+set chain_heads {}
 foreach iterm $mux_inputs {
   set mux [[$iterm getInst] getName]
   lassign [[$iterm getInst] getLocation] x y
   set x [expr {$x / $dbu}]
   set y [expr {$y / $dbu}]
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $step} {
+    continue
+  }
   set load $iterm
   set index 0
 
@@ -87,6 +93,15 @@ foreach iterm $mux_inputs {
     set x [expr {$x + ($pin_x > $x ? min($travel, $pin_x - $x) : -min($travel, $x - $pin_x))}]
     incr index
   }
+  lappend chain_heads $load
+}
+
+# The chains share one buffer at the pin, so that the pin's own net stays
+# short for the mux beside it.
+if {[llength $chain_heads]} {
+  insert_buffer -buffer_cell sg13g2_buf_16 -net scan_clk \
+    -load_pins [lmap head $chain_heads {get_pins "[[$head getInst] getName]/[[$head getMTerm] getName]"}] \
+    -location [list $pin_x $pin_y] -buffer_name scan_feed_root -net_name scan_feed_root_net
 }
 detailed_placement
 estimate_parasitics -placement
@@ -169,8 +184,10 @@ proc tree_means {} {
 # ----------------------------------------------------------------------------
 # Delay cells ahead of the early muxes
 # ----------------------------------------------------------------------------
-# One cell at a time, the largest that does not pass the latest tree.
-set tolerance 0.10
+# One cell at a time, the largest that does not pass the latest tree by
+# more than the tolerance. A tree taken past the latest adds the excess to
+# its insertion delay, which at 0.10 ns left adc_clk 0.12 ns above bclk.
+set tolerance 0.05
 set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set before [tree_means]
 set latest [tcl::mathfunc::max {*}[dict values $before]]
