@@ -42,6 +42,57 @@ proc timing_figures {} {
     fanout      $fanout]
 }
 
+# Setup room
+# A hold round sees setup at its own corner only, and the fast corner has
+# 2.7 ns to spare where slow has none. On run r13's database one delay cell
+# from the fast round (0.70 ns at slow) put 18 write-back registers of the
+# context_state SRAMs 0.2 ns under setup. The setup round therefore lists
+# every net whose driver has less slow setup slack than a delay cell takes
+# there, and the hold rounds leave those nets alone.
+set setup_room 0.8
+
+proc write_setup_room {path} {
+  set file [open $path w]
+  set count 0
+  foreach pin [get_pins -filter "direction == output" */*] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $::setup_room} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      puts $file [[sta::sta_to_db_net $net] getName]
+      incr count
+    }
+  }
+  close $file
+  puts "eco: $count nets under $::setup_room ns of setup slack at the slow corner"
+}
+
+proc protect_setup_room {block path} {
+  if {![file exists $path]} {
+    fail "$path is missing, so the setup round must run ahead of the hold rounds"
+  }
+  set file [open $path]
+  set protected {}
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "$path: net $name not found"
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  close $file
+  puts "eco: [llength $protected] nets kept from hold buffering"
+  return $protected
+}
+
 proc read_figures {path} {
   if {![file exists $path]} {
     fail "$path is missing"
@@ -95,10 +146,6 @@ if {$step eq "repair"} {
   # leave the estimator with stale nets, and repair stops on EST-0104.
   read_db $out/eco_input.odb
   remove_fillers
-  load_timing $mode $corner $out/eco_input.spef
-  set figures [dict create before [timing_figures]]
-
-  global_route -start_incremental
 
   # Snapshot
   set block [ord::get_db_block]
@@ -113,6 +160,32 @@ if {$step eq "repair"} {
     }
     dict set connected [$inst getName] $nets
   }
+
+  # Antenna diodes
+  # The diodes are taken off their nets for the round. The timer counts each
+  # one against Liberty's fanout limit of 8, which sign-off does not. On run
+  # r13's database repair_design split the nets that carry them into strings
+  # of sg13g2_buf_1, up to 300 um apart on the multipliers' products. They
+  # come off ahead of the parasitics, so that the extracted networks are
+  # read whole.
+  set diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set diodes [$inst getName] [list $iterm [$net getName]]
+        $iterm disconnect
+      }
+    }
+  }
+
+  load_timing $mode $corner $out/eco_input.spef
+  set figures [dict create before [timing_figures]]
+
+  global_route -start_incremental
 
   # Electrical limits
   repair_design
@@ -134,7 +207,13 @@ if {$step eq "repair"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
     set prefix eco_setup_${corner}_
   } elseif {$round eq "hold"} {
-    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 20
+    set protected [protect_setup_room $block $out/eco_setup_room.txt]
+    # A margin of 0.03 ns left context_state4 A_DIN[55] at +0.030 in its
+    # round and -0.012 once extracted (run r13), so the rounds aim higher.
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 20
+    foreach net $protected {
+      $net setDoNotTouch 0
+    }
     set prefix hold_${mode}_${corner}_
   } else {
     fail "unknown ECO_ROUND $round"
@@ -175,12 +254,22 @@ if {$step eq "repair"} {
   }
   check_placement -verbose
 
+  dict set figures after [timing_figures]
+  tee -file $out/eco_round_$name.rpt {report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end}
+  if {$round eq "setup"} {
+    write_setup_room $out/eco_setup_room.txt
+  }
+
   # Changed nets
   # A net is rerouted when one of its pins was added, removed, resized or
   # moved.
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name_now [$inst getName]
+    if {[dict exists $diodes $name_now]} {
+      dict unset connected $name_now
+      continue
+    }
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -225,16 +314,42 @@ if {$step eq "repair"} {
     incr rerouted
   }
 
+  # Diodes back
+  # A diode on a changed net goes back ahead of the incremental route, so
+  # that the new route reaches it, and joins the driver's side where its net
+  # was buffered. The route step's antenna turns repair what that leaves.
+  # The others go back after it, because the incremental route drops the
+  # detailed wires of every net that is connected while it is open, which
+  # rerouted all 375 diode nets of run r13's database.
+  proc reconnect_diode {block iterm net_name} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      fail "net $net_name of a diode is gone"
+    }
+    $iterm connect $net
+  }
+  set unchanged {}
+  dict for {diode pin} $diodes {
+    lassign $pin iterm net_name
+    if {[dict exists $changed $net_name]} {
+      reconnect_diode $block $iterm $net_name
+    } else {
+      lappend unchanged $iterm $net_name
+    }
+  }
+
   global_route -end_incremental
   puts "eco: $rerouted nets left for rerouting after [elapsed]"
 
-  dict set figures after [timing_figures]
+  foreach {iterm net_name} $unchanged {
+    reconnect_diode $block $iterm $net_name
+  }
+
   write_figures $out/eco_round_$name.txt [dict create \
     cells_design $added_design cells_timing $added nets_changed $rerouted \
     setup_wns_before [dict get $figures before setup_wns] setup_wns_after [dict get $figures after setup_wns] \
     hold_wns_before  [dict get $figures before hold_wns]  hold_wns_after  [dict get $figures after hold_wns] \
     minutes [expr {([clock seconds] - $start) / 60}]]
-  tee -file $out/eco_round_$name.rpt {report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end}
 
   write_db $out/eco_output.odb
   exit 0
