@@ -21,6 +21,29 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# Verilog keeps nets and instances in one name space, and the tree stage
+# gives a buffer's output net the buffer's own name (aclk_tap_all), which
+# stopped Yosys on the netlist. Such a net takes a suffix here, which
+# changes no wire.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    fail "net $name can't take the name $new_name"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "finish: $renamed nets renamed away from instance names"
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # The database and DEF are written before any extraction, which would drop

@@ -16,6 +16,10 @@ UNITS = [
     ("u_sample_input", "#e377c2"),
     ("u_axi_registers", "#17becf"),
     ("u_result_fifo", "#bcbd22"),
+    ("bclk_", "#000000"),
+    ("aclk_", "#000000"),
+    ("adc_clk_", "#000000"),
+    ("dclk_", "#000000"),
     ("", "#7f7f7f"),
 ]
 
