@@ -5,7 +5,7 @@
 source flow/settings.tcl
 set out $::env(BACKEND_DIR)
 
-read_db $out/route.odb
+read_db $out/eco.odb
 read_timing_views slow
 set_parasitic_model slow
 set clock_tree_built 1

@@ -35,7 +35,7 @@ $(BACKEND_DIR)/cts.key: $(BACKEND_DIR)/stitch.odb FORCE
 $(BACKEND_DIR)/route.key: $(BACKEND_DIR)/cts.odb FORCE
 	$(call backend_key,$< flow/route.tcl $(BACKEND_COMMON),THREADS=$(ROUTE_THREADS))
 
-$(BACKEND_DIR)/finish.key: $(BACKEND_DIR)/route.odb FORCE
+$(BACKEND_DIR)/finish.key: $(BACKEND_DIR)/eco.odb FORCE
 	$(call backend_key,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON),THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
@@ -83,15 +83,17 @@ backend: finish
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 # One session for each extraction, repair round and report. The first failure
-# stops the stage with its log's tail and leaves no eco.odb. The stage is not
-# yet between route and finish, because on run r09's and r10's databases it
-# made setup worse (see the run records).
+# stops the stage with its log's tail and leaves no eco.odb. The stage lies
+# between route and finish from run r14 on (see the run records).
 ECO_ROUNDS  := setup:func:slow hold:func:fast hold:func:typical hold:func:slow hold:shift:fast hold:shift:typical hold:shift:slow
 ECO_CHECKS  := func:slow func:typical func:fast shift:slow shift:typical shift:fast
-ECO_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+# The stage reroutes a few hundred nets, so six threads serve, and like the
+# route stage its result depends on the count.
+ECO_THREADS := 6
+ECO_OPENROAD = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 
 $(BACKEND_DIR)/eco.key: $(BACKEND_DIR)/route.odb FORCE
-	$(call backend_key,$< flow/eco.tcl $(BACKEND_COMMON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,THREADS=$(ROUTE_THREADS) ECO=$(ECO_ROUNDS))
+	$(call backend_key,$< flow/eco.tcl $(BACKEND_COMMON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,THREADS=$(ECO_THREADS) ECO=$(ECO_ROUNDS))
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.key
 	@set -e; \
@@ -126,16 +128,16 @@ eco: $(BACKEND_DIR)/eco.odb
 # ----------------------------------------------------------------------------
 # Checks on the routed design
 # ----------------------------------------------------------------------------
-check-clock-trees: $(BACKEND_DIR)/route.odb
+check-clock-trees: $(BACKEND_DIR)/final.gds
 	@for mode in func shift; do for corner in slow typical fast; do \
-	  DATABASE=$< CHECK_MODE=$$mode CHECK_CORNER=$$corner BACKEND_DIR=$(BACKEND_DIR) \
+	  DATABASE=$(BACKEND_DIR)/final.odb CHECK_MODE=$$mode CHECK_CORNER=$$corner BACKEND_DIR=$(BACKEND_DIR) \
 	    $(BACKEND_OPENROAD) scripts/clock_trees.tcl > $(BACKEND_DIR)/clock_trees_$${mode}_$${corner}.log 2>&1; \
 	  status=$$?; grep '^clock_trees' $(BACKEND_DIR)/clock_trees_$${mode}_$${corner}.log; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; done; [ -z "$$failed" ]
 
-check-hold-cells: $(BACKEND_DIR)/route.odb
-	DATABASE=$< $(BACKEND_OPENROAD) scripts/hold_cells.tcl
+check-hold-cells: $(BACKEND_DIR)/final.gds
+	DATABASE=$(BACKEND_DIR)/final.odb $(BACKEND_OPENROAD) scripts/hold_cells.tcl
 
 check-top-layer: $(BACKEND_DIR)/final.gds
 	DATABASE=$(BACKEND_DIR)/final.odb GDS=$< $(BACKEND_OPENROAD) scripts/check_top_layer.tcl
