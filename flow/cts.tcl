@@ -137,8 +137,11 @@ proc new_buffer {name master x y} {
   return $inst
 }
 
+# A net never takes its driver's name, because Verilog keeps nets and
+# instances in one name space and OpenSTA then reads the net's SPEF nodes as
+# pins of the instance.
 proc new_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -696,7 +699,7 @@ proc pad {node count} {
   for {set index 0} {$index < $count} {incr index} {
     set name ${node}_delay[incr ::pad_count($node)]
     insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $node/A] -location [location $inst] \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
     [[$inst findITerm A] getNet] setSigType CLOCK
   }
 }

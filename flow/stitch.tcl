@@ -239,7 +239,7 @@ proc connect_load {iterm net} {
   $net setDoNotTouch 0
   [$tap findITerm A] connect $net
   $net setDoNotTouch 1
-  set tap_net [odb::dbNet_create $::block $name]
+  set tap_net [odb::dbNet_create $::block ${name}_net]
   [$tap findITerm X] connect $tap_net
   $iterm connect $tap_net
 }
