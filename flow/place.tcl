@@ -107,6 +107,13 @@ source flow/macro_pins.tcl
 buffer_macro_pins
 buffer_macro_crossings
 
+# Port buffers
+# Every port that switches meets a buffer first, so that the chip sees one
+# known cell at each pin. Up to run r14 the flow buffered no port, and 80
+# ports met a flip-flop or a gate directly. Clock ports are left to the root
+# muxes.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
