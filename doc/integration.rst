@@ -16,7 +16,7 @@ of the back end. The corners are the kit's slow (1.08 V, 125 C), typical
 macros at -55 C for the fast corner, and the block's fast views use those
 models. Every generated file names the database and the run that it comes
 from. The figures in these notes are from run r10, except the clock
-insertion and the hold cells, which are from run r13 (release 1.0). The
+insertion and the hold cells, which are from run r14. The
 pins are placed by the same script in both runs.
 
 ============================== ==================================================================
@@ -133,7 +133,7 @@ free. dclk is asynchronous to every other clock.
 Inside the block each clock has its own tree from a mux beside its pin. The
 targets are an insertion delay of at most 2.7 ns and a skew within each
 domain of at most 0.6 ns, SRAM clock pins included. The insertion measured
-on the routed database of run r13 (release 1.0) with extracted parasitics is
+on the routed database of run r14 with extracted parasitics is
 listed below, as the earliest and the latest sink arrival after the clock at
 its port. In ``shift`` every tree is reached from ``scan_clk`` through its
 root mux.
@@ -141,20 +141,19 @@ root mux.
 ======== ======= ================ ================ ================
 Tree     Mode    Slow (ns)        Typical (ns)     Fast (ns)
 ======== ======= ================ ================ ================
-bclk     func    1.994 to 3.139   1.259 to 2.091   0.845 to 1.486
-aclk     func    1.387 to 1.648   0.835 to 1.031   0.525 to 0.679
-adc_clk  func    1.226 to 1.409   0.745 to 0.885   0.475 to 0.586
-dclk     func    0.692 to 1.069   0.418 to 0.662   0.264 to 0.431
-bclk     shift   2.256 to 3.400   1.418 to 2.251   0.944 to 1.585
-aclk     shift   2.480 to 2.742   1.527 to 1.723   0.993 to 1.147
-adc_clk  shift   2.938 to 3.121   1.842 to 1.982   1.231 to 1.342
-dclk     shift   2.386 to 2.763   1.486 to 1.731   0.990 to 1.157
+bclk     func    1.488 to 2.094   0.985 to 1.359   0.697 to 0.946
+aclk     func    1.085 to 1.224   0.679 to 0.802   0.454 to 0.565
+adc_clk  func    1.089 to 1.294   0.683 to 0.819   0.452 to 0.548
+dclk     func    0.499 to 0.848   0.317 to 0.536   0.216 to 0.360
+bclk     shift   1.506 to 2.112   0.994 to 1.367   0.705 to 0.954
+aclk     shift   1.712 to 1.851   1.075 to 1.198   0.731 to 0.842
+adc_clk  shift   1.996 to 2.201   1.269 to 1.404   0.863 to 0.959
+dclk     shift   1.608 to 1.957   1.020 to 1.238   0.704 to 0.848
 ======== ======= ================ ================ ================
 
-In run r13 the bclk tree misses both targets at the slow corner (skew
-1.144 ns, insertion 3.139 ns in ``func`` and 3.400 ns in ``shift``) and the
-skew target at the typical and fast corners (0.832 and 0.642 ns). In
-``shift`` at the slow corner every other tree also exceeds 2.7 ns. The
+In run r14 every tree meets the insertion target in both modes at every
+corner. The bclk skew of 0.606 ns at the slow corner, SRAM clock pins
+included, misses the skew target by 6 ps. The
 Liberty models carry the insertion of their own corner and mode.
 
 3. Port budgets
@@ -506,27 +505,28 @@ cells only where the earlier ones left hold missed at its own mode and
 corner. Every cell is counted at the area of its cell in the final database.
 Standard-cell area leaves out the macros and fill.
 
-The hold cells of run r13 are listed below. They take 12,378 um2 of
-1,770,492 um2 of standard-cell area (0.70%), against the budget of 8%.
-``make handoff`` writes the table from the final database.
+The hold cells of run r14 are listed below, those of the post-route ECO
+included. They take 13,412 um2 of 1,759,220 um2 of standard-cell area
+(0.76%), against the budget of 8%. ``make handoff`` writes the table from
+the final database.
 
 ===== =========== ===== ========== =========
 Mode  Corner      Cells Area (um2) Share (%)
 ===== =========== ===== ========== =========
-func  fast        668   10,908     0.62
-func  typical     1     16         0.00
-func  slow        48    784        0.04
-func  all corners 717   11,708     0.66
-shift fast        41    670        0.04
+func  fast        739   12,024     0.68
+func  typical     20    327        0.02
+func  slow        43    702        0.04
+func  all corners 802   13,053     0.74
+shift fast        22    359        0.02
 shift typical     0     0          0.00
 shift slow        0     0          0.00
-shift all corners 41    670        0.04
-both  fast        709   11,578     0.65
-both  typical     1     16         0.00
-both  slow        48    784        0.04
-both  all corners 758   12,378     0.70
+shift all corners 22    359        0.02
+both  fast        761   12,383     0.70
+both  typical     20    327        0.02
+both  slow        43    702        0.04
+both  all corners 824   13,412     0.76
 ===== =========== ===== ========== =========
 
-Every one of them is an ``sg13g2_dlygate4sd3_1`` delay cell. Sign-off of r13
-still found hold misses at the SRAM data inputs of the stack (-0.354 ns at
-slow), where the SRAM clocks land after the flip-flops that feed them.
+Of them 818 are ``sg13g2_dlygate4sd3_1`` delay cells and 6 are
+``sg13g2_buf_2``. Sign-off of r14 found no hold miss in either mode at any
+corner.

@@ -13,14 +13,14 @@ fill pattern are written over AXI4-Lite. The block has four clock domains
 (bclk, aclk, adc_clk, dclk), a scan shift mode on one test clock, eight SRAM
 macros and an L-shaped outline whose north-east notch is left to the ADC.
 
-![Placed layout, run r13](runs/r13-place.png)
+![Routed layout, run r14](runs/r14-layout.png)
 
-The picture is run r13 after placement: flip-flops coloured by unit (fit
-engine red, context table orange, detector green, divider purple, estimator
-brown, sample input pink, registers cyan, result FIFO olive), other gates
-grey, macros hatched. The five context_state strips face south over routing
-channels at the top of the arm, and the phase buffer stands against the
-south edge of the south-east quarter.
+The picture is run r14's final database: cells coloured by unit (fit engine
+red, context table orange, detector green, divider purple, estimator brown,
+sample input pink, registers cyan, result FIFO olive), clock-tree buffers
+black, other gates grey, macros hatched. The five context_state strips face
+south over routing channels at the top of the arm, and the phase buffer
+stands against the south edge of the south-east quarter.
 
 ## Targets and results
 
@@ -34,10 +34,11 @@ named below unless a run is named.
 | Injection veto latency, sample register to veto | at most 11 bclk cycles | 10.00 worst over all runs | bench, adc_phase |
 | Result latency, window close to last record word | at most 2 turns | 1.45 worst over all runs | bench, config |
 | Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -1.355 ns (missed), on wire estimates calibrated to extraction; r10's -0.051 ns was read with estimates 0.6 to 1.2 ns too fast | run r13 |
-| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -0.440 ns at slow in func (39 endpoints, TNS -5.50 ns), hold -0.354, -0.319 and -0.285 ns at slow, typical and fast (missed), sign-off on extracted parasitics | run r13 |
-| Hold cells, all corners and modes | under 8% of cell area | 0.70% (758 cells, 12,378 um2), table in doc/integration.rst | run r13 |
-| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | bclk skew 1.144, 0.832 and 0.642 ns at slow, typical and fast, insertion 3.139 ns in func and 3.400 ns in shift at slow (missed), extracted; in shift at slow aclk 2.742, adc_clk 3.121 and dclk 2.763 ns (missed); four context_state clocks and the result RAM's write clock land late | run r13 |
-| Static IR drop per rail | 3% | passed in sign-off, supplies fed over their TopMetal1 pins | run r13 |
+| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup -0.129 ns at slow in func (missed, 6 endpoints, TNS -0.554 ns), hold met in both modes at every corner (worst +0.015 ns, func fast), sign-off on extracted parasitics | run r14 |
+| Hold cells, all corners and modes | under 8% of cell area | 0.76% (824 cells, 13,412 um2), table in doc/integration.rst | run r14 |
+| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | insertion at most 2.201 ns in both modes at every corner (bclk 2.094 ns in func and 2.112 ns in shift at slow); skew met in every domain except bclk at slow, 0.606 ns (missed by 6 ps), extracted | run r14 |
+| SRAM clock ahead of its flip-flops, slow corner | 0.2 to 0.4 ns | 0.231 to 0.382 ns, except context_state0 at 0.424 ns (missed) | run r14 |
+| Static IR drop per rail | 3% | 0.097% (1.16 mV) in sign-off, supplies fed over their TopMetal1 pins | run r14 |
 | Synthesized size | planned 31,000 instances, ceiling 93,000 | 86,018 cells at 32 contexts | commit eee22d3 |
 
 The size is 2.8 times the plan. No context count in the accepted range comes
@@ -46,11 +47,13 @@ table gives the measured size of each unit.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 is commit `a92f74b` (tag
-`v1.0`), built from the best routed database, run r13, whose sign-off gave
-SIGNOFF FAIL with the misses listed under Open below. Since the release,
-placement buffers every SRAM pin and the nets that cross an SRAM
-(`flow/macro_pins.tcl`); no run past placement has been made with it.
+**The block is not signed off.** The best routed database is run r14
+(the flow of commit `32ccb35`), whose sign-off gave SIGNOFF OPEN: 27 checks
+pass and only slack and electrical are open, with the misses listed under
+Open below. Release 1.0 (commit `a92f74b`, tag `v1.0`) is the older run
+r13. Since r14 the flow names clock nets apart from their drivers and
+buffers every port at placement; no run past placement has been made with
+those two changes.
 
 The RTL is frozen at commit `74158c1`. Its synthesized cell area fixes the
 outline: a bounding box of 2,177.28 x 2,177.28 um with a notch of
@@ -68,15 +71,18 @@ Closed:
 - Constraints for the `func` and `shift` modes, the flow through placement
   on the L floorplan, `signoff run --early` on the placed database and the
   floorplan and scan rule check, all in CI.
-- `make signoff` ran to its end on run r13 (commit `fcd474f`, the flow of
-  `41517fe`) with no step by hand. Detailed routing ended with no
-  violation inside the route stage's own budget, and the stage's antenna
-  turns left no antenna net. Routing, antenna, DRC (the kit's decks, no
+- `make signoff` ran to its end on run r14 with no step by hand, the
+  post-route ECO included. Detailed routing ended with no violation inside
+  the route stage's own budget, and the stage's antenna turns left no
+  antenna net. Clocks, hold, routing, antenna, DRC (the kit's decks, no
   waiver), LVS, lock, design, size, bench, placement, structure, grid,
   crossings, coverage, equivalence, RTL equivalence, parasitics, corners,
   macros, power, IR drop, constrained endpoints, exceptions, SDC,
   gate-level simulation and mutants pass. runs/signoff.csv is from that
   run.
+- The clock trees are built from a trunk for the L with the tree below each
+  tap cut by sink count, so no clock net passes the fanout limit of 8, and
+  every SRAM clock has an early line of its own.
 - The flow's timer equals sign-off's: on r10's routed database the flow's
   own extraction and timing gave sign-off's slack to the picosecond in both
   modes at all three corners (`scripts/flow_timing.tcl`), and the wire
@@ -87,19 +93,23 @@ Closed:
   doc/integration.rst.
 
 Open:
-- The design is **not signed off**. Sign-off of r13 gave SIGNOFF FAIL:
-  setup -0.440 ns at slow (39 endpoints, the context_state3 read path),
-  hold -0.354 ns (write data into the context_state4 and context_state2
-  SRAMs), 28 SRAM pins over the slew limit and 17 over the capacitance
-  limit, and clock slew 185 ps against 150 at typical on two flip-flops.
-  All of them sit at the SRAMs of the stack, whose clocks the tree builder
-  lands late. bclk misses the skew and insertion targets. Routing,
-  antenna, DRC and LVS failed in that run only on their pending rows from
-  r10, which are removed. `signoff/pending` lists each miss with its
-  figure.
-- The post-route ECO stage (`make eco`) exists but is not between route
-  and finish, because it made setup worse on the databases it was tried on
-  before the flow's timer was aligned with sign-off's.
+- The design is **not signed off**. Sign-off of r14 gave SIGNOFF OPEN:
+  setup -0.129 ns at slow in func on 6 endpoints, the injection detector's
+  veto decision (`lookup_slot` to `decide_veto_left`); 6 pins over the
+  slew limit at slow, all on one net of a sg13g2_buf_1 with four antenna
+  diodes; and 80 ports that meet logic with no buffer between (the flow
+  had never buffered its ports, and r13's pending row covered this item
+  unread). `signoff/pending` lists each miss with its figure.
+- The clock-tree script misses two items by a few picoseconds: bclk skew
+  0.606 ns at slow against 0.6, and the context_state0 clock 0.424 ns ahead
+  of its flip-flops against 0.4 at most.
+- In `make handoff` the standalone SDC's port timing differs from the
+  committed SDC's by up to 6.2 ps on some ports against the check's 5 ps,
+  so the view check fails for r14 (see the run record).
+- The post-route ECO timed about 2,500 clock nets of r14 on placement
+  estimates, because their nets shared their drivers' names and OpenSTA
+  read the extracted nodes as pins (STA-1652). The tree stage now names
+  them apart, which has not been routed yet.
 - The design is flat, so no timing script across levels is needed.
 
 ## Hand-off views
