@@ -118,6 +118,339 @@ proc write_figures {path figures} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock lines on extracted wires
+# ----------------------------------------------------------------------------
+# The tree stage lands each SRAM clock pin 0.30 ns ahead of the mean clock of
+# the flip-flops that feed its port, on placement estimates. Extracted, run
+# r14's offsets came out 0.04 ns later on average and spread from 0.231 to
+# 0.424 ns against the specification's 0.2 to 0.4, and the bclk SRAM pins were
+# the tree's ten earliest sinks, so the earliest of them set the 0.606 ns
+# skew. The clock round measures each offset on the extracted route, as the
+# clock tree check does, and adds delay cells ahead of the line's last buffer
+# where a pin lands more than clock_band early. Then, while the latest bclk
+# flip-flop is more than clock_skew after the earliest SRAM pin, that pin's
+# line takes one cell more, as long as its offset stays above clock_floor.
+# Cells are only added: removing a buffer from a routed net crashed the
+# router's net removal (run r09).
+set clock_target 0.30
+set clock_band   0.05
+set clock_floor  0.22
+set clock_skew   0.57
+set clock_pad_cell  sg13g2_buf_8
+set clock_pad_delay 0.094
+
+proc clock_arrival {pin} {
+  set times {}
+  foreach vertex [$pin vertices] {
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend times [[$paths next] arrival]
+      }
+      $paths finish
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e9}]
+}
+
+proc clock_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Flip-flop clock pins and SRAM clock pins below a root mux.
+proc clock_sinks {block mux} {
+  set registers {}
+  set macros {}
+  set queue [list [[[$block findInst $mux] findITerm X] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$master isBlock]} {
+        lappend macros $iterm
+      } elseif {[string match sg13g2_sdf* [$master getName]]} {
+        lappend registers $name
+      } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_slgcp* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $registers $macros]
+}
+
+# Mean clock arrival at the flip-flops that feed an SRAM clock pin's port.
+proc feeder_mean {iterm} {
+  set macro [[$iterm getInst] getName]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set data_pins {}
+  foreach pin [get_pins $macro/${port}_*] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {[string match *BIST* $pin_name] || [string match *CLK $pin_name] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    lappend data_pins $pin
+  }
+  set times {}
+  foreach startpoint [get_fanin -to $data_pins -flat -startpoints_only] {
+    set cell [$startpoint instance]
+    if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"
+        || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set time [clock_arrival [$cell find_pin CLK]]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    fail "no timed flip-flop feeds $macro port $port"
+  }
+  return [clock_mean $times]
+}
+
+proc trim_sram_clocks {block path} {
+  sta::worst_slack_cmd max
+  set lines {}
+  set file [open $path w]
+  puts $file [format "%-44s %10s %10s %10s %6s" pin feeders_ns pin_ns offset_ns cells]
+  foreach mux {u_bclk_mux.root_mux u_dclk_mux.root_mux} {
+    lassign [clock_sinks $block $mux] registers macros
+    set latest [tcl::mathfunc::max {*}[lmap name $registers {
+      set time [clock_arrival [get_pins $name]]
+      expr {$time eq "" ? 0.0 : $time}
+    }]]
+    set entries {}
+    foreach iterm $macros {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set time [clock_arrival [get_pins $name]]
+      if {$time eq ""} {
+        fail "$name has no clock arrival"
+      }
+      set feeders [feeder_mean $iterm]
+      set offset [expr {$feeders - $time}]
+      set cells 0
+      if {$offset > $::clock_target + $::clock_band} {
+        set cells [expr {max(1, int(floor(($offset - $::clock_target) / $::clock_pad_delay + 0.5)))}]
+      }
+      lappend entries [list $iterm $name $feeders $time $offset $cells]
+    }
+    # Skew against the latest flip-flop, on the predicted arrivals.
+    if {$mux eq "u_bclk_mux.root_mux"} {
+      while {1} {
+        set earliest ""
+        foreach entry $entries {
+          lassign $entry iterm name feeders time offset cells
+          set now [expr {$time + $cells * $::clock_pad_delay}]
+          if {$earliest eq "" || $now < [lindex $earliest 1]} {
+            set earliest [list [lsearch -exact $entries $entry] $now]
+          }
+        }
+        lassign $earliest index now
+        lassign [lindex $entries $index] iterm name feeders time offset cells
+        if {$latest - $now <= $::clock_skew || $feeders - $now - $::clock_pad_delay < $::clock_floor} {
+          break
+        }
+        lset entries $index 5 [expr {$cells + 1}]
+      }
+    }
+    foreach entry $entries {
+      lassign $entry iterm name feeders time offset cells
+      puts $file [format "%-44s %10.3f %10.3f %10.3f %6d" $name $feeders $time $offset $cells]
+      if {$cells > 0} {
+        lappend lines [list $iterm $cells]
+      }
+    }
+    puts $file [format "%-44s %10.3f" "latest flip-flop below $mux" $latest]
+  }
+  close $file
+
+  set added 0
+  foreach entry $lines {
+    lassign $entry iterm cells
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "[[$iterm getInst] getName] clock pin has no driver"
+    }
+    set inst [$driver getInst]
+    set node [$inst getName]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set number 0
+    for {set index 0} {$index < $cells} {incr index} {
+      while {[$block findInst ${node}_eco_delay[incr number]] ne "NULL"} {}
+      set buffer_name ${node}_eco_delay$number
+      insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins $node/A] -location $location \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set feed [[$inst findITerm A] getNet]
+      $feed setSigType CLOCK
+      [[$feed getFirstOutput] getInst] rename $buffer_name
+      incr added
+    }
+  }
+  puts "eco: $added delay cells added on [llength $lines] SRAM clock lines"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# Load isolation
+# ----------------------------------------------------------------------------
+# Setup repair on the routed database only sizes cells (see the setup round),
+# and sizing cannot lighten a net. On run r14 the worst path, the injection
+# detector's veto decision, crossed a sg13g2_buf_4 that drove 271 fF to loads
+# off the path. So ahead of the sizing, on each path under the round's
+# margin, a driver whose net has at least isolate_fanout loads hands those
+# with isolate_slack of setup slack or more to a new buffer at their centre,
+# and the path keeps a short net. The margin stands a little above zero,
+# because the new cells' wires are timed on estimates until the route step.
+set eco_setup_margin 0.05
+set isolate_fanout 4
+set isolate_slack  0.30
+set isolate_paths  50
+set isolate_count  0
+
+proc isolate_loads {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  # The paths are read in full first, because an inserted buffer leaves
+  # them stale (signal 11 in Path::vertex).
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set candidates [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
+  set isolated 0
+  foreach name [dict keys $candidates] {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set spare {}
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads $load
+      set slack [get_property $load slack_max]
+      if {[string is double -strict $slack] && $slack >= $::isolate_slack} {
+        lappend spare $iterm $load
+      }
+    }
+    if {[llength $loads] < $::isolate_fanout || [llength $spare] < 4 || [llength $spare] == 2 * [llength $loads]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach {iterm load} $spare {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      lappend pins $load
+    }
+    set count [llength $pins]
+    set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    # Without a name, insert_buffer crashed here (signal 11).
+    while {[$block findInst eco_isolate[incr ::isolate_count]] ne "NULL"} {}
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+      -buffer_name eco_isolate$::isolate_count -net_name eco_isolate${::isolate_count}_net
+    puts "eco: [$db_net getName] hands $count of [llength $loads] loads to a buffer"
+    incr isolated
+  }
+  return $isolated
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance on extracted wires
+# ----------------------------------------------------------------------------
+# repair_design times each net on its own estimate of the wire. On run r14's
+# routed database a sg13g2_buf_1 of a fanout tree drove 0.381 pF of routed
+# wire to six buffers and four diodes 400 um apart, 2.555 ns of slew against
+# 2.507, and repair_design, run on that database with the diodes on, found
+# no slew to repair. So after it, every buffer or inverter that drives a pin
+# over the slew or capacitance limit on the extracted wires is sized up, a
+# step at a time, up to three times.
+proc size_extracted_drivers {} {
+  set resized 0
+  foreach pass {1 2 3} {
+    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators -verbose}
+    set drivers [dict create]
+    foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v]} $report] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        fail "slew report names $name, which is neither pin nor port"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+      set driver [$db_net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    set block [ord::get_db_block]
+    set step 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+        puts "eco: note: $name ($master) drives a pin over its limit and is no buffer or inverter"
+        continue
+      }
+      set bigger ""
+      foreach next {2 4 8 16} {
+        if {$next > $size && [get_lib_cells -quiet */sg13g2_${kind}_$next] ne ""
+            && "sg13g2_${kind}_$next" ni $::dont_use_cells} {
+          set bigger sg13g2_${kind}_$next
+          break
+        }
+      }
+      if {$bigger eq ""} {
+        puts "eco: note: $name ($master) drives a pin over its limit and has no larger size"
+        continue
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
+      puts "eco: $name sized from $master to $bigger for slew or capacitance on its extracted wire"
+      incr step
+    }
+    incr resized $step
+    if {!$step} {
+      break
+    }
+  }
+  return $resized
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database, so it runs in a
@@ -188,7 +521,12 @@ if {$step eq "repair"} {
   global_route -start_incremental
 
   # Electrical limits
-  repair_design
+  # The clock round edits the SRAM clock lines alone.
+  set resized_design 0
+  if {$round ne "clock"} {
+    repair_design
+    set resized_design [size_extracted_drivers]
+  }
   set added_design 0
   foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]]} {
@@ -203,8 +541,12 @@ if {$step eq "repair"} {
   # buffering it strung 35 sg13g2_buf_1 along one path, which came out of
   # routing at -2.60 ns against -1.85 ns before. Buffer removal is left out
   # too, because it crashed the router's net removal on routed nets (run r09).
-  if {$round eq "setup"} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+  if {$round eq "clock"} {
+    set clock_added [trim_sram_clocks $block $out/eco_clock_lines.txt]
+    set prefix eco_clock_
+  } elseif {$round eq "setup"} {
+    isolate_loads $block
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
     set prefix eco_setup_${corner}_
   } elseif {$round eq "hold"} {
     set protected [protect_setup_room $block $out/eco_setup_room.txt]
@@ -229,12 +571,16 @@ if {$step eq "repair"} {
   }
   set added 0
   foreach inst [$block getInsts] {
-    if {![dict exists $placed [$inst getName]] && ![string match eco_design_* [$inst getName]]} {
+    if {![dict exists $placed [$inst getName]] && ![string match eco_design_* [$inst getName]]
+        && $round ne "clock"} {
       $inst rename $prefix[expr {$next + $added}]
       incr added
     }
   }
-  puts "eco: $added_design cells added for limits and $added for $round in $mode at the $corner corner"
+  if {$round eq "clock"} {
+    set added $clock_added
+  }
+  puts "eco: $added_design cells added and $resized_design sized for limits and $added added for $round in $mode at the $corner corner"
 
   # Legalization
   # Every cell that kept its master and place is locked, so that only new
@@ -346,7 +692,7 @@ if {$step eq "repair"} {
   }
 
   write_figures $out/eco_round_$name.txt [dict create \
-    cells_design $added_design cells_timing $added nets_changed $rerouted \
+    cells_design $added_design cells_sized $resized_design cells_timing $added nets_changed $rerouted \
     setup_wns_before [dict get $figures before setup_wns] setup_wns_after [dict get $figures after setup_wns] \
     hold_wns_before  [dict get $figures before hold_wns]  hold_wns_after  [dict get $figures after hold_wns] \
     minutes [expr {([clock seconds] - $start) / 60}]]
@@ -466,12 +812,12 @@ if {$step eq "summary"} {
     }
   }
   puts $file ""
-  puts $file [format "%-22s %7s %7s %7s %8s" round limits timing nets minutes]
+  puts $file [format "%-22s %7s %7s %7s %7s %8s" round limits sized timing nets minutes]
   foreach round $::env(ECO_ROUNDS) {
     set name [string map {: _} $round]
     set figures [read_figures $out/eco_round_$name.txt]
-    puts $file [format "%-22s %7d %7d %7d %8d" $name [dict get $figures cells_design] \
-      [dict get $figures cells_timing] [dict get $figures nets_changed] [dict get $figures minutes]]
+    puts $file [format "%-22s %7d %7d %7d %7d %8d" $name [dict get $figures cells_design] \
+      [dict get $figures cells_sized] [dict get $figures cells_timing] [dict get $figures nets_changed] [dict get $figures minutes]]
   }
   puts $file ""
   dict for {name value} [read_figures $out/eco_route.txt] {
