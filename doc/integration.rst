@@ -231,12 +231,15 @@ The numbers time the ports slightly differently from the committed SDC. With
 a reference register, OpenSTA takes that register's late clock arrival for
 setup and its early arrival for hold, both for inputs and for outputs, and
 the capture edge of an output shares aclk's source latency with its launch.
-Against the numbers, an input's slack therefore rises by 5% of the mean
-arrival of its clock, and an output's slack falls by as much and, on aclk,
-by the 0.40 ns range of the source latency as well. In run r10 the
-standalone SDC shows AXI outputs short of hold where the committed SDC
-shows none, as listed below. The 14 AXI inputs that miss hold in ``func`` at
-the fast corner (worst -0.139 ns on ``s_axi_awaddr[2]``) miss it with both.
+Against the numbers, an input's slack therefore rises by the distance of
+that arrival from the mean, and an output's slack falls by as much and, on
+aclk, by the 0.40 ns range of the source latency as well. The distance is
+near 5% of the mean arrival of the clock. It differs by a few picoseconds,
+because the early and late slews along the tree differ and the reference
+register only lies near the mean. In run r10 the standalone SDC shows AXI
+outputs short of hold where the committed SDC shows none, as listed below.
+The 14 AXI inputs that miss hold in ``func`` at the fast corner (worst
+-0.139 ns on ``s_axi_awaddr[2]``) miss it with both.
 
 ====== ======== ================= ===================================
 Mode   Corner   Outputs short     Worst hold slack

@@ -175,14 +175,19 @@ dict for {clock time} $means {
 
 set rewritten 0
 set text {}
+set reference_pins [dict create]
 foreach line $lines {
   if {[regexp {^set_(input|output)_delay } $line] && [regexp { -reference_pin } $line]} {
     if {![regexp {^set_(input|output)_delay ([-0-9.e]+) (.*)$} $line -> direction value rest]
-        || ![regexp {^(.*?) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} $rest -> before after]
+        || ![regexp {^(.*?) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$} $rest -> before pin after]
         || ![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock]
         || ![dict exists $offsets $clock]} {
       fail "$written: port delay not understood: $line"
     }
+    if {[dict exists $reference_pins $clock] && [dict get $reference_pins $clock] ne $pin} {
+      fail "$written: $clock has the reference pins [dict get $reference_pins $clock] and $pin"
+    }
+    dict set reference_pins $clock $pin
     set sign [expr {$direction eq "input" ? 1.0 : -1.0}]
     set line [format "set_%s_delay %.4f %s%s" $direction [expr {$value + $sign * [dict get $offsets $clock]}] $before $after]
     incr rewritten
@@ -217,16 +222,18 @@ puts "timing_model $view: $rewritten port delays rewritten in $out/ipm_$view.sdc
 # The netlist, the corner's SPEF and the standalone SDC must give the same
 # timing again, and every port the slack found here with the reference pins
 # moved by the known difference between the two forms.
-set derates [dict create]
-foreach line $lines {
-  if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side value]} {
-    dict set derates $side $value
-  } elseif {[regexp {^set_timing_derate } $line]} {
-    fail "$written: derate not understood: $line"
+#
+# The reference pin's own early and late arrivals are kept. The early and
+# late slews differ along the tree, so the two arrivals lie further apart
+# than the derate alone gives.
+set references [dict create]
+dict for {clock pin} $reference_pins {
+  set reference [get_pins $pin]
+  if {[llength $reference] != 1} {
+    fail "reference pin $pin of $clock not found"
   }
-}
-if {[dict size $derates] != 2} {
-  fail "$written: no early and late derate"
+  dict set references $clock early [get_property $reference arrival_min_rise]
+  dict set references $clock late  [get_property $reference arrival_max_rise]
 }
 
 set port_clocks [dict create]
@@ -265,9 +272,11 @@ dict for {clock time} $means {
   puts $file [format "%-24s %.4f" mean_$clock $time]
   puts $file [format "%-24s %.4f" offset_$clock [dict get $offsets $clock]]
   puts $file [format "%-24s %.4f" source_range_$clock $range]
+  if {[dict exists $references $clock]} {
+    puts $file [format "%-24s %.4f" reference_early_$clock [dict get $references $clock early]]
+    puts $file [format "%-24s %.4f" reference_late_$clock  [dict get $references $clock late]]
+  }
 }
-puts $file [format "%-24s %.4f" derate_early [dict get $derates early]]
-puts $file [format "%-24s %.4f" derate_late  [dict get $derates late]]
 puts $file [format "%-24s %.4f" setup_slack [worst_slack -max]]
 puts $file [format "%-24s %.4f" setup_tns   [total_negative_slack -max]]
 puts $file [format "%-24s %.4f" hold_slack  [worst_slack -min]]

@@ -88,17 +88,17 @@ sta::set_gated_clk_checks_enabled 1
 # Slack of every port
 # ----------------------------------------------------------------------------
 # With a reference pin, OpenSTA takes the pin's late arrival for an input's
-# setup and an output's setup, and its early arrival for hold, so against the
-# derated tree the numbers of the standalone SDC move each input's slack up
-# and each output's slack down by a known amount. An output's capture edge
-# also takes the source latency range of its clock. Ports timed against the
-# clock at the pin must not move.
+# setup and an output's setup, and its early arrival for hold, so the numbers
+# of the standalone SDC move each input's slack up and each output's slack
+# down by the distance of that arrival from the mean. The distance is taken
+# from the reference pin's arrivals in the database, since the early and late
+# slews along the tree spread them wider than the derate alone. Those hold
+# the early or late source latency and the mean its midpoint, so half the
+# range is taken off. An output's capture edge also takes the source latency
+# range of its clock. Ports timed against the clock at the pin must not move.
 set file [open $dir/work/ipm_${view}_reference_slacks.txt]
 set reference [split [string trim [read $file]] \n]
 close $file
-set early [dict get $expected derate_early]
-set late  [dict get $expected derate_late]
-
 set compared 0
 set worst 0.0
 set rows {}
@@ -116,14 +116,22 @@ foreach row $reference {
   set shift(max) 0.0
   set shift(min) 0.0
   if {$clock ne "-"} {
-    set offset [dict get $expected offset_$clock]
-    set range  [dict get $expected source_range_$clock]
+    foreach figure [list mean_$clock source_range_$clock reference_early_$clock reference_late_$clock] {
+      if {![dict exists $expected $figure]} {
+        puts "timing_views $view: FAIL: $name is timed against $clock, which has no $figure in the figures"
+        exit 1
+      }
+    }
+    set mean  [dict get $expected mean_$clock]
+    set range [dict get $expected source_range_$clock]
+    set late_move  [expr {[dict get $expected reference_late_$clock] - $mean - $range / 2.0}]
+    set early_move [expr {$mean - [dict get $expected reference_early_$clock] - $range / 2.0}]
     if {$direction eq "input"} {
-      set shift(max) [expr {($late - 1.0) * $offset}]
-      set shift(min) [expr {(1.0 - $early) * $offset}]
+      set shift(max) $late_move
+      set shift(min) $early_move
     } else {
-      set shift(max) [expr {-($late - 1.0) * $offset - $range}]
-      set shift(min) [expr {-(1.0 - $early) * $offset - $range}]
+      set shift(max) [expr {-$late_move - $range}]
+      set shift(min) [expr {-$early_move - $range}]
     }
   }
   foreach side {max min} before [list $setup $hold] {
