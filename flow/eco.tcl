@@ -382,6 +382,43 @@ proc isolate_loads {block} {
 }
 
 # ----------------------------------------------------------------------------
+# Launching registers
+# ----------------------------------------------------------------------------
+# The setup repairer does not size flip-flops. On run r15's routed database
+# the worst path after the first setup round started at a sg13g2_sdfrbpq_1
+# (context_state3 read_data[18]) whose Q drove 185 fF over 245 um, 1.142 ns
+# of its 9.4 ns. So a single-drive register that launches a path under the
+# round's margin takes the kit's double drive, ahead of the sizing. The hold
+# rounds that follow see its faster output.
+set register_sizes {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+
+proc size_launching_registers {} {
+  set registers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
+    set start [[$path_end path] pins]
+    if {![llength $start]} {
+      continue
+    }
+    set cell [[lindex $start 0] instance]
+    if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} {
+      continue
+    }
+    dict set registers [$inst getName] [[$inst getMaster] getName]
+  }
+  set sized 0
+  dict for {name master} $registers {
+    if {![dict exists $::register_sizes $master]} {
+      continue
+    }
+    set bigger [dict get $::register_sizes $master]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
+    puts "eco: $name sized from $master to $bigger, since it launches a path under the margin"
+    incr sized
+  }
+  return $sized
+}
+
+# ----------------------------------------------------------------------------
 # Slew and capacitance on extracted wires
 # ----------------------------------------------------------------------------
 # repair_design times each net on its own estimate of the wire. On run r14's
@@ -546,6 +583,7 @@ if {$step eq "repair"} {
     set prefix eco_clock_
   } elseif {$round eq "setup"} {
     isolate_loads $block
+    size_launching_registers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
     set prefix eco_setup_${corner}_
   } elseif {$round eq "hold"} {
