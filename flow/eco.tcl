@@ -395,11 +395,12 @@ set register_sizes {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdf
 proc size_launching_registers {} {
   set registers [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
-    set start [[$path_end path] pins]
-    if {![llength $start]} {
+    # A path lists its pins from the endpoint back.
+    set pins [[$path_end path] pins]
+    if {![llength $pins]} {
       continue
     }
-    set cell [[lindex $start 0] instance]
+    set cell [[lindex $pins end] instance]
     if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} {
       continue
     }
