@@ -395,16 +395,24 @@ set register_sizes {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdf
 proc size_launching_registers {} {
   set registers [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
-    # A path lists its pins from the endpoint back.
-    set pins [[$path_end path] pins]
-    if {![llength $pins]} {
-      continue
+    # A path lists its pins from the endpoint back to the clock port, so the
+    # launching register is the first flip-flop or macro from the far end,
+    # met at its clock pin.
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        break
+      }
+      if {[string match sg13g2_sdf* [$master getName]]} {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          dict set registers [$inst getName] [$master getName]
+        }
+        break
+      }
     }
-    set cell [[lindex $pins end] instance]
-    if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"} {
-      continue
-    }
-    dict set registers [$inst getName] [[$inst getMaster] getName]
   }
   set sized 0
   dict for {name master} $registers {
