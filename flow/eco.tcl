@@ -382,6 +382,60 @@ proc isolate_loads {block} {
 }
 
 # ----------------------------------------------------------------------------
+# Weak drivers
+# ----------------------------------------------------------------------------
+# The kit has one size of several gates (sg13g2_nand3_1, sg13g2_o21ai_1), so
+# the sizer cannot help one that drives a long wire. On run r15's routed
+# database the worst path after the first ECO crossed a sg13g2_nand3_1 that
+# drove 50 fF over 175 um, with 0.695 ns of slew and 0.655 ns of delay. So a
+# gate on a path under the round's margin whose output slew passes
+# weak_slew gets a sg13g2_buf_4 beside it that drives its whole net.
+set weak_slew 0.40
+
+proc buffer_weak_drivers {block} {
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $::weak_slew} {
+        continue
+      }
+      dict set drivers [get_full_name $pin] 1
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+        || [string match sg13g2_sdf* $master] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    while {[$block findInst eco_drive[incr ::drive_count]] ne "NULL"} {}
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drive$::drive_count -net_name eco_drive${::drive_count}_net
+    puts "eco: [$inst getName] ($master) gets a buffer on [$db_net getName]"
+    incr buffered
+  }
+  return $buffered
+}
+set drive_count 0
+
+# ----------------------------------------------------------------------------
 # Launching registers
 # ----------------------------------------------------------------------------
 # The setup repairer does not size flip-flops. On run r15's routed database
@@ -592,6 +646,7 @@ if {$step eq "repair"} {
     set prefix eco_clock_
   } elseif {$round eq "setup"} {
     isolate_loads $block
+    buffer_weak_drivers $block
     size_launching_registers
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
     set prefix eco_setup_${corner}_
