@@ -19,8 +19,8 @@ after repair on the flow's old timer, and the DRC count is the router's
 after its fourth pass. For r13 the slack and area are sign-off's on
 extracted parasitics, and the DRC count is the router's at the end of the
 route stage (sign-off's DRC, LVS and antenna checks passed too). The same
-holds for r14, whose slack is after the post-route ECO; r14a is r14's
-placement with the old tree, stopped in its route stage.
+holds for r14 and r15, whose slack is after the post-route ECO; r14a is
+r14's placement with the old tree, stopped in its route stage.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -40,6 +40,7 @@ r11   detailed route, pass 3  -1.619    -674.6    -0.455    0        17,299    1
 r13   sign-off                -0.440    -5.50     -0.354    0        0         --        1,770,490
 r14a  detailed route, stopped --        --        --        0        0         --        --
 r14   sign-off after ECO      -0.129    -0.554    +0.015    0        0         120,717   1,759,220
+r15   sign-off after ECO      -0.089    -0.089    +0.044    0        0         120,785   1,758,226
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized
