@@ -883,6 +883,55 @@ if {$step eq "route"} {
 }
 
 # ----------------------------------------------------------------------------
+# Last antenna turns
+# ----------------------------------------------------------------------------
+# The route step stops its turns when one gains nothing. On r15c's database
+# one net stayed (context_state0 macro_read_data[45], Metal3 ratio 336.72
+# against 200) after a turn that put one diode on it. Up to two more turns
+# run here with a wider margin, so that the repair places more diodes, and
+# the router reroutes round them.
+if {$step eq "antenna"} {
+  read_db $out/eco.odb
+  set_routing_layers -signal $route_layers -clock $route_layers
+  set antenna_nets [check_antennas]
+  set antenna_before $antenna_nets
+  set turns 0
+  if {$antenna_nets > 0} {
+    remove_fillers
+    set detailed_passes 64
+    if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
+      set detailed_passes $::env(DETAILED_ROUTE_ITERATIONS)
+    }
+    while {$antenna_nets > 0 && $turns < 2} {
+      repair_antennas sg13g2_antennanp -iterations 10 -ratio_margin 60
+      detailed_route -output_drc $out/eco_antenna_drc.rpt -droute_end_iter $detailed_passes -verbose 1
+      incr turns
+      set antenna_nets [check_antennas]
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    if {![design_is_routed]} {
+      fail "nets are left unrouted"
+    }
+    write_db $out/eco_antenna.odb
+    file rename -force $out/eco_antenna.odb $out/eco.odb
+  }
+  tee -file $out/eco_antennas_last.log {check_antennas -report_file $out/eco_antennas_last.rpt}
+  set markers 0
+  if {[file exists $out/eco_antenna_drc.rpt]} {
+    set file [open $out/eco_antenna_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  write_figures $out/eco_antenna.txt [dict create \
+    antenna_nets_before $antenna_before antenna_nets $antenna_nets turns $turns drc_markers $markers \
+    minutes [expr {([clock seconds] - $start) / 60}]]
+  puts "eco: $antenna_before antenna nets before the last turns, $antenna_nets after $turns, after [elapsed]"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Timing report
 # ----------------------------------------------------------------------------
 if {$step eq "report"} {
@@ -924,6 +973,9 @@ if {$step eq "summary"} {
   puts $file ""
   dict for {name value} [read_figures $out/eco_route.txt] {
     puts $file [format "%-22s %7s" route_$name $value]
+  }
+  dict for {name value} [read_figures $out/eco_antenna.txt] {
+    puts $file [format "%-22s %7s" antenna_$name $value]
   }
   close $file
   exit 0

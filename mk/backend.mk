@@ -118,6 +118,7 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.key
 	  rm $(BACKEND_DIR)/eco_input.spef; \
 	done; \
 	eco route ECO_STEP=route; \
+	eco antenna ECO_STEP=antenna; \
 	eco extract_after ECO_STEP=extract ECO_DATABASE=$(BACKEND_DIR)/eco.odb ECO_SPEF=$(BACKEND_DIR)/eco_after.spef; \
 	report after eco.odb; \
 	eco summary ECO_STEP=summary "ECO_ROUNDS=$(ECO_ROUNDS)"; \
