@@ -16,7 +16,7 @@ of the back end. The corners are the kit's slow (1.08 V, 125 C), typical
 macros at -55 C for the fast corner, and the block's fast views use those
 models. Every generated file names the database and the run that it comes
 from. The figures in these notes are from run r10, except the clock
-insertion and the hold cells, which are from run r14. The
+insertion and the hold cells, which are from run r15d. The
 pins are placed by the same script in both runs.
 
 ============================== ==================================================================
@@ -133,7 +133,7 @@ free. dclk is asynchronous to every other clock.
 Inside the block each clock has its own tree from a mux beside its pin. The
 targets are an insertion delay of at most 2.7 ns and a skew within each
 domain of at most 0.6 ns, SRAM clock pins included. The insertion measured
-on the routed database of run r14 with extracted parasitics is
+on the routed database of run r15d with extracted parasitics is
 listed below, as the earliest and the latest sink arrival after the clock at
 its port. In ``shift`` every tree is reached from ``scan_clk`` through its
 root mux.
@@ -141,19 +141,20 @@ root mux.
 ======== ======= ================ ================ ================
 Tree     Mode    Slow (ns)        Typical (ns)     Fast (ns)
 ======== ======= ================ ================ ================
-bclk     func    1.488 to 2.094   0.985 to 1.359   0.697 to 0.946
-aclk     func    1.085 to 1.224   0.679 to 0.802   0.454 to 0.565
-adc_clk  func    1.089 to 1.294   0.683 to 0.819   0.452 to 0.548
-dclk     func    0.499 to 0.848   0.317 to 0.536   0.216 to 0.360
-bclk     shift   1.506 to 2.112   0.994 to 1.367   0.705 to 0.954
-aclk     shift   1.712 to 1.851   1.075 to 1.198   0.731 to 0.842
-adc_clk  shift   1.996 to 2.201   1.269 to 1.404   0.863 to 0.959
-dclk     shift   1.608 to 1.957   1.020 to 1.238   0.704 to 0.848
+bclk     func    1.602 to 2.088   1.029 to 1.380   0.707 to 0.971
+aclk     func    1.091 to 1.222   0.684 to 0.800   0.458 to 0.565
+adc_clk  func    1.092 to 1.280   0.689 to 0.809   0.455 to 0.540
+dclk     func    0.505 to 0.854   0.321 to 0.538   0.218 to 0.360
+bclk     shift   1.621 to 2.106   1.037 to 1.389   0.715 to 0.979
+aclk     shift   1.782 to 1.913   1.118 to 1.234   0.758 to 0.865
+adc_clk  shift   1.992 to 2.180   1.272 to 1.392   0.866 to 0.951
+dclk     shift   1.642 to 1.991   1.042 to 1.259   0.719 to 0.862
 ======== ======= ================ ================ ================
 
-In run r14 every tree meets the insertion target in both modes at every
-corner. The bclk skew of 0.606 ns at the slow corner, SRAM clock pins
-included, misses the skew target by 6 ps. The
+In run r15d every tree meets the insertion and skew targets in both modes
+at every corner. The largest skew is bclk's 0.485 ns at the slow corner,
+SRAM clock pins included, and every SRAM clock pin lands 0.231 to 0.344 ns
+ahead of the flip-flops that feed it there. The
 Liberty models carry the insertion of their own corner and mode.
 
 3. Port budgets
@@ -508,28 +509,28 @@ cells only where the earlier ones left hold missed at its own mode and
 corner. Every cell is counted at the area of its cell in the final database.
 Standard-cell area leaves out the macros and fill.
 
-The hold cells of run r14 are listed below, those of the post-route ECO
-included. They take 13,412 um2 of 1,759,220 um2 of standard-cell area
-(0.76%), against the budget of 8%. ``make handoff`` writes the table from
+The hold cells of run r15d are listed below, those of the post-route ECO
+included. They take 10,342 um2 of 1,758,440 um2 of standard-cell area
+(0.59%), against the budget of 8%. ``make handoff`` writes the table from
 the final database.
 
 ===== =========== ===== ========== =========
 Mode  Corner      Cells Area (um2) Share (%)
 ===== =========== ===== ========== =========
-func  fast        739   12,024     0.68
-func  typical     20    327        0.02
-func  slow        43    702        0.04
-func  all corners 802   13,053     0.74
-shift fast        22    359        0.02
+func  fast        603   9,803      0.56
+func  typical     0     0          0.00
+func  slow        17    278        0.02
+func  all corners 620   10,081     0.57
+shift fast        16    261        0.01
 shift typical     0     0          0.00
 shift slow        0     0          0.00
-shift all corners 22    359        0.02
-both  fast        761   12,383     0.70
-both  typical     20    327        0.02
-both  slow        43    702        0.04
-both  all corners 824   13,412     0.76
+shift all corners 16    261        0.01
+both  fast        619   10,064     0.57
+both  typical     0     0          0.00
+both  slow        17    278        0.02
+both  all corners 636   10,342     0.59
 ===== =========== ===== ========== =========
 
-Of them 818 are ``sg13g2_dlygate4sd3_1`` delay cells and 6 are
-``sg13g2_buf_2``. Sign-off of r14 found no hold miss in either mode at any
+Of them 630 are ``sg13g2_dlygate4sd3_1`` delay cells and 6 are
+``sg13g2_buf_2``. Sign-off of r15d found no hold miss in either mode at any
 corner.

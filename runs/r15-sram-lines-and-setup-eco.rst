@@ -197,39 +197,107 @@ tolerance unchanged (commit ``33c61ce``). Run on r14's views the check
 passed all five within 0.1 ps, and with one ``set_input_delay`` moved by
 10 ps in a copy it failed on that port. On r15 every read-back passed.
 
-Setup moves tried after it
+r15c: two more setup moves
 ==========================
 
-Two more moves joined the setup round after this sign-off, each aimed at
-one of the two stages above, and ran as ECO stages of their own on the
-same routed database (build r15c):
+Two moves joined the setup round after this sign-off, one for each of the
+two stages above. Both ran in a whole ECO stage on r15's routed database
+(build r15c, ``make`` at commit ``d985f63``).
 
-* **Launching registers** (commit ``8276bc1``). A sg13g2_sdfrbpq_1 or
-  sg13g2_sdfrbp_1 that launches a path under the margin takes the double
-  drive. The first attempt sized endpoint registers, because a path lists
-  its pins from the endpoint back to the clock port, and was stopped; a
-  second took the last pin, which is the clock port, and was stopped too.
+* **Launching registers** (commits ``6117a88`` to ``8276bc1``). A
+  sg13g2_sdfrbpq_1 or sg13g2_sdfrbp_1 that launches a path under the
+  margin takes the double drive. A path lists its pins from the endpoint
+  back to the clock port, so the first attempt sized 19 endpoint registers
+  instead, and the second took the clock port. Both were stopped in their
+  setup round. The third finds the first flip-flop from the port's end.
 * **Weak drivers** (commit ``d985f63``). A gate on such a path whose
   output slew passes 0.4 ns gets a sg13g2_buf_4 beside it that drives its
-  whole net. Run as one setup round on r15's ECO database it moved setup
-  from -0.089 to +0.053 ns on its estimates.
+  whole net. Run as one setup round on r15's ECO database, before the
+  whole stage, it moved setup from -0.089 to +0.053 ns on its estimates.
 
-The whole ECO stage with both moves (commit ``d985f63``, build r15c) ran
-from r15's routed database. Its own table gives setup +0.053 ns at slow in
-func and hold +0.057, +0.088 and +0.052 ns in func and +0.140, +0.097 and
-+0.052 ns in shift at slow, typical and fast, with no slew or capacitance
-pin over its limit. The setup round added 4 isolation buffers and 13
-buffers at weak drivers and sized one register
-(``context_state3.read_data[18]``), the hold rounds added 67, 0, 8 and 6,
-0, 0 cells, and 215 nets were rerouted with no router violation. Sign-off
-of that database is not part of this record.
+The stage's own table gave setup +0.053 ns at slow in func, and hold
++0.057, +0.088 and +0.052 ns in func and +0.140, +0.097 and +0.052 ns in
+shift at slow, typical and fast, with no slew or capacitance pin over its
+limit. The setup round added 4 isolation buffers and 13 buffers at weak
+drivers and sized one register (``context_state3.read_data[18]``). The
+hold rounds added 67, 0 and 8 cells in func and 6, 0 and 0 in shift, and
+215 nets were rerouted with no router violation. The route step's antenna
+turns went from 6 nets to 1 to 1 and stopped, since the second turn gained
+nothing.
+
+Sign-off of r15c was run by hand, as ``signoff run`` with ``--record`` beside
+the project's own scripts. Slack passed in both modes at every corner, and
+electrical, clocks, routing, LVS and every other check that finished
+passed. Antenna failed on the one net left,
+``u_fit_engine.context_state0.macro_read_data[45]``, whose Metal3 ratio at
+``read_data[45]/D`` was 336.72 against 200. The run was stopped in its DRC
+check to free the cores for r15d. The project's own scripts all passed on
+r15c's database.
+
+r15d: last antenna turns
+========================
+
+The ECO stage now ends with up to two more antenna turns, with a ratio
+margin of 60 and ten iterations, run only where the route step left an
+antenna net (commit ``186e92f``). r15d ran that step by hand on r15c's
+ECO database. The stage's rounds and route step are unchanged from
+``d985f63``, so ``make`` at this commit runs them as r15c did and then this
+step, but that whole stage has not been run. One turn put two diodes on the net and left no antenna net and
+no router violation, in 9 minutes. The extraction, the six timing reports
+and the summary of the stage then ran as the stage runs them, and gave the
+same table as r15c to the picosecond. ``make finish`` (told to take the
+ECO database as built) wrote the GDS, and ``signoff run --record`` and the
+project's own scripts ran side by side on it.
+
+``signoff run --record`` gave **SIGNOFF PASS** at ``ipm``, with 29 checks
+passing, nothing pending, and frozen, rebuilt, levels, faults and record
+not applicable to this block. ``runs/signoff.csv`` is from this
+run.
+
+=========== ==============================================================
+Check       Result
+=========== ==============================================================
+slack       setup +0.053 ns at slow in func and +22.568 ns in shift; hold
+            +0.057, +0.088 and +0.052 ns in func and +0.140, +0.097 and
+            +0.052 ns in shift at slow, typical and fast
+electrical  passed
+clocks      passed
+antenna     passed, no net over a ratio
+routing     passed: no short, no open, no spacing marker
+drc         passed under the kit's decks, no waiver
+lvs         passed, the SRAMs as the kit's black boxes
+=========== ==============================================================
+
+=========================== ============== ============== ==============
+Figure                      r14            r15            r15d
+=========================== ============== ============== ==============
+Setup at slow, func (ns)    -0.129         -0.089         +0.053
+Setup endpoints missing     6              1              0
+Hold, worst (ns)            +0.015         +0.044         +0.052
+Slew / capacitance pins     6 / 0          0 / 0          0 / 0
+Ports without a buffer      80             0              0
+Antenna nets                0              0              0
+Hold cells                  824            635            636
+Wire length (m)             6.06           6.06           6.06
+Cell area (um2)             1,759,220      1,758,226      1,758,440
+Power (mW)                  159.31         159.44         159.44
+IR drop                     0.097%         0.120%         0.120%
+=========================== ============== ============== ==============
+
+The layout pictures are ``runs/r15-layout.png`` (r15) and
+``runs/r15d-layout.png`` (r15d). The project's own scripts on r15d's
+database all passed, as on r15: clock
+trees (bclk skew 0.485 ns at slow, insertion at most 2.180 ns, SRAM clocks
+0.231 to 0.344 ns ahead), hold-cell area (636 cells, 10,342 um2, 0.59%),
+SCAN PASS through 8 chains (longest 2,031), FOURSTATE PASS, no TopMetal2
+shape, the floorplan rules and every hand-off view read-back.
 
 Next
 ====
 
-* Sign-off of the r15c database, and then ``make signoff`` from a clean
-  checkout of the commit that holds the ECO, for the record that the
-  pending list and the README take their figures from.
+* ``make signoff`` from a clean checkout of the landed commit, which runs
+  the ECO stage with its last antenna step in one go and rebuilds r15d's
+  result from committed files alone.
 * The early and late slews at the root muxes. Traced on r14's func slow
   view, the late slew at the bclk root mux output comes from its select
   arc (``test_mode``, held at 0 but with a 0.8 to 1.0 ns transition), and
