@@ -16,8 +16,8 @@ of the back end. The corners are the kit's slow (1.08 V, 125 C), typical
 macros at -55 C for the fast corner, and the block's fast views use those
 models. Every generated file names the database and the run that it comes
 from. The figures in these notes are from run r10, except the clock
-insertion and the hold cells, which are from run r15d. The
-pins are placed by the same script in both runs.
+insertion and the hold cells, which are from run r16 (whose database
+equals r15d's). The pins are placed by the same script in both runs.
 
 ============================== ==================================================================
 File                           Contents
@@ -133,7 +133,7 @@ free. dclk is asynchronous to every other clock.
 Inside the block each clock has its own tree from a mux beside its pin. The
 targets are an insertion delay of at most 2.7 ns and a skew within each
 domain of at most 0.6 ns, SRAM clock pins included. The insertion measured
-on the routed database of run r15d with extracted parasitics is
+on the routed database of run r16 with extracted parasitics is
 listed below, as the earliest and the latest sink arrival after the clock at
 its port. In ``shift`` every tree is reached from ``scan_clk`` through its
 root mux.
@@ -151,7 +151,7 @@ adc_clk  shift   1.992 to 2.180   1.272 to 1.392   0.866 to 0.951
 dclk     shift   1.642 to 1.991   1.042 to 1.259   0.719 to 0.862
 ======== ======= ================ ================ ================
 
-In run r15d every tree meets the insertion and skew targets in both modes
+In run r16 every tree meets the insertion and skew targets in both modes
 at every corner. The largest skew is bclk's 0.485 ns at the slow corner,
 SRAM clock pins included, and every SRAM clock pin lands 0.231 to 0.344 ns
 ahead of the flip-flops that feed it there. The
@@ -509,7 +509,7 @@ cells only where the earlier ones left hold missed at its own mode and
 corner. Every cell is counted at the area of its cell in the final database.
 Standard-cell area leaves out the macros and fill.
 
-The hold cells of run r15d are listed below, those of the post-route ECO
+The hold cells of run r16 are listed below, those of the post-route ECO
 included. They take 10,342 um2 of 1,758,440 um2 of standard-cell area
 (0.59%), against the budget of 8%. ``make handoff`` writes the table from
 the final database.
@@ -532,5 +532,5 @@ both  all corners 636   10,342     0.59
 ===== =========== ===== ========== =========
 
 Of them 630 are ``sg13g2_dlygate4sd3_1`` delay cells and 6 are
-``sg13g2_buf_2``. Sign-off of r15d found no hold miss in either mode at any
+``sg13g2_buf_2``. Sign-off of r16 found no hold miss in either mode at any
 corner.

@@ -19,11 +19,12 @@ after repair on the flow's old timer, and the DRC count is the router's
 after its fourth pass. For r13 the slack and area are sign-off's on
 extracted parasitics, and the DRC count is the router's at the end of the
 route stage (sign-off's DRC, LVS and antenna checks passed too). The same
-holds for r14, r15 and r15d, whose slack is after the post-route ECO;
+holds for r14, r15, r15d and r16, whose slack is after the post-route ECO;
 r14a is r14's placement with the old tree, stopped in its route stage.
 r15c is r15's route with the later ECO, whose sign-off failed antenna on
 one net and was stopped in DRC, and r15d is r15c with the ECO's last
-antenna step.
+antenna step. r16 is one ``make signoff`` from a clean checkout of the
+commit that recorded r15d, with the same final database as r15d.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -46,6 +47,7 @@ r14   sign-off after ECO      -0.129    -0.554    +0.015    0        0         1
 r15   sign-off after ECO      -0.089    -0.089    +0.044    0        0         120,785   1,758,226
 r15c  sign-off, stopped       +0.053    0.000     +0.052    0        0         --        --
 r15d  sign-off after ECO      +0.053    0.000     +0.052    0        0         120,802   1,758,440
+r16   sign-off after ECO      +0.053    0.000     +0.052    0        0         120,802   1,758,440
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

@@ -13,9 +13,9 @@ fill pattern are written over AXI4-Lite. The block has four clock domains
 (bclk, aclk, adc_clk, dclk), a scan shift mode on one test clock, eight SRAM
 macros and an L-shaped outline whose north-east notch is left to the ADC.
 
-![Routed layout, run r15d](runs/r15d-layout.png)
+![Routed layout, run r16](runs/r16-layout.png)
 
-The picture is run r15d's final database: cells coloured by unit (fit engine
+The picture is run r16's final database: cells coloured by unit (fit engine
 red, context table orange, detector green, divider purple, estimator brown,
 sample input pink, registers cyan, result FIFO olive), clock-tree buffers
 black, other gates grey, macros hatched. The five context_state strips face
@@ -34,11 +34,11 @@ named below unless a run is named.
 | Injection veto latency, sample register to veto | at most 11 bclk cycles | 10.00 worst over all runs | bench, adc_phase |
 | Result latency, window close to last record word | at most 2 turns | 1.45 worst over all runs | bench, config |
 | Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -1.355 ns (missed), on wire estimates calibrated to extraction; r10's -0.051 ns was read with estimates 0.6 to 1.2 ns too fast | run r13 |
-| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup +0.053 ns at slow in func (shift +22.568), hold met in both modes at every corner (worst +0.052 ns, fast), sign-off on extracted parasitics | run r15d |
-| Hold cells, all corners and modes | under 8% of cell area | 0.59% (636 cells, 10,342 um2), table in doc/integration.rst | run r15d |
-| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | skew at most 0.485 ns (bclk at slow), insertion at most 2.180 ns in both modes at every corner (bclk 2.088 ns in func and 2.106 ns in shift at slow), extracted | run r15d |
-| SRAM clock ahead of its flip-flops, slow corner | 0.2 to 0.4 ns | 0.231 to 0.344 ns | run r15d |
-| Static IR drop per rail | 3% | 0.120% (1.44 mV) in sign-off, supplies fed over their TopMetal1 pins | run r15d |
+| Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup +0.053 ns at slow in func (shift +22.568), hold met in both modes at every corner (worst +0.052 ns, fast), sign-off on extracted parasitics | run r16 |
+| Hold cells, all corners and modes | under 8% of cell area | 0.59% (636 cells, 10,342 um2), table in doc/integration.rst | run r16 |
+| Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | skew at most 0.485 ns (bclk at slow), insertion at most 2.180 ns in both modes at every corner (bclk 2.088 ns in func and 2.106 ns in shift at slow), extracted | run r16 |
+| SRAM clock ahead of its flip-flops, slow corner | 0.2 to 0.4 ns | 0.231 to 0.344 ns | run r16 |
+| Static IR drop per rail | 3% | 0.120% (1.44 mV) in sign-off, supplies fed over their TopMetal1 pins | run r16 |
 | Synthesized size | planned 31,000 instances, ceiling 93,000 | 86,018 cells at 32 contexts | commit eee22d3 |
 
 The size is 2.8 times the plan. No context count in the accepted range comes
@@ -47,16 +47,13 @@ table gives the measured size of each unit.
 
 ## Status
 
-Run r15d gave **SIGNOFF PASS** at `ipm`, with every check passing and
+Run r16 gave **SIGNOFF PASS** at `ipm`, with every check passing and
 nothing pending, and the project's own scripts pass on the same database.
-Its stages up to the route ran from `make` at commit `c42a47d`, the ECO
-stage's rounds and route step from `make` at commit `d985f63`, and the
-ECO's last antenna step (commit `186e92f`), the stage's reports, `make
-finish`, `signoff run --record` and the project's own scripts by hand on
-that database, as the r15 record lists. One `make signoff` from a clean
-checkout of the landed commit has not been run, so the result has not
-been rebuilt from committed files alone. Release 1.0 (commit
-`a92f74b`, tag `v1.0`) is the older run r13.
+r16 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit `918b1ce` with an empty build folder, with no step by hand (4 hours
+17 minutes on this machine). Its final database equals that of the earlier
+run r15d byte for byte. Release 1.0 (commit `a92f74b`, tag `v1.0`) is the
+older run r13.
 
 The RTL is frozen at commit `74158c1`. Its synthesized cell area fixes the
 outline: a bounding box of 2,177.28 x 2,177.28 um with a notch of
@@ -74,7 +71,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, the flow through placement
   on the L floorplan, `signoff run --early` on the placed database and the
   floorplan and scan rule check, all in CI.
-- Sign-off of run r15d passed every check: electrical (slew,
+- Sign-off of run r16 passed every check: electrical (slew,
   capacitance, fanout and a buffer at every switching port), slack, clocks,
   routing, antenna, DRC (the kit's decks, no waiver), LVS, lock, design,
   size, bench, placement, structure, grid, crossings, coverage,
@@ -85,9 +82,11 @@ Closed:
   offsets in both modes at three corners), hold-cell area, TopMetal2,
   floorplan rules, four-state reset, scan shift through all eight chains
   and every hand-off view read-back.
-- `make signoff` ran to its end on run r15 (the ECO of commit `33c61ce`)
-  with no step by hand, and gave SIGNOFF OPEN on one setup endpoint
-  (-0.089 ns).
+- `make signoff` rebuilds the signed-off database from committed files
+  alone: run r16, from a clean checkout of commit `918b1ce`, gave the
+  same databases as r15 and r15d byte for byte at every stage compared
+  (floorplan, scan, grid, placement, stitching, tree, route, ECO and
+  final), at the pinned thread counts.
 - The clock trees are built from a trunk for the L with the tree below each
   tap cut by sink count, so no clock net passes the fanout limit of 8, and
   every SRAM clock has an early line of its own.
@@ -101,10 +100,15 @@ Closed:
   doc/integration.rst.
 
 Open:
-- The signed-off database r15d was made partly by hand (see Status). A
-  whole `make signoff` from a clean checkout of the landed commit, which
-  runs the ECO stage with its last antenna step in one go, has not been
-  run.
+- The setup target after placement (-0.40 ns) is missed at -1.355 ns on
+  the wire estimates calibrated to extraction (see the table); the routed
+  design meets setup after the route stage's repairs and the ECO.
+- `test_mode` reaches the four root muxes' select pins with a 0.70 to
+  1.09 ns transition at slow, and the muxes' late output slew is 0.104 to
+  0.120 ns against an early 0.087 to 0.098 ns (read on r15d's database,
+  which r16's equals; see r16's record). On r14 this widened the reference arrivals by about 5 ps a
+  side; on r16 the spread was not measured. Every clock target is met
+  with it; a buffer beside the muxes needs a new run through the tree.
 - The design is flat, so no timing script across levels is needed.
 
 ## Hand-off views
