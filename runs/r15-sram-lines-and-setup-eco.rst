@@ -297,7 +297,8 @@ Next
 
 * ``make signoff`` from a clean checkout of the landed commit, which runs
   the ECO stage with its last antenna step in one go and rebuilds r15d's
-  result from committed files alone.
+  result from committed files alone. This was run r16, which gave the
+  same final database and SIGNOFF PASS (see its record).
 * The early and late slews at the root muxes. Traced on r14's func slow
   view, the late slew at the bclk root mux output comes from its select
   arc (``test_mode``, held at 0 but with a 0.8 to 1.0 ns transition), and
