@@ -15,9 +15,13 @@ of the back end. The corners are the kit's slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit characterises its SRAM
 macros at -55 C for the fast corner, and the block's fast views use those
 models. Every generated file names the database and the run that it comes
-from. The figures in these notes are from run r10, except the clock
-insertion and the hold cells, which are from run r16 (whose database
-equals r15d's). The pins are placed by the same script in both runs.
+from.
+
+These notes describe release 1.1, the design of commit ``918b1ce`` that
+run r16 signed off (*Releases*, section 2). The clock insertion, the hold
+cells and the chains are r16's. The other figures, which sign-off does not
+record, were read from the views of run r17, a second clean build of the
+same commit whose checked figures equal r16's (*Releases*, section 2.1).
 
 ============================== ==================================================================
 File                           Contents
@@ -76,10 +80,11 @@ Liberty           OpenSTA        The model linked in a netlist of one instance w
                                  model
 ================= ============== ===============================================================
 
-In run r10 every check passed. In each view the paths between registers and
+In run r17 every check passed. In each view the paths between registers and
 macros timed from the netlist and SPEF exactly as on the database, for
-example -1.890 ns of setup and -0.633 ns of hold slack in ``func`` at the
-slow corner.
+example +0.053 ns of setup and +0.057 ns of hold slack in ``func`` at the
+slow corner, and all 466 port slacks of each view moved as section 3.2
+predicts, within 0.1 ps.
 
 1.2 Timing models
 -----------------
@@ -103,15 +108,20 @@ positive figure is optimistic). The chip must keep this margin at the
 block's inputs or time the block flat. The reset inputs are left out, since
 the flat netlist bounds them with ``set_max_delay`` (section 8).
 
-======= ======== ============================ ============================ ======================================
-Mode    Corner   Inputs, setup / hold (ns)    Outputs, setup / hold (ns)   Largest at
-======= ======== ============================ ============================ ======================================
-func    slow     +0.355 / +0.221              -0.092 / +0.109              ``s_axi_awvalid``, ``scan_in[1]``
-func    typical  +0.215 / +0.143              -0.062 / +0.067              ``s_axi_awvalid``, ``scan_in[1]``
-func    fast     +0.135 / +0.098              -0.041 / +0.045              ``s_axi_awvalid``, ``scan_in[1]``
-shift   slow     +0.333 / +0.306              +0.032 / +0.052              ``s_axi_awvalid``, ``sample_data[66]``
-shift   fast     +0.144 / +0.118              -0.030 / +0.035              ``s_axi_awvalid``, ``sample_data[66]``
-======= ======== ============================ ============================ ======================================
+======= ======== ============================ ============================
+Mode    Corner   Inputs, setup / hold (ns)    Outputs, setup / hold (ns)
+======= ======== ============================ ============================
+func    slow     +0.332 / +0.165              -0.105 / +0.259
+func    typical  +0.203 / +0.104              -0.067 / +0.147
+func    fast     +0.131 / +0.070              -0.042 / +0.089
+shift   slow     +0.352 / +0.223              -0.096 / +0.252
+shift   fast     +0.143 / +0.093              -0.041 / +0.088
+======= ======== ============================ ============================
+
+The largest figures are at ``s_axi_wvalid`` (input setup),
+``sample_data[52]`` in ``func`` and ``sample_data[48]`` in ``shift``
+(input hold), ``s_axi_rdata[10]`` (output setup) and ``s_axi_arready``
+(output hold), in every view of run r17.
 
 2. Clocks at the ports
 ======================
@@ -212,21 +222,22 @@ each budget a reference register whose clock arrives at that mean. The
 standalone SDC of each view gives the same budgets as numbers against the
 clock at its port: an input delay is the budget plus the mean arrival, and
 an output delay the budget less the mean arrival, with aclk's source latency
-left out of the mean. The mean arrivals of run r10 are listed below.
+left out of the mean. The mean arrivals of run r17, as each view's SDC
+gives them, are listed below.
 
 ========== =========== ============== ============ ============= ============
 Clock      func slow   func typical   func fast    shift slow    shift fast
 ========== =========== ============== ============ ============= ============
-bclk       2.599 ns    1.642 ns       1.098 ns
-aclk       1.255 ns    0.785 ns       0.520 ns
-adc_clk    1.194 ns    0.741 ns       0.487 ns
-dclk       1.065 ns    0.658 ns       0.427 ns
-scan_clk                                           2.844 ns      1.190 ns
+bclk       1.9388 ns   1.2464 ns      0.8542 ns
+aclk       1.1900 ns   0.7700 ns      0.5346 ns
+adc_clk    1.1233 ns   0.7130 ns      0.4801 ns
+dclk       0.8455 ns   0.5325 ns      0.3558 ns
+scan_clk                                           1.9608 ns     0.8638 ns
 ========== =========== ============== ============ ============= ============
 
 For example, at the slow corner ``turn_marker`` must be valid 4.4 ns after
-bclk reaches the block's registers, which is 6.999 ns after the bclk edge at
-the block's pin.
+bclk reaches the block's registers, which is 6.3388 ns after the bclk edge
+at the block's pin.
 
 The numbers time the ports slightly differently from the committed SDC. With
 a reference register, OpenSTA takes that register's late clock arrival for
@@ -237,18 +248,29 @@ that arrival from the mean, and an output's slack falls by as much and, on
 aclk, by the 0.40 ns range of the source latency as well. The distance is
 near 5% of the mean arrival of the clock. It differs by a few picoseconds,
 because the early and late slews along the tree differ and the reference
-register only lies near the mean. In run r10 the standalone SDC shows AXI
-outputs short of hold where the committed SDC shows none, as listed below.
-The 14 AXI inputs that miss hold in ``func`` at the fast corner (worst
--0.139 ns on ``s_axi_awaddr[2]``) miss it with both.
+register only lies near the mean. The select transition at the root muxes
+adds about 10 ps to the late arrival of every reference register (*Releases*,
+section 2.3). In run r17 the standalone SDC shows AXI outputs short of hold
+where the committed SDC shows none, as listed below: the capture edge of an
+output against the numbers no longer shares aclk's source latency with its
+launch, so its hold slack falls by the 0.40 ns range as well. No input
+misses hold with either SDC, and no port misses setup.
 
 ====== ======== ================= ===================================
 Mode   Corner   Outputs short     Worst hold slack
 ====== ======== ================= ===================================
-func   typical  10                -0.101 ns, ``s_axi_rdata[11]``
-func   fast     38                -0.234 ns, ``s_axi_rdata[11]``
-shift  fast     4                 -0.033 ns, ``s_axi_rdata[11]``
+func   slow     0                 none short
+func   typical  2                 -0.049 ns, ``s_axi_arready``
+func   fast     38                -0.204 ns, ``s_axi_arready``
+shift  slow     0                 none short
+shift  fast     0                 none short
 ====== ======== ================= ===================================
+
+The 38 outputs at the fast corner are every timed AXI output except
+``s_axi_rdata[15]`` (+0.038 ns); ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
+are constant and have no timed path. The chip
+meets them by timing the AXI outputs against aclk with its source latency,
+as the committed SDC does, or by keeping 0.21 ns of hold margin there.
 
 4. Sample timing against turn_marker
 ====================================
@@ -277,13 +299,15 @@ stacked vias at every crossing. The core has no Metal5 straps.
 The SRAMs have their own Metal5 grids over their Metal4 supply pins, joined to
 the TopMetal1 straps. The notch carries no straps.
 
-The straps of run r10 are listed below. Those east of x = 1088.64 um end
+The straps of run r17 are listed below. Those east of x = 1088.64 um end
 below the notch, and those west of it run the full height of the west arm.
+VDD has a 15th strap in the east arm at x = 2124.14 um, beside the east
+edge, so its pitch there is uneven.
 
 === ========= ========== ====== ============ =========== ========== ===============
 Net Layer     Width (um) Straps First x (um) Last x (um) Pitch (um) y (um)
 === ========= ========== ====== ============ =========== ========== ===============
-VDD TopMetal1 4.00       14     1117.48      2100.28     75.6       7.34 to 1087.00
+VDD TopMetal1 4.00       15     1117.48      2124.14     uneven     7.34 to 1087.00
 VDD TopMetal1 4.00       14     59.08        1041.88     75.6       7.34 to 2169.94
 VSS TopMetal1 4.00       14     1155.28      2138.08     75.6       6.93 to 1087.00
 VSS TopMetal1 4.00       15     21.28        1079.68     75.6       6.93 to 2170.35
@@ -351,7 +375,7 @@ scan port registers are kept on one clock arrival across the trees. In
 the internal resets directly and must be held high during shift, as
 *Resets*, section 4 states.
 
-The chains of run r10, stitched by placement, are listed below. A pattern
+The chains of run r16, stitched by placement, are listed below. A pattern
 needs 2,031 shift cycles to fill the longest chain.
 
 ====== ========= ==================
@@ -400,7 +424,7 @@ The OVERLAP polygon of the abstract is the L, for placers that read it.
 
 Signal pins are 0.20 um by 0.72 um on Metal2 on the south edges and 0.72 um
 by 0.20 um on Metal3 on the west edges, on the signal tracks. The pins of
-run r10 are listed below in order along each edge, with the position of the
+run r17 are listed below in order along each edge, with the position of the
 pin's centre along its edge (x on the south edges, y on the west edges).
 A bus is listed from its lowest position, and its bits rise with the
 position. The notch's south edge lies at y = 1088.64 um and its west edge at
@@ -481,7 +505,7 @@ off against.
 
 The eight SRAM macros are internal and have no pin at the block's boundary.
 Their BIST inputs are held low and their ``A_DLY`` and ``B_DLY`` inputs high,
-as the macro datasheet requires, each by a tie cell. The ties of run r10,
+as the macro datasheet requires, each by a tie cell. The ties of run r17,
 read from the final database, are listed below.
 
 =========================================== =============================== ============= =============

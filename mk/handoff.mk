@@ -68,3 +68,17 @@ handoff:
 	grep -h '^timing_model_check .*largest' $(HANDOFF_DIR)/work/check_timing_model_*.log; \
 	cat $(HANDOFF_DIR)/hold_cells.rst; \
 	echo "make handoff: views of $(HANDOFF_RUN) in $(HANDOFF_DIR), every read-back passed"
+
+# The arrival spread at the reference registers with and without an ideal
+# transition on the root muxes' select pins, at slow in both modes, read from
+# the final database and the views of 'make handoff' (scripts/select_slew.tcl).
+# A measurement: it fails only when it can't take its figures.
+.PHONY: select-slew
+select-slew:
+	@set -e; for mode in func shift; do \
+	  DATABASE=$(BACKEND_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) SELECT_MODE=$$mode SELECT_CORNER=slow \
+	    SELECT_OUT=$(BUILD)/select_slew_$${mode}_slow.txt $(HANDOFF_OPENROAD) scripts/select_slew.tcl \
+	    > $(BUILD)/select_slew_$${mode}_slow.log 2>&1 \
+	    || { tail -5 $(BUILD)/select_slew_$${mode}_slow.log; echo "select-slew: $$mode failed"; exit 1; }; \
+	  cat $(BUILD)/select_slew_$${mode}_slow.txt; echo; \
+	done

@@ -24,7 +24,9 @@ r14a is r14's placement with the old tree, stopped in its route stage.
 r15c is r15's route with the later ECO, whose sign-off failed antenna on
 one net and was stopped in DRC, and r15d is r15c with the ECO's last
 antenna step. r16 is one ``make signoff`` from a clean checkout of the
-commit that recorded r15d, with the same final database as r15d.
+commit that recorded r15d, with the same final database as r15d. r17 is a
+second such build of the same commit, for the checksums of release 1.1's
+views; its figures are r16's.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -48,6 +50,7 @@ r15   sign-off after ECO      -0.089    -0.089    +0.044    0        0         1
 r15c  sign-off, stopped       +0.053    0.000     +0.052    0        0         --        --
 r15d  sign-off after ECO      +0.053    0.000     +0.052    0        0         120,802   1,758,440
 r16   sign-off after ECO      +0.053    0.000     +0.052    0        0         120,802   1,758,440
+r17   rebuild of r16          +0.053    0.000     +0.052    0        0         --        1,758,440
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

@@ -1,0 +1,211 @@
+.. ============================================================================
+.. releases.rst : releases of the ipm block for chip integration
+.. ============================================================================
+
+============================================
+Veneer-IPM Injection Phase Monitor: Releases
+============================================
+
+1. Releases
+===========
+
+A release is a commit of this repository whose files build the block, and
+the implementation run that built it and took it through sign-off. A
+release is named by its commit; the repository carries no tags. The run
+records are in ``runs/`` under the run's name.
+
+======= =========== ====== ======================= ==========================================
+Release Commit      Run    Verdict                 Use
+======= =========== ====== ======================= ==========================================
+1.1     ``918b1ce`` r16    SIGNOFF PASS at ``ipm`` The release for chip integration
+1.0     ``a92f74b`` r13    SIGNOFF FAIL            Not signed off; superseded by 1.1, do not
+                                                   integrate its views
+======= =========== ====== ======================= ==========================================
+
+A later commit than a release's may change documents, records and scripts
+that measure, but a release's design is what its own commit builds.
+
+2. Release 1.1
+==============
+
+2.1 Build
+---------
+
+Release 1.1 is the design of commit ``918b1ce`` as run r16 signed it off.
+r16 was one command in a clean checkout of that commit, with an empty
+build folder and the locked limits in ``signoff/``::
+
+   git checkout 918b1ce
+   make signoff SIGNOFF_FLAGS=--record
+
+It ran synthesis, the back end through the post-route ECO, the GDS,
+``signoff run`` at ``ipm`` in both modes at all three corners, ``make
+handoff`` and the project's own scripts, with the pinned thread counts
+(8, 12 for the route stage and 6 for the ECO). The threads are part of
+the build: at other counts the router and the repairs take other paths
+and the database differs.
+
+The command took 4 hours 17 minutes in r16 on a machine of 15 cores.
+Run r17, a second clean build of the same commit on the same machine for
+these notes, took 4 hours 58 minutes to the final database alone (route
+stage 150 minutes against 88, ECO 105 against 71),, and its sign-off and
+the project's scripts followed (run r17's record). The route stage, the ECO and the kit's
+DRC deck take most of the time, and they slow down on a slower or busier
+machine: a clean run can take about six hours, which is a whole working
+session. ``make handoff`` alone rebuilds the views from a final database
+in about 20 minutes.
+
+Run r16's final database equals that of the earlier run r15d byte for byte
+at every stage compared. r16's files were not kept, so r17's could not be
+compared with them byte for byte. What was compared: the post-route ECO's
+table of slacks before and after in both modes at every corner equals
+r16's to the picosecond, its route step and antenna turns are r16's, the
+layout picture of r17's final database equals r16's byte for byte, and
+the views' timing of it gives sign-off's recorded setup and hold slack
+(+0.0534 and +0.0516 ns). r17's final database (``final.odb``) has the SHA-256
+``4384da83806eed44a98b7a5e91873ae5e2a0b3f613dc42a371bee51b14b539b0``,
+which every standalone SDC below also names.
+
+2.2 Verdict and figures
+-----------------------
+
+``signoff run`` gave **SIGNOFF PASS** at ``ipm`` in r16, with every check
+passing, nothing pending and no waiver, and the project's own scripts
+passed on the same database. The figures below are r16's, from sign-off's
+record (``runs/signoff.csv``) and the project's scripts.
+
+============================================ ========================= ==============================
+Figure                                       Limit                     Run r16
+============================================ ========================= ==============================
+Setup slack, slow corner, ``func``           0 ns or better            +0.053 ns (``shift`` +22.568)
+Hold slack, worst over modes and corners     0 ns or better            +0.052 ns (fast)
+Hold cells, all corners and modes            under 8% of cell area     636 cells, 0.59%
+Clock skew in a domain                       at most 0.6 ns            0.485 ns (bclk, slow)
+Clock insertion delay                        at most 2.7 ns            2.180 ns (adc_clk in
+                                                                       ``shift``, slow); bclk 2.088
+                                                                       ns in ``func``
+SRAM clock ahead of its flip-flops, slow     0.2 to 0.4 ns             0.231 to 0.344 ns
+Static IR drop per rail                      3%                        0.120% (1.44 mV)
+Slew, capacitance, fanout                    kit and sign-off limits   no violation
+DRC (the kit's decks), antenna, LVS          clean                     clean, no waiver
+Power, func, typical                                                   159.44 mW
+Cell area                                                              1,758,440 um2
+Synthesized cells                            ceiling 93,000            86,069 (sign-off's count)
+============================================ ========================= ==============================
+
+The figures of the testbench and the other targets are in the README's
+table of targets and results.
+
+2.3 Open
+--------
+
+These items stay open in release 1.1. None fails a sign-off check.
+
+* The setup target after placement (-0.40 ns) is missed at -1.355 ns on
+  the wire estimates calibrated to extraction. The routed design meets
+  setup after the route stage's repairs and the post-route ECO.
+* ``test_mode`` reaches the select pins of the four root clock muxes with
+  a rising transition of 0.870 to 1.089 ns at the slow corner. The late slew at the
+  mux outputs follows it, so the early and late clock arrivals lie further
+  apart than the derates alone give. Measured on run r17's final database
+  at slow in both modes (``make select-slew``), the select transition
+  moves the late clock arrival at each domain's reference register by 9.3
+  to 10.9 ps and the early one by 0.1 to 0.2 ps, so their spread is 9.1 to
+  10.7 ps wider: bclk 10.4, aclk 9.4, adc_clk 10.7 and dclk 9.1 ps, the
+  same in both modes. Port budgets and paths between trees carry it. Every
+  clock target is met with it. The fix is a buffer on ``test_mode`` beside
+  the muxes, in the next run through the clock tree stage; run r17's
+  record gives the measurement.
+* Two RTL mutants survive the testbench, as *Test Plan* lists them.
+
+2.4 Hand-off views
+------------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database, and ``make signoff`` runs it after sign-off; *Integration Notes*,
+section 1 describes each view and its read-back. The standalone SDC
+files and the two tables name the run they belong to, by default
+``commit-`` and the commit that built it; to rebuild release 1.1's views from a later commit with the same
+flow, set ``HANDOFF_RUN=commit-918b1ce``.
+
+The views of run r17 have the SHA-256 below, as ``scripts/view_checksums.py``
+printed them from r17's hand-off folder (a generated table, pasted here
+from that script's output).
+
+======================== ================================================================ =========
+View                     SHA-256                                                          Bytes
+======================== ================================================================ =========
+``ipm.gds``              54e3499b830401be14801e6155cd4b90e507afeac5ce71531c6f597c165d61c7 138315262
+``ipm.lef``              6f929376f0ac0cd34cb0659767cb817ea224bb6a68091b85538be4620542f086 62291
+``ipm_func_slow.lib``    a50e8b505d4695db7880f6251ead450b76236badd794bb571193aef73d9fe4d2 177148
+``ipm_func_typical.lib`` cfed02b48097dc573329b370e8bb57b146e8b35597a6d59ff47197459c1eb7d8 177150
+``ipm_func_fast.lib``    536ca666176ce522823fea91d34021a3350bf9f80889635aefc94a4e131220e6 177147
+``ipm_shift_slow.lib``   05bc6b7460afe16c25f07619b447e1d354df920a35449a861e1a7bbc3bac498c 176702
+``ipm_shift_fast.lib``   7aace9678c9f951a13b9372493bbc633fb15e20257d0d1eef5d9e29b3c5b730f 176700
+``ipm.v``                ca411663b1c4eb2117ab20769205b7bf3e2f1e142a3a6775eeac99606abd2e52 14739345
+``ipm_pg.v``             fde0fb465cbfcf329ab30a3abae7e3ebfb55249b800225ba8021f0f99131a493 18363919
+``ipm_slow.spef``        d308f4af3c2aacd837ac0bfc0342fdeeb65b12fcf9993f025298fd897eae089e 131430505
+``ipm_typical.spef``     cd5eda06e791b7d5d562000c6d0741eb7f9f9125a39cf509e7dd0c7360811302 131430504
+``ipm_fast.spef``        f13b6835a8f9ed2fec8bb7f4e319652ef430d9779857f02a0b173fc84174c06f 131430505
+``ipm_func_slow.sdc``    4db14fd292787b1b68295e83d37aae7231eb804bc87bc4ca06faf666c10b57ee 273113
+``ipm_func_typical.sdc`` 093ee79c385e9e3dd2198a53c414f64aedf4eca2ee3b5d2a8eefef8d48617fd5 273122
+``ipm_func_fast.sdc``    536e56d85666cb7dcb4e50582aeac78f004c03036224ac7a4ed53eea27032597 273113
+``ipm_shift_slow.sdc``   f0964ea8b6add36471c223be7803f13180484ccf7754f803e0631b7b74aa72a8 78630
+``ipm_shift_fast.sdc``   31f1796279d9a07480444a5e7984a60f63787b3d419eb3f3f699047f9626b684 78630
+``hold_cells.rst``       d5020f770e3bc191fcb9d5495f71351aab61d07fc9f3e31e7fb693be3cf90552 1468
+``pins.rst``             1810f60828c791c390957b24eb45b673260047271315d655ea65209bda0d8d4e 5301
+======================== ================================================================ =========
+
+``make handoff`` ran twice on r17's final database, into two folders of
+its own, and the script compared the two:
+
+* Every Liberty model, the LEF, both netlists, every standalone SDC and
+  both tables were equal byte for byte.
+* The three SPEF files differ in their ``*DATE`` line, which OpenROAD
+  writes at extraction, and were equal without it.
+* The GDS is a copy of the final database's stream, so both folders hold
+  the same file. A new build streams it again, and KLayout writes the
+  time into the library header and into each cell's record, so its bytes
+  differ between builds in those dates; the content hash below leaves
+  them out.
+
+For the GDS and the SPEF the script also hashes the content with the
+dates taken out (the 24 date bytes of every BGNLIB and BGNSTR record set
+to zero, the ``*DATE`` line left out)::
+
+   ipm.gds without dates: 477e45fca3302a437daa4db7df67f8d5fe6b58cadb3d272ca475922e3a4696d8
+   ipm_slow.spef without dates: 1c2781e7b73227251b2f05849b5b67e8a82d73b71a3a37d281b4b09a3c94e520
+   ipm_typical.spef without dates: d5ad5aa98e05b7b3698cbe0a4e072235df547b937de32adf5f0a79fddd3f8870
+   ipm_fast.spef without dates: 0f61802334754b6874375d2cda89aecb5f45fe146caf5ed498d1eafeae9f9497
+
+The standalone SDC files name the run (``commit-918b1ce``) and the
+SHA-256 of the final database that they were written from. Built from a
+later commit with the same flow, the run name in the SDC files and the
+two tables changes unless ``HANDOFF_RUN`` is set as above. Another thread count or another version of the
+tools gives another database and other views.
+
+3. Release 1.0
+==============
+
+Release 1.0 is commit ``a92f74b``, run r13. It is **not signed off**: its
+``signoff run`` gave SIGNOFF FAIL with 22 checks passing, and its views
+must not be taken for signed-off ones. Routing, antenna, DRC and LVS
+passed. The misses were:
+
+* Setup -0.440 ns at slow in ``func`` on 39 endpoints (TNS -5.50 ns), on
+  the read path of one context-state SRAM; hold -0.354, -0.319 and
+  -0.285 ns at slow, typical and fast in both modes, at the write-data
+  inputs of two context-state SRAMs.
+* Electrical: 28 pins over the slew limit and 17 over the capacitance
+  limit, all SRAM pins of the context-state stack.
+* Clock slew of 185 ps against 150 ps at the typical corner on two
+  flip-flops.
+* The project's clock-tree script failed: bclk skew 1.144 ns at slow
+  (limit 0.6 ns), bclk insertion 3.139 ns in ``func`` and 3.400 ns in
+  ``shift`` at slow (limit 2.7 ns), and four context-state SRAM clocks and
+  the result FIFO's write clock landing -0.134 to 0.159 ns ahead of their
+  flip-flops instead of 0.2 to 0.4 ns.
+
+Its hold cells took 0.70% of cell area (758 cells), and the other scripts
+passed. The checksums of its views were not recorded. Run r13's record
+gives its figures.

@@ -47,13 +47,19 @@ table gives the measured size of each unit.
 
 ## Status
 
-Run r16 gave **SIGNOFF PASS** at `ipm`, with every check passing and
-nothing pending, and the project's own scripts pass on the same database.
-r16 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit `918b1ce` with an empty build folder, with no step by hand (4 hours
-17 minutes on this machine). Its final database equals that of the earlier
-run r15d byte for byte. Release 1.0 (commit `a92f74b`, tag `v1.0`) is the
-older run r13.
+Release 1.1 is the design of commit `918b1ce`, signed off by run r16: it
+gave **SIGNOFF PASS** at `ipm`, with every check passing and nothing
+pending, and the project's own scripts pass on the same database. r16 is
+one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
+commit with an empty build folder, with no step by hand. It took 4 hours
+17 minutes on the machine of run r16 (15 cores); on a slower or busier
+machine a clean run can take about six hours. Its final database equals
+that of the earlier run r15d byte for byte. The release notes
+(*Releases*, among the documents in doc/) list each release with its
+commit, run, verdict, figures, open items and the checksums of its
+hand-off views. Release 1.0 (commit `a92f74b`, run r13)
+is not signed off: its sign-off failed on setup, hold, electrical and the
+clock trees.
 
 The RTL is frozen at commit `74158c1`. Its synthesized cell area fixes the
 outline: a bounding box of 2,177.28 x 2,177.28 um with a notch of
@@ -103,12 +109,14 @@ Open:
 - The setup target after placement (-0.40 ns) is missed at -1.355 ns on
   the wire estimates calibrated to extraction (see the table); the routed
   design meets setup after the route stage's repairs and the ECO.
-- `test_mode` reaches the four root muxes' select pins with a 0.70 to
-  1.09 ns transition at slow, and the muxes' late output slew is 0.104 to
-  0.120 ns against an early 0.087 to 0.098 ns (read on r15d's database,
-  which r16's equals; see r16's record). On r14 this widened the reference arrivals by about 5 ps a
-  side; on r16 the spread was not measured. Every clock target is met
-  with it; a buffer beside the muxes needs a new run through the tree.
+- `test_mode` reaches the four root muxes' select pins with a rising
+  transition of 0.870 to 1.089 ns at slow, and the muxes' late output slew
+  is 0.104 to 0.120 ns against an early 0.087 to 0.098 ns. Measured on
+  run r17's final database (`make select-slew`, release 1.1's design), it
+  moves the late clock arrival at each domain's reference register by 9.3
+  to 10.9 ps, widening the early-to-late spread by 9.1 to 10.7 ps in both
+  modes. Every clock target is met with it; a buffer beside the muxes
+  needs a new run through the tree (*Releases*, section 2.3).
 - The design is flat, so no timing script across levels is needed.
 
 ## Hand-off views
@@ -147,7 +155,8 @@ Other targets: `make lint`, `make bench` (the testbench without signoff),
 `make vectors` (the model's expected results), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
-`finish`, `eco`, `handoff`, and `make signoff` (`SIGNOFF_FLAGS=--record` renews
+`finish`, `eco`, `handoff`, `make select-slew` (the root muxes' select
+transition measured on the final database and its views), and `make signoff` (`SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv). The route stage restarts at detailed routing with
 `DETAILED_ROUTE_ONLY=1`, and `DETAILED_ROUTE_ITERATIONS` caps its passes.
 
@@ -163,7 +172,7 @@ runs/signoff.csv). The route stage restarts at detailed routing with
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | sign-off configuration, locked limits, open items |
-| doc/ | specification, interface, resets, fit engine, front end, test plan, design review, integration notes |
+| doc/ | specification, interface, resets, fit engine, front end, test plan, design review, integration notes, releases |
 | runs/ | table and records of the implementation runs |
 
 Figures in this file come from the runs named in the table, recorded in runs/.
