@@ -42,18 +42,20 @@ It ran synthesis, the back end through the post-route ECO, the GDS,
 ``signoff run`` at ``ipm`` in both modes at all three corners, ``make
 handoff`` and the project's own scripts, with the pinned thread counts
 (8, 12 for the route stage and 6 for the ECO). The threads are part of
-the build: at other counts the router and the repairs take other paths
-and the database differs.
+the build: the router and the repairs are repeatable at a fixed thread
+count, and at another count the database can differ.
 
-The command took 4 hours 17 minutes in r16 on a machine of 15 cores.
-Run r17, a second clean build of the same commit on the same machine for
-these notes, took 4 hours 58 minutes to the final database alone (route
-stage 150 minutes against 88, ECO 105 against 71),, and its sign-off and
-the project's scripts followed (run r17's record). The route stage, the ECO and the kit's
-DRC deck take most of the time, and they slow down on a slower or busier
-machine: a clean run can take about six hours, which is a whole working
-session. ``make handoff`` alone rebuilds the views from a final database
-in about 20 minutes.
+The command took 4 hours 17 minutes in r16 on a machine of 15 cores. Run
+r17, a second clean build of the same commit for these notes, on a
+machine of 15 cores (whether the same one was not checked), took 4 hours
+58 minutes to the final database alone (route stage 150 minutes against
+88, ECO 105 against 71); its sign-off and the project's scripts followed
+on a machine busy with other runs (6 hours 41 minutes in all, see run
+r17's record). The route stage, the ECO and the kit's DRC deck take most
+of the time, and they slow down on a slower or busier machine: a clean
+run can take about six hours, which is a whole working session. ``make
+handoff`` alone rebuilds the views from a final database in about 20
+minutes.
 
 Run r16's final database equals that of the earlier run r15d byte for byte
 at every stage compared. r16's files were not kept, so r17's could not be
@@ -156,8 +158,9 @@ View                     SHA-256                                                
 ``pins.rst``             1810f60828c791c390957b24eb45b673260047271315d655ea65209bda0d8d4e 5301
 ======================== ================================================================ =========
 
-``make handoff`` ran twice on r17's final database, into two folders of
-its own, and the script compared the two:
+``make handoff`` ran three times on r17's final database, once in ``make
+signoff`` and twice beside it into folders of its own, and the script
+compared the first of these with the other two, with the same result:
 
 * Every Liberty model, the LEF, both netlists, every standalone SDC and
   both tables were equal byte for byte.

@@ -22,13 +22,15 @@ Nothing was done by hand. Beside it, once the final database was written,
 Stages
 ======
 
-Times are from the files' modification times and the log. The machine was
-the same as r16's, with nothing else running until the final database.
+Times are from the files' modification times and the log. The machine has
+15 cores, as r16's had; whether it is the same machine was not checked.
+Nothing else ran on it until the final database but short timing
+sessions.
 
 ================ ========== ===========================================
 Stage            Minutes    Result
 ================ ========== ===========================================
-synthesis to     43         as r16
+synthesis to     43         as r16 (33 minutes there)
 the tree stage
 route stage      150        0 router violations; antenna turns 260, 25,
                             5, 2 nets, as r16 (88 minutes there)
@@ -37,15 +39,25 @@ post-route ECO   105        the stage's table equal to r16's to the
                             nets 6 to 1 in two turns, then 1 to 0
 finish           1          GDS written at 09:16, 4 hours 58 minutes
                             after the start
-sign-off         --         every check but DRC passed by 09:43; DRC
-                            still running when this record was first
-                            committed
+sign-off         61         SIGNOFF PASS ipm: 29 passed; not
+                            applicable: frozen, rebuilt, levels,
+                            faults, record; DRC 3,596 s (2,450 in r16)
+own scripts      42         all pass, with r16's figures: floorplan
+                            rules; clock trees in both modes at three
+                            corners (bclk skew 0.485, 0.351, 0.264 ns;
+                            bclk insertion 2.088 ns in func and 2.106 ns
+                            in shift at slow); hold cells 636, 0.588%;
+                            no TopMetal2; four-state reset; every
+                            hand-off read-back; scan shift through 8
+                            chains, longest 2,031
 ================ ========== ===========================================
 
 The route stage took 150 minutes against r16's 88 on the same files and
 thread counts, and the ECO 105 against 71. The stage logs' figures are
-r16's. Why the same work took longer here was not found; nothing else
-ran on the machine but short timing sessions. A clean build can take
+r16's. Why the same work took longer here was not found. From the final database on, the two extra ``make handoff`` runs, a CI run
+and a ``signoff run --release`` ran beside sign-off and the scripts, so
+their times (61 and 42 minutes, the whole command 6 hours 41 minutes)
+are those of a busy machine. A clean build can take
 five to six hours.
 
 Same database as r16
@@ -61,6 +73,10 @@ them byte for byte. What was compared:
 * The layout picture of r17's final database, drawn by
   ``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``, equals
   ``runs/r16-layout.png`` byte for byte.
+* ``signoff run --record`` compared its 17 figures with
+  ``runs/signoff.csv`` and wrote them back: the committed file did not
+  change, so setup (0.053417 ns), hold (0.051566 ns), power, wire length,
+  cell area and the rest equal r16's to the digits recorded.
 * The hand-off views' own timing of the final database gives sign-off's
   recorded slack: setup +0.0534 ns at ``func`` slow and hold +0.0516 ns
   at ``func`` fast, against 0.053417 and 0.051566 ns in
@@ -69,10 +85,11 @@ them byte for byte. What was compared:
 Hand-off views
 ==============
 
-``make handoff`` ran twice beside the sign-off run, on r17's final
-database, into two folders of its own (about 21 minutes each, with
-sign-off running). Every read-back passed in both. ``python3
-scripts/view_checksums.py`` compared them: the Liberty models, the LEF,
+``make handoff`` ran three times on r17's final database: twice beside
+the sign-off run into two folders of its own (about 21 minutes each), and
+once in ``make signoff`` after it. Every read-back passed in all three.
+``python3 scripts/view_checksums.py`` compared the first with each of the
+other two: the Liberty models, the LEF,
 both netlists, the standalone SDC files and the hold-cell and pin tables
 were equal byte for byte; the three SPEF files differed in their
 ``*DATE`` line alone; the GDS is a copy of ``final.gds`` in both. The
