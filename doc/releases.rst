@@ -63,8 +63,8 @@ compared with them byte for byte. What was compared: the post-route ECO's
 table of slacks before and after in both modes at every corner equals
 r16's to the picosecond, its route step and antenna turns are r16's, the
 layout picture of r17's final database equals r16's byte for byte, and
-the views' timing of it gives sign-off's recorded setup and hold slack
-(+0.0534 and +0.0516 ns). r17's final database (``final.odb``) has the SHA-256
+r17's sign-off (SIGNOFF PASS, 29 checks) wrote back the 17 figures of
+``runs/signoff.csv`` unchanged. r17's final database (``final.odb``) has the SHA-256
 ``4384da83806eed44a98b7a5e91873ae5e2a0b3f613dc42a371bee51b14b539b0``,
 which every standalone SDC below also names.
 
@@ -73,7 +73,9 @@ which every standalone SDC below also names.
 
 ``signoff run`` gave **SIGNOFF PASS** at ``ipm`` in r16, with every check
 passing, nothing pending and no waiver, and the project's own scripts
-passed on the same database. The figures below are r16's, from sign-off's
+passed on the same database. On r17's rebuild of the same commit the
+release bars (``signoff run --release``, where nothing may be open) gave
+SIGNOFF PASS with 30 checks, the record included. The figures below are r16's, from sign-off's
 record (``runs/signoff.csv``) and the project's scripts.
 
 ============================================ ========================= ==============================
@@ -90,7 +92,7 @@ SRAM clock ahead of its flip-flops, slow     0.2 to 0.4 ns             0.231 to 
 Static IR drop per rail                      3%                        0.120% (1.44 mV)
 Slew, capacitance, fanout                    kit and sign-off limits   no violation
 DRC (the kit's decks), antenna, LVS          clean                     clean, no waiver
-Power, func, typical                                                   159.44 mW
+Power, func, typical, workload                                         159.44 mW
 Cell area                                                              1,758,440 um2
 Synthesized cells                            ceiling 93,000            86,069 (sign-off's count)
 ============================================ ========================= ==============================

@@ -57,7 +57,8 @@ thread counts, and the ECO 105 against 71. The stage logs' figures are
 r16's. Why the same work took longer here was not found. From the final database on, the two extra ``make handoff`` runs, a CI run
 and a ``signoff run --release`` ran beside sign-off and the scripts, so
 their times (61 and 42 minutes, the whole command 6 hours 41 minutes)
-are those of a busy machine. A clean build can take
+are those of a busy machine: DRC took 3,596 s in ``make signoff`` beside
+the two extra hand-off runs, and 1,589 s in the release run. A clean build can take
 five to six hours.
 
 Same database as r16
@@ -81,6 +82,18 @@ them byte for byte. What was compared:
   recorded slack: setup +0.0534 ns at ``func`` slow and hold +0.0516 ns
   at ``func`` fast, against 0.053417 and 0.051566 ns in
   ``runs/signoff.csv``.
+
+Release bars
+============
+
+After ``make signoff``'s own sign-off run, ``signoff run
+signoff/ipm.toml -D backend=build/backend --release --out
+build/signoff-release -j 4`` ran on the same database, beside the
+project's scripts: **SIGNOFF PASS ipm: 30 passed; not applicable: frozen,
+rebuilt, levels, faults**, in 44 minutes, with DRC in 1,589 s. The
+thirtieth check is the record, whose 19 items passed against
+``runs/signoff.csv``. The configuration lists no fault, so the release
+bars add no fault of the project's own.
 
 Hand-off views
 ==============

@@ -54,7 +54,9 @@ one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
 commit with an empty build folder, with no step by hand. It took 4 hours
 17 minutes on the machine of run r16 (15 cores); on a slower or busier
 machine a clean run can take about six hours. Its final database equals
-that of the earlier run r15d byte for byte. The release notes
+that of the earlier run r15d byte for byte. Run r17, a second clean build
+of the same commit, passed sign-off and the release bars (`signoff run
+--release`) with r16's figures, and gave the checksums of the views. The release notes
 (*Releases*, among the documents in doc/) list each release with its
 commit, run, verdict, figures, open items and the checksums of its
 hand-off views. Release 1.0 (commit `a92f74b`, run r13)
