@@ -97,3 +97,71 @@ S6   A dclk reset while words 0 and 1 of a     high       The write side restart
      to be read as the start of a record,                 word only if it is a record's first, and write) and run backpressure
      which shifts every later record                      commits records whole
 ==== ========================================= ========== ======================================== ============================
+
+3. Review of ECO 1
+==================
+
+ECO 1 (release 1.2) changes the register map and the veto path, so its
+request and then its implementation plan (*ECO 1*) were reviewed in the same
+way before the RTL patch was written. The request's review gave E1 to E5,
+whose fixes were written into the request. The plan's review gave F1 to F10.
+
+==== ========================================= ========== ======================================== ============================
+ID   Failing case                              Severity   Fix or reason                            Covered by
+==== ========================================= ========== ======================================== ============================
+E1   A patch of each changed register's whole  high       A select at each changed register's D    ECO record: cells added,
+     resynthesized fan-in cone takes in the               input, the existing logic kept. Goals    removed, moved and nets
+     context view's read mux and its hold                 from the edit list. Equivalence with the rerouted against the
+     cells, and misses a cells-added target               resynthesized patched RTL. Hold repaired goals, equivalence, hold per
+     several times over                                   again in every mode and corner           corner and mode
+E2   The time bound left the ECO stage less    medium     Own scripts beside each level's          Clean-checkout ``make
+     than the base's own post-route ECO                   sign-off, the ECO stage beside the       signoff`` time in the ECO's
+                                                          base's sign-off, bound from the          record
+                                                          measured critical path
+E3   LAST_INJECTION cleared by an aclk reset   medium     Cleared by a bclk reset and CTRL.CLEAR   Run last_injection (each
+     reads invalid beside CNT_INJECTIONS = 3              only, as the counters. A bclk register   reset alone and together,
+     and adds an aclk-to-bclk reset path                                                           CTRL.CLEAR)
+E4   VETO_MASK drops the late veto: after an   medium     The mask drops only the veto of          Run veto_controls (adc_clk
+     adc_clk reset every slot is late and                 detected injections and their running    reset with the mask set)
+     unvetoed                                             turns. *Interface*, section 5.6
+E5   VETO_FORCE taken straight from CTRL       low        The force acts once bclk logic is out of Run veto_controls (force set
+     raises the veto during the sweep after a             reset and the sweep has ended, whatever  through a bclk reset and its
+     bclk reset                                           ENABLE is                                sweep)
+F1   In unreachable states with the decode     high       The selects are qualified with the fill  ``equiv`` of ``ipm_eco1``
+     and fill bits both set, the base gives               state bits as the base netlist is        against the resynthesized
+     the fill branch priority, and a plain                (*ECO 1*, section 2.2)                   patched RTL
+     decode select fails equivalence on 26
+     registers
+F2   The nearest flip-flop mostly has its      high       The neighbour must sit on an ungated     ECO stage fails otherwise;
+     reset tied off or a gated clock, so a                tap of the domain and have the domain's  run last_injection on the
+     new register would survive its reset                 reset, traced to the reference root.     final netlist (gate
+                                                          Synchronizer stages are never taken      simulation)
+F3   The neighbour was chosen before the new   medium     The neighbour is chosen from the placed  ECO link table with each
+     flip-flop had a place, stretching a                  position, with a 250 um bound, and hold  distance, clock tree check on
+     clock leaf by about 1 mm                             is repaired on every endpoint            the ECO's database
+F4   New nets into LAST_INJECTION run up to    medium     Each hold round repairs slew,            Sign-off electrical and
+     2 mm on X1 drivers, over the capacitance             capacitance and fanout first, which      slack of ``ipm_eco1``
+     limit                                                buffers the long nets
+F5   Goals taken from the run being judged     medium     Goals set from the mapped patch before   ``goals`` of ``ipm_eco1``
+     cannot fail, and goals without repair                the first ECO run, with stated
+     and hold cells fail at once                          allowances (*ECO 1*, section 4)
+F6   The plan counted 30 changed D inputs      low        27: the veto, 24 read-data bits and      *ECO 1*, section 2.3
+     where there are 27                                   two response bits
+F7   ``sweep_busy`` is stored inverted, so     low        The patch takes the flip-flop's output   ``equiv`` and run
+     its flip-flop's output would force the               as the idle level                        veto_controls on the final
+     veto during the sweep                                                                         netlist
+F8   *Interface*, section 5.6 said a cleared   low        The text states the one edge rule        Run veto_controls (mask
+     mask acts from the slot's next pass, and                                                      changes at each edge of an
+     also from the slot that crossed at W-7                                                        injection)
+F9   *Interface*, section 3.1 said CTRL.CLEAR  low        The text says that CLEAR leaves STATUS   No run reads STATUS right
+     clears STATUS bits 7:1, which it never               alone. The RTL is unchanged there        after a clear; the text was
+     did                                                                                           corrected from the RTL
+F10  Test plan, review table, bench runs and   low        Added: *Test Plan*, section 9, this      Document index
+     document index had no ECO entries                    table, two bench runs, the index
+==== ========================================= ========== ======================================== ============================
+
+Points that were ambiguous but not wrong were settled in *Interface*: the two
+edges at which CTRL.CLEAR acts, the read of CTRL after its write, the edge
+of an aclk reset counted from the port, that a CTRL write sets every field of
+byte 0, that a forced veto lasts until the bclk reset asserts, and which
+injections load LAST_INJECTION.

@@ -189,7 +189,12 @@ restarts the veto and marks a re-injection. The host is expected to raise the
 reference within ``cfg_veto_turns`` turns.
 
 A late decision asserts the veto for that slot and pulses
-``decision_late_pulse``. It follows a missing or unaligned sample stream and a
+``decision_late_pulse``. From release 1.2 a flip-flop beside the release
+stage carries the late outcome alone, so that CTRL.VETO_MASK can drop the
+veto of new bunches and running veto turns and keep that of late decisions,
+and CTRL.VETO_FORCE sets the output register's input high once the sweep has
+ended (*Interface*, section 5.6). Neither bit changes the table above or the
+veto turns left written back to the fill pattern. It follows a missing or unaligned sample stream and a
 sample word that arrives outside its interval. A present estimate with
 ``sample_valid`` low is neither late nor a new bunch.
 

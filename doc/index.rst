@@ -21,4 +21,5 @@ phase of newly injected bunches, in IHP SG13G2 at 124.92 MHz.
    test_plan
    design_review
    integration
+   eco1
    releases

@@ -284,7 +284,9 @@ crossing. The chip must set the offset between ``turn_marker`` and the
 front-end's ``sample_marker`` so that the window holds at every corner and
 over the whole phase drift of adc_clk. A word outside its window cannot be
 corrected in the block. Its slot is then decided late, which sets
-DECISION_LATE and asserts the veto for that slot.
+DECISION_LATE and asserts the veto for that slot. This holds with
+CTRL.VETO_MASK set too, since the mask removes only the veto of detected
+injections (*Interface*, section 5.6).
 
 5. Power
 ========

@@ -148,6 +148,8 @@ Address  Name             Access Reset        Function
 0x058    SLOTS_LAST       RO     0            [8:0] slots estimated in the last whole turn
 0x05C    SLOTS_MIN        RO     0x0000_01FF  [8:0] fewest slots estimated in a whole turn
 0x060    ACTIVE           RO     0            [6:0] contexts that are not free
+0x064    LAST_INJECTION   RO     0            Slot and charge of the last injection, from
+                                              release 1.2 (section 3.5)
 0x100    CONTEXT[c]       RO                  Context view, ``c`` = 0 to CONTEXTS - 1, at
                                               0x100 + 4c (section 3.4)
 0x800    FILL[s]          RW                  Fill-pattern word, ``s`` = 0 to 329, at
@@ -155,9 +157,9 @@ Address  Name             Access Reset        Function
 ======== ================ ====== ============ ===================================================
 
 Configuration registers live in aclk and keep their values through a bclk
-reset. The counters, SLOTS_LAST, SLOTS_MIN and STATUS bits 7:1 are bclk
-registers read directly over a timed path. They are cleared by a bclk reset
-and by CTRL.CLEAR, and not by an aclk reset. The counters are 32 bits and
+reset. The counters, SLOTS_LAST, SLOTS_MIN, LAST_INJECTION and STATUS bits
+7:1 are bclk registers read directly over a timed path. A bclk reset clears
+them all, CTRL.CLEAR clears all but STATUS, and an aclk reset clears none. The counters are 32 bits and
 wrap. The slot statistics start with the first whole turn after a reset or a
 clear, and SLOTS_MIN reads 0x1FF until then.
 
@@ -172,8 +174,13 @@ Register   Bit   Name             Access Function
 CTRL       0     ENABLE           RW     Detection, veto and late-decision checks run
 CTRL       1     TRIGGER_GATE     RW     Detection only while the trigger gate is open
 CTRL       2     FIT_ENABLE       RW     New contexts are allocated and fitted
-CTRL       3     CLEAR            WO     Writing 1 clears every counter and the slot
-                                         statistics. Reads 0
+CTRL       3     CLEAR            WO     Writing 1 clears every counter, the slot
+                                         statistics and LAST_INJECTION. Reads 0
+CTRL       4     VETO_FORCE       RW     ``injection_veto`` is high for every slot
+                                         (section 5.6). From release 1.2
+CTRL       5     VETO_MASK        RW     The veto of detected injections is not driven
+                                         onto ``injection_veto`` (section 5.6). From
+                                         release 1.2
 STATUS     0     SWEEP_BUSY       RO     Fill-pattern sweep after a bclk reset is running
 STATUS     1     DECISION_LATE    RW1C   A slot had no estimate at its decision edge
 STATUS     2     ALLOC_FAIL       RW1C   An injection found no free context
@@ -238,6 +245,43 @@ Bits   Field        Function
 A context is allocated in WAIT_FIRST, becomes PRIMED when its first phase is
 written, FITTING when its fit starts, CLOSING after the last phase of its
 window, and FREE once its record is in the result FIFO or has been dropped.
+
+3.5 Last injection
+------------------
+
+LAST_INJECTION holds the last injection that the detector found, with the
+fields below. It is loaded at the edge that counts the injection in
+CNT_INJECTIONS, ``E(s+9)`` for slot ``s``, so the two registers always
+agree.
+
+====== ============ ====================================================================
+Bits   Field        Function
+====== ============ ====================================================================
+31     Valid        An injection has been found since the last bclk reset or CTRL.CLEAR
+24:16  Slot         Slot of the injection
+13:0   Charge       Charge of the injection in the scaling of the fill pattern's
+                    reference charge (section 3.3), unsigned
+====== ============ ====================================================================
+
+All three fields are one bclk register and are read in one aclk read, so a
+read never returns the slot of one injection with the charge of another. A
+read whose handshake is sampled at bclk edge ``W`` takes its data at the aclk
+edge that coincides with bclk edge ``W+2``. It returns every injection loaded
+at ``W+1`` or earlier and none loaded at ``W+3`` or later. For one loaded at
+``W+2`` the order is free: the timed netlist, whose hold checks keep the
+capture ahead of the new value, returns the register as it stood after
+``W+1``, and a simulation without delays in which aclk rises after bclk
+returns the new value. CNT_INJECTIONS behaves the same way. A bclk reset and CTRL.CLEAR clear the register to zero,
+and an aclk reset leaves it unchanged. A CTRL write with CLEAR whose
+handshake is at ``W`` clears at bclk edges ``W+3`` and ``W+4``, as it does the
+counters. An injection loaded at either edge is lost from LAST_INJECTION and
+CNT_INJECTIONS alike, one loaded at ``W+2`` is cleared at ``W+3``, and one
+loaded at ``W+5`` is kept. Every injection that CNT_INJECTIONS counts loads
+the register, a re-injection and one that finds no free context included.
+
+In release 1.1 the address 0x064 is unmapped and answers SLVERR. From release
+1.2 a read returns OKAY with the register, and a write returns OKAY and
+changes nothing, as for every read-only register.
 
 4. Record format
 ================
@@ -407,4 +451,56 @@ Sample FIFO empty after its start         STATUS.SAMPLE_GAP is set. The slots wh
 ========================================= ==================================================================
 
 The veto is asserted for a slot whose decision is late, which is the safe side
-for the experiment.
+for the experiment. This holds with CTRL.VETO_MASK set as well.
+
+5.6 Veto controls
+-----------------
+
+CTRL.VETO_FORCE and CTRL.VETO_MASK act on the veto output register directly,
+and not through the configuration shadow of section 5.3, so that the
+experiment can test its veto path at any time. The register that drives
+``injection_veto`` takes the value below at every bclk edge, where the
+detector's veto is that of section 2.1 and the late veto is that of a late
+decision (section 5.5), both for the slot being released.
+
+=========== ========== =========================================================
+VETO_FORCE  VETO_MASK  ``injection_veto``
+=========== ========== =========================================================
+0           0          Detector's veto
+0           1          Late veto only
+1           either     1, once the bclk logic is out of reset and the sweep has
+                       ended
+=========== ========== =========================================================
+
+The force acts whatever ENABLE, the fill pattern and the detector's state
+are. While bclk logic is in reset and during the sweep that follows, the veto
+stays low as *Resets*, section 2.1 states, and a force that is set then
+raises it at the first bclk edge after STATUS.SWEEP_BUSY falls. It does not
+wait for a ``turn_marker``.
+
+The mask removes only the veto of detected injections and of their running
+veto turns from the output. Detection, allocation, fitting, the counters and
+STATUS go on as without it. A slot's veto turns left still count down once a
+pass while the mask is set, and the slot is not detected again until its
+count has run out, masked or not. When the mask is cleared, every slot whose
+veto leaves at or after the edge given below is vetoed again while its count
+runs, and a slot whose count ran out while the mask was set is not vetoed
+again. A late decision asserts the veto with the mask set, so the veto is
+still high for every late slot after an adc_clk reset or a sample gap.
+
+Both bits take effect at a fixed edge. A write whose AXI handshake is sampled
+at bclk edge ``W`` (an aclk edge) changes CTRL at ``W+2``, and the veto
+register takes the new setting at ``W+3``. Since ``injection_veto`` for slot
+``s`` is driven at ``E(s+10)``, the first slot with the new setting is the
+one that crossed at ``W-7``, and every later slot has it. The figure of 3
+bclk edges holds exactly, because every aclk edge is a bclk edge. A read of
+CTRL whose handshake is at ``W+2`` or later returns the new value. A write to
+CTRL sets every field of byte 0, so a write that only clears the counters
+must repeat VETO_FORCE and VETO_MASK to keep them.
+
+An aclk reset clears both bits at the edge at which the internal aclk reset
+asserts, the second aclk edge after ``aclk_rst_n`` is sampled low (*Resets*,
+section 1), and the veto register follows the detector from the next bclk
+edge. A bclk reset leaves both bits set. A forced veto stays high until the
+fifth bclk edge after ``bclk_rst_n`` is sampled low, when the veto register
+is reset. An adc_clk or dclk reset does not touch the bits.

@@ -71,7 +71,11 @@ it. The sweep starts at release and writes zero to all 330 fill-pattern
 words, one per cycle, so it lasts 330 bclk cycles. The detector's passes, and
 with them the veto and fill-pattern accesses, start after the sweep and the
 first ``turn_marker``, so that no slot is decided on a count that the sample
-stream does not share.
+stream does not share. From release 1.2 a CTRL.VETO_FORCE that is set raises
+the veto at the first bclk edge after the sweep ends, without waiting for the
+marker (*Interface*, section 5.6). The flip-flop that carries the late veto
+beside the release stage is cleared with the other bclk registers, as is
+LAST_INJECTION.
 
 The AXI ready outputs are low during the reset and the sweep. The aclk
 registers keep their values, and an accepted fill access is held and served
@@ -92,8 +96,10 @@ section 3.1) and ends any AXI transaction in progress without a response.
 A fill-pattern request that the detector has not yet taken is withdrawn. One
 that the detector has taken is completed in bclk, and its response is not
 given. The bclk shadow keeps its contents until the next slot 0, when it
-takes the reset values of the registers. The counters and STATUS bits 7:1 are
-bclk registers and are not cleared.
+takes the reset values of the registers. The counters, LAST_INJECTION and
+STATUS bits 7:1 are bclk registers and are not cleared. CTRL.VETO_FORCE and
+CTRL.VETO_MASK act on the veto without the shadow, so their clearing reaches
+``injection_veto`` at the bclk edge after the aclk reset asserts.
 
 2.3 adc_clk
 -----------
@@ -103,7 +109,8 @@ side of the sample FIFO at once. The read side in bclk sees the reset through it
 synchronizer, empties its half and loses its slot alignment. No slot is
 estimated from then until the first ``sample_marker`` after release. With
 ENABLE set, every slot in that interval reaches its decision edge without an
-estimate, so DECISION_LATE is set and the veto is asserted for those slots.
+estimate, so DECISION_LATE is set and the veto is asserted for those slots,
+with CTRL.VETO_MASK set as well.
 This interval lasts at most the reset, the release synchronizer and one turn.
 
 2.4 dclk

@@ -419,3 +419,122 @@ Every chain takes random bits from ``scan_in`` for twice its length. From cycle
 driven ``L`` cycles before, so each chain is checked for its length, its order
 and every flip-flop on it, and a reset synchronizer that resets its domain in
 mid-shift fails the run (finding R5). The run passes on the line ``SCAN PASS``.
+
+9. Release 1.2 runs
+===================
+
+Release 1.2 adds CTRL.VETO_FORCE, CTRL.VETO_MASK and LAST_INJECTION
+(*Interface*, sections 3.5 and 5.6). The testbench and the system model are
+changed by a patch in eco/, and the patched copies are built with the patched
+RTL. The two new runs read their case files from ``eco/cases``, named with
+``+cases=eco/cases``, while the ten runs of section 4 read ``tests/cases`` as
+before and pass unchanged. ``make eco1-vectors`` writes the new case files
+with the patched model, and ``make eco1-bench`` builds the patched sources and
+runs every run listed in ``eco/design.json``.
+
+9.1 Testbench additions
+-----------------------
+
+The case file of a release 1.2 run has the lines and events below in addition
+to those of section 3.
+
+===================== =========================================================================
+Line or event         Meaning
+===================== =========================================================================
+``late``              Slot and turns decided without an estimate, which keep the veto under
+                      the mask
+``skipslots``         Slots of one turn whose veto is not compared
+``at ... lastread``   A read of LAST_INJECTION near the load of an injection, with the value
+                      before and after that load
+``expect 064``        LAST_INJECTION at the end of the run
+===================== =========================================================================
+
+The testbench samples the handshake of every CTRL write at the ports. The
+write's bits 5:4 apply to the veto from edge W+3, where W is the bclk edge that
+samples the handshake. An aclk reset clears both bits from the bclk edge after
+its second aclk edge with ``aclk_rst_n`` low. At every bclk edge the veto is
+then compared as listed below.
+
+=========== ========== ===================================================================
+VETO_FORCE  VETO_MASK  Expected ``injection_veto``
+=========== ========== ===================================================================
+1           either     High at every edge outside a bclk reset and its sweep, up to the
+                       fourth edge with ``bclk_rst_n`` sampled low and from the first edge
+                       after the sweep. The fifth edge with ``bclk_rst_n`` low is not
+                       compared, and the veto is low from the sixth to the end of the sweep
+0           1          High for the slots of the ``late`` lines only
+0           0          As the ``veto`` lines, as in section 4
+=========== ========== ===================================================================
+
+Each CTRL write that changes a control bit is printed with its handshake and
+the first slot with the new setting, so that the edge of every change can be
+seen in the log. The figure ``veto_latency_cycles`` is taken only at edges
+with both bits clear in that edge and the one before.
+
+The read data of an AXI read is loaded at the aclk edge that shares bclk edge
+W+2. In the timed netlist that edge still sees LAST_INJECTION as it stood after
+W+1. In the testbench aclk rises 0.5 ns after bclk and the RTL has no delay,
+so the read also sees the load of edge W+2. The ``lastread`` probes therefore
+expect an injection loaded at ``E(s+9)`` from a handshake at ``E(s+7)`` on.
+CNT_INJECTIONS of release 1.1 is read in the same way in the testbench. A run
+fails unless at least one probe falls on the last edge with the old value and
+one on the first edge with the new value.
+
+9.2 Runs
+--------
+
+The two runs are listed below. Both use no contexts, start with all four
+resets together and clear ENABLE four turns before the end, as the runs of
+section 4 do.
+
+=============== ======= ==================================================================
+Run             Turns   What it checks
+=============== ======= ==================================================================
+veto_controls   44      Slots 100 to 139 vetoed in every turn, single injections with a
+                        veto of 6 turns. VETO_FORCE set and cleared in mid-turn over empty
+                        slots, VETO_MASK set and cleared inside the vetoed block, and mask
+                        changes whose handshake is at ``E(s+6)``, ``E(s+7)`` and ``E(s+8)``
+                        of an injection in slot ``s``. The mask over running veto turns, one
+                        slot vetoed again after the clear and one that runs out under the
+                        mask, with its veto turns left read from the fill pattern. Both bits
+                        at once, and CTRL read back whole after the changes outside the
+                        injection turns. adc_clk reset with the mask set (late slots stay
+                        vetoed) and with both set, dclk reset with the force set, aclk
+                        reset with both set (both clear, LAST_INJECTION
+                        kept), bclk reset with the force set (low through the sweep, high
+                        before the next ``turn_marker``) and all four together, each at its
+                        minimum length
+last_injection  30      LAST_INJECTION and CNT_INJECTIONS after one injection and after
+                        several in one turn, 16 reads near an injection's load with the
+                        handshake from ``E(s+6)`` to ``E(s+9)``, CTRL.CLEAR, a write to 0x064
+                        answered OKAY that changes nothing, and reads after an aclk, adc_clk,
+                        dclk and bclk reset alone and after all four together, each at its
+                        minimum length, then after the next injection
+=============== ======= ==================================================================
+
+The runs cover the findings of *Design Review* for release 1.2 as listed
+below.
+
+=========== ===================================================================================
+Finding     Runs
+=========== ===================================================================================
+E3          last_injection (each reset alone and together, CTRL.CLEAR), veto_controls (aclk
+            reset keeps LAST_INJECTION)
+E4          veto_controls (VETO_MASK set through an adc_clk reset, late slots vetoed)
+E5          veto_controls (VETO_FORCE set through a bclk reset and its sweep)
+=========== ===================================================================================
+
+9.3 Limits
+----------
+
+The release 1.2 runs do not cover the items below.
+
+* The first slot decided late after an adc_clk reset is not specified to the
+  cycle. The slots from 10 before to 4 after the reset's crossing are not
+  compared, and the model checks that each of them decides alike with and
+  without an estimate. The rest of that turn is compared as late.
+* The edge at which CTRL.CLEAR or a bclk reset clears LAST_INJECTION is not
+  given to the cycle. Reads away from the ``lastread`` probes are therefore
+  placed only where the register does not change from 12 crossings before
+  the read to 40 after it.
+* A CTRL write interrupted by an aclk reset is not run.

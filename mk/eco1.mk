@@ -1,0 +1,127 @@
+# ============================================================================
+# eco1.mk : ECO 1 on release 1.1, veto controls and last injection
+# ============================================================================
+
+.PHONY: eco1-src
+
+ECO1_DIR  := $(BUILD)/eco1
+ECO1_SRC  := $(ECO1_DIR)/src
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# The frozen rtl, tb and model folders are copied into the build and the
+# patches of eco/ are applied to the copies. The copy is remade whenever a
+# patch or a frozen file changes.
+ECO1_PATCHES   := $(wildcard eco/*.patch)
+ECO1_FROZEN     = $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.case)
+
+$(ECO1_SRC)/.applied: $(ECO1_PATCHES) $(ECO1_FROZEN)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/tests
+	cp -r rtl tb model $(ECO1_SRC)/
+	cp -r tests/cases $(ECO1_SRC)/tests/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco1-src: $(ECO1_SRC)/.applied
+
+# ----------------------------------------------------------------------------
+# Resynthesized patched RTL
+# ----------------------------------------------------------------------------
+# The equivalence check of the ECO's netlist compares it with this netlist.
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_RTL   = $(subst build/eco1/src/,$(ECO1_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))"))
+
+$(ECO1_FLOW)/synth.key: $(ECO1_SRC)/.applied FORCE
+	$(call flow_key,$(ECO1_RTL) flow/synth.tcl $(FLOW_TCL) eco/design.json,CONTEXTS=$(CONTEXTS))
+
+$(ECO1_FLOW)/synth.v: $(ECO1_FLOW)/synth.key
+	FLOW_DIR=$(ECO1_FLOW) CONTEXTS=$(CONTEXTS) PERIOD_NS=8.005 RTL_FILES="$(ECO1_RTL)" \
+	  yosys -q -l $(ECO1_FLOW)/synth.log -c flow/synth.tcl
+	@cat $(ECO1_FLOW)/synth_cells.txt
+
+eco1-synth: $(ECO1_FLOW)/synth.v
+
+# ----------------------------------------------------------------------------
+# ECO stages on release 1.1's final database
+# ----------------------------------------------------------------------------
+# The edit stage maps the select logic, adds the cells and flip-flops to the
+# routed database and repairs hold in every mode and corner. The route stage
+# reroutes the changed nets, repairs antennas and reports timing against the
+# base. The hold rounds, route, antenna and report steps are those of the
+# post-route timing ECO (flow/eco.tcl), run on ECO 1's own folder. The base's
+# setup round is not run: its list of nets short of setup room is taken
+# over, because the patch changes none of those nets.
+ECO1_BACKEND := $(ECO1_DIR)/backend
+ECO1_ROUNDS  := hold:func:fast hold:func:typical hold:func:slow hold:shift:fast hold:shift:typical hold:shift:slow
+ECO1_THREADS := 6
+ECO1_OPENROAD = openroad -threads $(ECO1_THREADS) -no_init -no_splash -exit
+ECO1_RULES   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+$(ECO1_BACKEND)/edit.key: $(BACKEND_DIR)/final.gds FORCE
+	$(call backend_key,$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/stitch_chains.txt $(BACKEND_DIR)/eco_setup_room.txt \
+	  eco/ipm_eco1_patch.sv eco/patch_synth.tcl eco/eco1_edit.tcl flow/eco.tcl $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) ECO=$(ECO1_ROUNDS))
+
+$(ECO1_BACKEND)/route.key: $(ECO1_BACKEND)/edited.odb FORCE
+	$(call backend_key,$< flow/eco.tcl $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS))
+
+$(ECO1_BACKEND)/finish.key: $(ECO1_BACKEND)/eco.odb FORCE
+	$(call backend_key,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON),THREADS=$(THREADS))
+
+# One session for each step, as in the timing ECO. The first failure stops
+# the stage with its log's tail and leaves no output database.
+define eco1_steps
+	eco() { log=$(ECO1_BACKEND)/eco_$$1.log; shift; \
+	  env BACKEND_DIR=$(ECO1_BACKEND) "$$@" $(ECO1_OPENROAD) flow/eco.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; }; \
+	report() { for check in $(ECO_CHECKS); do \
+	  eco report_$$1_$${check%:*}_$${check#*:} ECO_STEP=report ECO_LABEL=$$1 ECO_MODE=$${check%:*} \
+	    ECO_CORNER=$${check#*:} ECO_DATABASE=$$2 ECO_SPEF=$(ECO1_BACKEND)/eco_$$1.spef; \
+	done; }
+endef
+
+$(ECO1_BACKEND)/edited.odb: $(ECO1_BACKEND)/edit.key
+	@set -e; $(eco1_steps); \
+	rm -f $@ $(ECO1_BACKEND)/eco_*.txt $(ECO1_BACKEND)/eco_*.spef $(ECO1_BACKEND)/eco_*.odb; \
+	ECO1_DIR=$(ECO1_BACKEND) yosys -q -l $(ECO1_BACKEND)/patch.log -c eco/patch_synth.tcl; \
+	cat $(ECO1_BACKEND)/patch_stat.txt | grep -E 'cells$$'; \
+	ECO1_BACKEND=$(ECO1_BACKEND) ECO1_BASE=$(BACKEND_DIR)/final.odb ECO1_PATCH=$(ECO1_BACKEND)/patch.json \
+	  BASE_CHAINS=$(BACKEND_DIR)/stitch_chains.txt $(ECO1_OPENROAD) eco/eco1_edit.tcl > $(ECO1_BACKEND)/edit.log 2>&1 \
+	  || { tail -20 $(ECO1_BACKEND)/edit.log; exit 1; }; \
+	grep '^eco1:' $(ECO1_BACKEND)/edit.log; \
+	cp $(BACKEND_DIR)/eco_setup_room.txt $(ECO1_BACKEND)/eco_setup_room.txt; \
+	eco extract_before ECO_STEP=extract ECO_DATABASE=$(BACKEND_DIR)/final.odb ECO_SPEF=$(ECO1_BACKEND)/eco_before.spef; \
+	report before $(BACKEND_DIR)/final.odb; \
+	for round in $(ECO1_ROUNDS); do \
+	  name=$$(echo $$round | tr : _); set -- $$(echo $$round | tr : ' '); \
+	  eco extract_$$name ECO_STEP=extract ECO_DATABASE=$(ECO1_BACKEND)/eco_input.odb ECO_SPEF=$(ECO1_BACKEND)/eco_input.spef; \
+	  eco repair_$$name ECO_STEP=repair ECO_ROUND=$$1 ECO_MODE=$$2 ECO_CORNER=$$3; \
+	  mv $(ECO1_BACKEND)/eco_output.odb $(ECO1_BACKEND)/eco_input.odb; \
+	  rm $(ECO1_BACKEND)/eco_input.spef; \
+	done; \
+	mv $(ECO1_BACKEND)/eco_input.odb $@
+
+$(ECO1_BACKEND)/eco.odb: $(ECO1_BACKEND)/route.key
+	@set -e; $(eco1_steps); \
+	rm -f $@ $(ECO1_BACKEND)/eco_route.txt $(ECO1_BACKEND)/eco_antenna.txt $(ECO1_BACKEND)/eco_timing_after_*; \
+	cp $(ECO1_BACKEND)/edited.odb $(ECO1_BACKEND)/eco_input.odb; \
+	eco route ECO_STEP=route; \
+	rm $(ECO1_BACKEND)/eco_input.odb; \
+	eco antenna ECO_STEP=antenna; \
+	eco extract_after ECO_STEP=extract ECO_DATABASE=$@ ECO_SPEF=$(ECO1_BACKEND)/eco_after.spef; \
+	report after $@; \
+	eco summary ECO_STEP=summary "ECO_ROUNDS=$(ECO1_ROUNDS)"; \
+	cat $(ECO1_BACKEND)/eco_summary.txt || { rm -f $@; exit 1; }
+
+$(ECO1_BACKEND)/final.gds: $(ECO1_BACKEND)/finish.key
+	BACKEND_DIR=$(ECO1_BACKEND) \
+	  $(BACKEND_OPENROAD) flow/finish.tcl > $(ECO1_BACKEND)/finish.log 2>&1 || { tail -20 $(ECO1_BACKEND)/finish.log; exit 1; }
+	BACKEND_DIR=$(ECO1_BACKEND) $(PYTHON_EXE) flow/stream.py > $(ECO1_BACKEND)/stream.log 2>&1 || { tail -20 $(ECO1_BACKEND)/stream.log; exit 1; }
+
+.PHONY: eco1-synth eco1-edit eco1-route eco1
+eco1-edit: $(ECO1_BACKEND)/edited.odb
+eco1-route: $(ECO1_BACKEND)/eco.odb
+eco1: $(ECO1_BACKEND)/final.gds
