@@ -110,20 +110,26 @@ back into the context table, and the hold cells on those aclk paths.
 -------------
 
 The select logic is written as one small module (``ipm_eco1_patch``) whose
-inputs are the existing nets and whose outputs are the new D inputs. Yosys
-maps it onto the kit's cells with the flow's cell list, for area, and the
-ECO script copies its cells and nets into the database. The new flip-flops
-are made by the script. The counts below come from that mapping, made before
-the first ECO run, and set the targets of section 4.
+inputs are the existing nets and whose outputs are the new D inputs. The
+mux in front of each changed read-data bit is instantiated, so that the
+present read data passes one cell. Yosys maps the rest onto the kit's cells
+with the flow's cell list, for area, and the ECO script copies its cells and
+nets into the database. Each existing register output that the patch reads
+goes through a buffer of its own beside its driver, so that the register's
+present loads see one more pin and not the new long wires. The new
+flip-flops are made by the script. The counts below come from that mapping
+and set the targets of section 4.
 
 ============================ ======================================================
 Item                         Count
 ============================ ======================================================
 New flip-flops               27 (2 aclk, 25 bclk)
-Select and decode gates      134 (mapped for area; the delay script gave 190)
+Select and decode gates      127, of them 24 instantiated muxes
+Isolating buffers            58 (``sg13g2_buf_2``), one for each register output
+                             that the patch reads
 Changed D inputs             27 (``injection_veto``, 24 ``s_axi_rdata`` bits,
                              ``s_axi_rresp[1]``, ``s_axi_bresp[1]``)
-Nets changed by the edit     334 (new nets, nets that gained or lost a pin, clock,
+Nets changed by the edit     390 (new nets, nets that gained or lost a pin, clock,
                              reset and scan-enable leaves of the new flip-flops)
 ============================ ======================================================
 
@@ -201,15 +207,25 @@ corner in both modes, as for the base.
 ================ ====== ===========================================================
 Figure           Bound  Derivation
 ================ ====== ===========================================================
-cells_added      315    134 patch cells, 27 flip-flops, up to 100 buffers on the new
-                        long nets (about two for each of the 48 LAST_INJECTION nets)
-                        and 54 hold cells (one for each new path: 24 read-data bits,
-                        the veto, two CTRL bits and 27 scan links)
+cells_added      366    127 patch cells, 58 isolating buffers, 27 flip-flops, up to
+                        100 buffers on the new long nets (about two for each of the
+                        48 LAST_INJECTION nets) and 54 hold cells (one for each new
+                        path: 24 read-data bits, the veto, two CTRL bits and 27
+                        scan links)
 cells_removed    0      No existing cell is taken out
 cells_moved      0      Existing cells are locked
 cells_resized    10     Drivers sized up by the repair rounds
-nets_rerouted    642    334 nets of the edit and two for each repair or hold cell
+nets_rerouted    698    390 nets of the edit and two for each repair or hold cell
 ================ ====== ===========================================================
+
+The first trial of the stage, without the isolating buffers and with the
+read-data selects mapped freely, put the counters' carry 0.54 ns late and
+the context view's read path 2.0 ns later than release 1.1 at the slow
+corner, on the extracted layout with estimates for the new nets. It was
+stopped before routing. The buffers and the instantiated muxes are its fix.
+The bounds above were revised from the edit list that followed while the
+route step of run r18 was running, after its edit and hold rounds had added
+241 cells, and the clean run's ECO stage runs with them as committed.
 
 ``make signoff`` builds and signs off both levels, ``ipm`` (release 1.1,
 unchanged) and ``ipm_eco1`` (release 1.2), and runs the project's own scripts

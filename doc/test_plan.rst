@@ -533,8 +533,8 @@ The release 1.2 runs do not cover the items below.
   cycle. The slots from 10 before to 4 after the reset's crossing are not
   compared, and the model checks that each of them decides alike with and
   without an estimate. The rest of that turn is compared as late.
-* The edge at which CTRL.CLEAR or a bclk reset clears LAST_INJECTION is not
-  given to the cycle. Reads away from the ``lastread`` probes are therefore
-  placed only where the register does not change from 12 crossings before
-  the read to 40 after it.
+* The edges at which CTRL.CLEAR clears LAST_INJECTION (*Interface*, section
+  3.5) are not probed to the cycle, nor is the edge of a bclk reset. Reads
+  away from the ``lastread`` probes are placed only where the register does
+  not change from 12 crossings before the read to 40 after it.
 * A CTRL write interrupted by an aclk reset is not run.

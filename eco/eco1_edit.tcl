@@ -204,6 +204,16 @@ close $file
 set module [dict get $netlist modules ipm_eco1_patch]
 
 # Port bits
+# An existing register output reaches the patch through a buffer of its own
+# beside its driver, so that its present loads see one more pin and not the
+# long new wires. Loaded directly, injection_pulse made the counters' carry
+# 0.54 ns late at the slow corner, and the read address the context view's
+# read path 2.0 ns late, in the first trial of the stage on release 1.1.
+set isolated_ports {write_decode write_fill read_decode read_fill write_strobe_0 write_data_4 write_data_5
+                    write_address read_address sweep_idle release_veto counter_clear injection_pulse
+                    decide_slot decide_charge}
+set isolate_master [$db findMaster sg13g2_buf_2]
+set isolators {}
 set bit_nets [dict create]
 set bit_pins [dict create]
 dict for {port info} [dict get $module ports] {
@@ -217,6 +227,18 @@ dict for {port info} [dict get $module ports] {
       fail "patch input $port has [llength $bits] bits and [llength $nets] nets"
     }
     foreach bit $bits net $nets {
+      if {$port in $isolated_ports} {
+        set buffer [odb::dbInst_create $block $isolate_master eco1_isolate_[llength $isolators]]
+        set buffered [odb::dbNet_create $block eco1_isolated_[llength $isolators]]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          fail "patch input $port net [$net getName] has no driver"
+        }
+        lappend isolators [list $buffer [$driver getInst]]
+        set net $buffered
+      }
       dict set bit_nets $bit $net
     }
   } else {
@@ -265,15 +287,20 @@ dict for {bit pins} $bit_pins {
     $pin connect [dict get $bit_nets $bit]
   }
 }
-puts "eco1: [llength $patch_cells] patch cells, [dict size $new_flops] flip-flops and $net_count new nets"
+puts "eco1: [llength $patch_cells] patch cells, [llength $isolators] buffers, [dict size $new_flops] flip-flops and $net_count new nets"
 
 # ----------------------------------------------------------------------------
 # Placement targets
 # ----------------------------------------------------------------------------
 # A new cell starts at the mean of the pins that it connects, counted over
 # existing cells first and then over the new cells as they settle.
+# The buffers stay beside their drivers.
 set new_cells [concat $patch_cells [lmap {register entry} $new_flops {lindex $entry 0}]]
 set position [dict create]
+foreach isolator $isolators {
+  lassign $isolator buffer driver
+  dict set position [$buffer getName] [centre $driver]
+}
 foreach pass {1 2 3 4 5 6 7 8} {
   foreach inst $new_cells {
     set xs {}
@@ -307,16 +334,18 @@ foreach pass {1 2 3 4 5 6 7 8} {
   }
 }
 
+set new_cells [concat $new_cells [lmap isolator $isolators {lindex $isolator 0}]]
+
 # ----------------------------------------------------------------------------
 # Clock, reset and scan neighbours of the new flip-flops
 # ----------------------------------------------------------------------------
-# Each new flip-flop joins the nearest flip-flop of its domain that sits on an ungated tap of the domain's tree, has the domain's reset
+# Each new flip-flop joins the flip-flop of its domain nearest to its target
+# that sits on an ungated tap of the domain's tree, has the domain's reset
 # and has a plain scan link: it takes that one's clock, reset and scan
 # enable, and follows it on its chain. Most flip-flops have their reset tied
 # off, and synchronizer stages are left out, so that no chain link starts
 # inside a synchronizer. The reset is traced through its buffers to the root
-# that the domain's reference register uses. The neighbour is chosen once
-# the new flip-flop is placed.
+# that the domain's reference register uses.
 proc reset_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -362,6 +391,106 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: [llength $candidates] flip-flops can take a new one after them"
 
+# The kit's fanout limit of 8 holds on clock nets too, and the tree builder
+# fills its leaves to it, so a neighbour is taken only where its clock,
+# reset and scan-enable nets each have room for one more pin. Antenna diodes
+# are not counted, as sign-off does not count them.
+set fanout_limit 8
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set added_loads [dict create]
+proc has_room {inst} {
+  foreach pin {CLK RESET_B SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    set extra 0
+    if {[dict exists $::added_loads [$net getName]]} {
+      set extra [dict get $::added_loads [$net getName]]
+    }
+    if {[net_loads $net] + $extra + 1 > $::fanout_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set used [dict create]
+set anchors [dict create]
+foreach register [lsort [dict keys $new_flops]] {
+  lassign [dict get $new_flops $register] inst domain
+  lassign [dict get $position [$inst getName]] x y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign $candidate other other_domain next cx cy
+    if {$other_domain ne $domain || [dict exists $used [$other getName]]} {
+      continue
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {![has_room $other]} {
+      continue
+    }
+    set best $candidate
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    fail "no $domain flip-flop to follow for $register"
+  }
+  dict set used [[lindex $best 0] getName] 1
+  dict set anchors $register $best
+  foreach pin {CLK RESET_B SCE} {
+    dict incr added_loads [[[[lindex $best 0] findITerm $pin] getNet] getName]
+  }
+}
+
+# Each new flip-flop goes beside its neighbour, and the patch cells settle
+# again round it. Its data nets are long either way.
+foreach register [dict keys $anchors] {
+  set inst [lindex [dict get $new_flops $register] 0]
+  dict set position [$inst getName] [lrange [dict get $anchors $register] 3 4]
+}
+foreach pass {1 2 3 4} {
+  foreach inst $patch_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $existing [$other_inst getName]]} {
+          lassign [centre $other_inst] x y
+        } elseif {[dict exists $position [$other_inst getName]]} {
+          lassign [dict get $position [$other_inst getName]] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      dict set position [$inst getName] [list \
+        [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
@@ -394,37 +523,12 @@ foreach inst $new_cells {
 }
 puts "eco1: new cells placed, largest move from a target [expr {$moved / 1000.0}] um"
 
-set used [dict create]
-set anchors [dict create]
-foreach register [lsort [dict keys $new_flops]] {
-  lassign [dict get $new_flops $register] inst domain
-  lassign [centre $inst] x y
-  set best ""
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate other other_domain next cx cy
-    if {$other_domain ne $domain || [dict exists $used [$other getName]]} {
-      continue
-    }
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "no $domain flip-flop to follow for $register"
-  }
-  dict set used [[lindex $best 0] getName] 1
-  dict set anchors $register $best
-}
-
 # Connections
-# The rows round the counters are nearly full, and the aclk flip-flops with
-# a reset are few, so on release 1.1 a new flip-flop lay up to 111 um from
-# its neighbour. The limit keeps the added clock wire under about 45 fF, a
-# few picoseconds on a leaf against the 115 ps left of the skew limit at the
-# slow corner. The clock tree check measures the result.
+# The rows round the counters are nearly full, so legalization can move a
+# new flip-flop well away from its neighbour. The limit keeps the added
+# clock wire under about 45 fF, a few picoseconds on a leaf against the
+# 115 ps left of the skew limit at the slow corner. The clock tree check
+# measures the result.
 set link_limit 250.0
 set links {}
 foreach register [lsort [dict keys $new_flops]] {
@@ -560,6 +664,7 @@ close $file
 
 set file [open $out/eco1_edit.txt w]
 puts $file [format "%-14s %s" patch_cells [llength $patch_cells]]
+puts $file [format "%-14s %s" buffers [llength $isolators]]
 puts $file [format "%-14s %s" flip_flops [dict size $new_flops]]
 puts $file [format "%-14s %s" nets_new $net_count]
 puts $file [format "%-14s %s" nets_changed $rerouted]

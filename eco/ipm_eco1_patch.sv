@@ -46,9 +46,9 @@ module ipm_eco1_patch (
   output logic        last_valid_d,
   output logic [8:0]  last_slot_d,
   output logic [13:0] last_charge_d,
-  output logic [13:0] rdata_charge_new,
-  output logic [8:0]  rdata_slot_new,
-  output logic        rdata_valid_new,
+  output wire  [13:0] rdata_charge_new,
+  output wire  [8:0]  rdata_slot_new,
+  output wire         rdata_valid_new,
   output logic        rresp_new,
   output logic        bresp_new
 );
@@ -77,17 +77,51 @@ module ipm_eco1_patch (
   assign last_charge_d = counter_clear ? 14'd0 : injection_pulse ? decide_charge : last_charge;
 
   // Read data and responses
+  // The present read data passes one mux, instantiated so that mapping
+  // keeps it at one cell on the context view's read path.
+  logic [13:0] charge_take;
+  logic [13:0] charge_other;
+  logic [8:0]  slot_other;
+  logic        valid_other;
+
   always_comb begin
-    rdata_charge_new = read_last ? last_charge : rdata_charge_d;
-    if (read_ctrl) begin
-      rdata_charge_new[4] = veto_force;
-      rdata_charge_new[5] = veto_mask;
-    end
+    charge_take  = {14{read_last}};
+    charge_other = last_charge;
+    charge_take[4]  = read_last || read_ctrl;
+    charge_take[5]  = read_last || read_ctrl;
+    charge_other[4] = read_ctrl ? veto_force : last_charge[4];
+    charge_other[5] = read_ctrl ? veto_mask : last_charge[5];
   end
 
-  assign rdata_slot_new  = read_last ? last_slot : rdata_slot_d;
-  assign rdata_valid_new = read_last ? last_valid : rdata_valid_d;
-  assign rresp_new       = rresp_d && !read_last;
-  assign bresp_new       = bresp_d && !write_last;
+  assign slot_other  = last_slot;
+  assign valid_other = last_valid;
+
+  for (genvar bit_index = 0; bit_index < 14; bit_index++) begin : g_charge
+    sg13g2_mux2_1 u_select (
+      .A0 (rdata_charge_d[bit_index]),
+      .A1 (charge_other[bit_index]),
+      .S  (charge_take[bit_index]),
+      .X  (rdata_charge_new[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_slot
+    sg13g2_mux2_1 u_select (
+      .A0 (rdata_slot_d[bit_index]),
+      .A1 (slot_other[bit_index]),
+      .S  (read_last),
+      .X  (rdata_slot_new[bit_index])
+    );
+  end
+
+  sg13g2_mux2_1 u_valid_select (
+    .A0 (rdata_valid_d),
+    .A1 (valid_other),
+    .S  (read_last),
+    .X  (rdata_valid_new)
+  );
+
+  assign rresp_new = rresp_d && !read_last;
+  assign bresp_new = bresp_d && !write_last;
 
 endmodule

@@ -2,6 +2,7 @@
 # layout_picture.py : PNG of a placed layout, cells coloured by unit
 # ============================================================================
 
+import os
 import sys
 
 import klayout.db as db
@@ -31,6 +32,13 @@ def unit_of(name):
     return len(UNITS) - 1
 
 
+# Cells that BASE_BOXES, the boxes of an earlier database, does not hold
+# are drawn again as squares of this size in um, so that an ECO's few cells
+# show at the picture's scale of about 2.4 um a pixel.
+MARK_SIZE = 14.0
+MARK_COLOUR = 0xff00ff
+
+
 def main(boxes_path, png_path, title):
     layout = db.Layout()
     layout.dbu = 0.01
@@ -38,6 +46,17 @@ def main(boxes_path, png_path, title):
     cell_layers = [layout.layer(index + 1, 0) for index in range(len(UNITS))]
     macro_layer = layout.layer(100, 0)
     die_layer = layout.layer(101, 0)
+    mark_layer = layout.layer(102, 0)
+
+    base_names = None
+    if os.environ.get("BASE_BOXES"):
+        base_names = set()
+        with open(os.environ["BASE_BOXES"]) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields[0] != "die":
+                    base_names.add(fields[1])
+    marked = 0
 
     die = []
     with open(boxes_path) as handle:
@@ -51,6 +70,12 @@ def main(boxes_path, png_path, title):
                 top.shapes(macro_layer).insert(box)
             else:
                 top.shapes(cell_layers[unit_of(fields[1])]).insert(box)
+                if base_names is not None and fields[1] not in base_names:
+                    centre = box.center()
+                    half = MARK_SIZE / 2
+                    top.shapes(mark_layer).insert(
+                        db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+                    marked += 1
     top.shapes(die_layer).insert(db.DPolygon(die))
 
     view = lay.LayoutView()
@@ -66,7 +91,7 @@ def main(boxes_path, png_path, title):
         node.frame_color = int(colour[1:], 16)
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
-    for source, colour, dither in (("100/0", 0x1f3b73, 5), ("101/0", 0x000000, 1)):
+    for source, colour, dither in (("100/0", 0x1f3b73, 5), ("101/0", 0x000000, 1), ("102/0", MARK_COLOUR, 0)):
         node = lay.LayerPropertiesNode()
         node.source = source
         node.fill_color = colour
@@ -77,6 +102,8 @@ def main(boxes_path, png_path, title):
     view.max_hier()
     view.zoom_fit()
     view.save_image_with_options(png_path, 900, 900, 0, 0, 0, db.DBox(), False)
+    if base_names is not None:
+        print(f"{png_path}: {marked} cells not in {os.environ['BASE_BOXES']} marked")
     print(f"{png_path}: {title}")
 
 

@@ -199,14 +199,15 @@ reason = "the 27 flip-flops of ECO 1 join existing clock leaves as new sinks"
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
-# Set from the edit list before the first ECO run (ECO 1, section 4): 134
-# mapped patch cells and 27 flip-flops, with up to 100 buffers for slew and
-# capacitance on the new long nets and 54 hold cells, one for each new path
-# (24 read-data bits, the veto, two CTRL bits and 27 scan links). Every
-# existing cell stays where it is.
+# Set from the edit list before the ECO run (ECO 1, section 4): 127 patch
+# cells, 58 buffers that isolate the existing nets from the patch and 27
+# flip-flops, with up to 100 buffers for slew and capacitance on the new
+# long nets and 54 hold cells, one for each new path (24 read-data bits, the
+# veto, two CTRL bits and 27 scan links). Every existing cell stays where it
+# is.
 [[goal]]
 figure = "cells_added"
-max    = 315
+max    = 366
 
 [[goal]]
 figure = "cells_removed"
@@ -220,7 +221,7 @@ max    = 0
 figure = "cells_resized"
 max    = 10
 
-# 334 nets changed by the edit and two for each repair or hold cell.
+# 390 nets changed by the edit and two for each repair or hold cell.
 [[goal]]
 figure = "nets_rerouted"
-max    = 642
+max    = 698
