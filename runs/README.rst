@@ -26,7 +26,12 @@ one net and was stopped in DRC, and r15d is r15c with the ECO's last
 antenna step. r16 is one ``make signoff`` from a clean checkout of the
 commit that recorded r15d, with the same final database as r15d. r17 is a
 second such build of the same commit, for the checksums of release 1.1's
-views; its figures are r16's.
+views; its figures are r16's. r18a, r18b and r18c are ECO 1's stage on
+release 1.1's final database (level ``ipm_eco1``): r18a's slack is from
+the stage's hold rounds on the extracted layout with estimates for the new
+nets, and r18b's slack, hold and area are sign-off's, whose electrical
+check failed on the fanout of four clock leaves; the cell count of r18b is
+the cells that the ECO added.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -51,6 +56,9 @@ r15c  sign-off, stopped       +0.053    0.000     +0.052    0        0         -
 r15d  sign-off after ECO      +0.053    0.000     +0.052    0        0         120,802   1,758,440
 r16   sign-off after ECO      +0.053    0.000     +0.052    0        0         120,802   1,758,440
 r17   rebuild of r16          +0.053    0.000     +0.052    0        0         --        1,758,440
+r18a  ECO 1 hold rounds       -0.54     --        --        --       not run   --        --
+r18b  ECO 1 sign-off, failed  +0.035    0.000     +0.049    0        0         +241      1,762,270
+r18c  ECO 1 route, cut off    --        --        --        --       --        --        --
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized
