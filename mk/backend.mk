@@ -18,10 +18,9 @@ HOLD_ROUNDS := func:fast func:typical func:slow shift:fast shift:typical shift:s
 # and settings and is rewritten only when they change. The thread count is
 # part of every key because the router's result depends on it.
 define backend_key
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(1); echo '$(2)'; } > $$new; \
+	cmp -s $$new $@ || mv $$new $@; rm -f $$new
 endef
 
 BACKEND_COMMON := flow/settings.tcl constraints/ipm_func.sdc constraints/ipm_shift.sdc

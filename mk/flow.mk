@@ -19,10 +19,9 @@ FLOORPLAN_CELL_AREA ?=
 # its settings. The key is rewritten only when that content changes, so a
 # stage reruns on a real change and never on a fresh timestamp alone.
 define flow_key
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(1); echo '$(2)'; } > $$new; \
+	cmp -s $$new $@ || mv $$new $@; rm -f $$new
 endef
 
 $(FLOW_DIR)/synth.key: FORCE
