@@ -155,9 +155,12 @@ run again. The steps are:
    root as the domain's reference register (``counter_clear`` for aclk,
    ``injection_veto`` for bclk). Most flip-flops have their reset tied off,
    and the configuration shadow runs on a gated clock, so neither is taken.
-   The new flip-flop follows that neighbour on its scan chain. Synchronizer
-   stages are never taken, and the stage fails if a neighbour lies more
-   than 250 um away.
+   A neighbour is taken only where its clock, reset and scan-enable nets
+   stay within the fanout limit of 8 loads with the new flip-flops added
+   (antenna diodes not counted), since the tree stage cut its leaves at 8
+   sinks. The new flip-flop follows that neighbour on its scan chain.
+   Synchronizer stages are never taken, and the stage fails if a
+   neighbour lies more than 250 um away.
 5. The hold rounds of the post-route timing ECO run in each mode and corner,
    fast first, on the extracted layout with estimates for the new nets. Each
    round repairs slew, capacitance and fanout first, which buffers the new
@@ -190,8 +193,8 @@ aclk flip-flops on chain 5 and the 25 bclk flip-flops on the bclk chains,
 each after its neighbour of step 4. The chains grow by 27 flip-flops in all,
 and the ECO writes its own chain table, which the scan shift simulation
 reads. Because the neighbours are chosen by place, most bclk flip-flops join
-one chain, which grows from 2,031 to about 2,055, and the shift time grows
-with the longest chain by about 1%. No coverage is lost.
+one chain, which grew from 2,031 to 2,056 in run r20 (chain 5, aclk, from
+229 to 231), and the shift time grows with the longest chain by about 1%. No coverage is lost.
 
 4. Sign-off
 ===========
@@ -230,6 +233,16 @@ route step of run r18 was running, after its edit and hold rounds had added
 ``make signoff`` builds and signs off both levels, ``ipm`` (release 1.1,
 unchanged) and ``ipm_eco1`` (release 1.2), and runs the project's own scripts
 on each final database.
+
+In run r20 the ECO added 232 cells (127 patch cells, 58 isolating
+buffers, 27 flip-flops and 20 buffers of the hold rounds' slew and
+capacitance repair, with no hold cell) and 23 antenna diodes, and moved,
+removed and resized none. The route step routed 419 nets, but sign-off
+counted 801 nets whose wiring differs from release 1.1's, so the goal
+nets_rerouted (698) failed, and with it ``ipm_eco1``'s sign-off; every
+other check passed. The derivation above did not count neighbours that
+the detailed router rips up and reroutes. Run r20's record gives the
+figures and the next attempt.
 
 5. Verification
 ===============

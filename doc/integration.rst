@@ -22,6 +22,7 @@ run r16 signed off (*Releases*, section 2). The clock insertion, the hold
 cells and the chains are r16's. The other figures, which sign-off does not
 record, were read from the views of run r17, a second clean build of the
 same commit whose checked figures equal r16's (*Releases*, section 2.1).
+Section 11 gives what release 1.2 (ECO 1, run r20) changes.
 
 ============================== ==================================================================
 File                           Contents
@@ -560,3 +561,51 @@ both  all corners 636   10,342     0.59
 Of them 630 are ``sg13g2_dlygate4sd3_1`` delay cells and 6 are
 ``sg13g2_buf_2``. Sign-off of r16 found no hold miss in either mode at any
 corner.
+
+11. Release 1.2
+===============
+
+Release 1.2 is release 1.1 with ECO 1 (*ECO 1*), made on release 1.1's
+routed database by run r20 (*Releases*, section 3). For the chip it
+differs from release 1.1 only as listed here; everything else in these
+notes holds for both.
+
+* Registers: CTRL bit 4 VETO_FORCE and bit 5 VETO_MASK (RW, reset 0), and
+  LAST_INJECTION at 0x064 (RO), as *Interface*, sections 3.2, 3.5 and 5.6
+  give them. A read of 0x064 returns OKAY with the register, and a write
+  to it returns OKAY and changes nothing; release 1.1 answered SLVERR
+  there. Every other address and reset value is unchanged.
+* ``injection_veto`` keeps its output register with no gate after it, and
+  so its output budget of section 3 and its latency of 10 bclk edges from
+  the crossing. With VETO_FORCE set it is high for every slot once the
+  bclk logic is out of reset and the sweep has ended; with VETO_MASK set
+  it carries only the veto of late decisions, which section 4 relies on.
+* Unchanged, and kept by ``ipm_eco1``'s frozen check against release
+  1.1's database: the ports, the pin shapes and their order, the outline
+  and the clock tree, with the 27 new flip-flops as new sinks on existing
+  leaves. The supplies, port budgets, resets and memories are those of
+  sections 2 to 9.
+* Scan: the 27 new flip-flops are scan flip-flops on the chains. Chain 3
+  grows from 2,031 to 2,056 flip-flops and chain 5 (aclk) from 229 to
+  231, so a pattern needs 2,056 shift cycles. The ECO's chain table is
+  ``build/eco1/backend/stitch_chains.txt``, which the scan shift
+  simulation reads.
+* Hold cells: the ECO added none. Its hold rounds added 20 buffers for
+  slew and capacitance on the new nets, which are not hold cells, so the
+  table of section 10 stands: 636 cells, 10,342 um2, now 0.587% of
+  1,762,274 um2 of standard-cell area (``scripts/hold_cells.tcl``, run
+  r20).
+* Clock trees (``scripts/clock_trees.tcl`` on the ECO's database, run
+  r20): every target met in both modes at every corner. bclk has 10,190
+  sinks (25 more) with skew 0.487 ns and insertion 2.090 ns in ``func``
+  and 2.109 ns in ``shift`` at slow; aclk has 231 sinks with skew
+  0.136 ns and insertion 1.239 ns in ``func`` at slow. The largest
+  insertion is still 2.180 ns (adc_clk in ``shift`` at slow), and the
+  SRAM clocks stay 0.233 to 0.344 ns ahead of their flip-flops at
+  slow.
+
+The views are built by ``make handoff BACKEND_DIR=build/eco1/backend
+HANDOFF_DIR=build/eco1/handoff`` from the ECO's final database, with the
+read-back of section 1.1; ``make signoff`` runs it. In run r20 every read-back passed. Release 1.2
+is not signed off (*Releases*, section 3.2): its views are for trial
+integration and must not be taken for signed-off ones.

@@ -17,6 +17,9 @@ records are in ``runs/`` under the run's name.
 ======= =========== ====== ======================= ==========================================
 Release Commit      Run    Verdict                 Use
 ======= =========== ====== ======================= ==========================================
+1.2     ``19d2234`` r20    SIGNOFF FAIL at         Not signed off: its goal nets_rerouted
+                           ``ipm_eco1`` (goals)    is missed (section 3.2); do not
+                                                   integrate its views as signed off
 1.1     ``918b1ce`` r16    SIGNOFF PASS at ``ipm`` The release for chip integration
 1.0     ``a92f74b`` r13    SIGNOFF FAIL            Not signed off; superseded by 1.1, do not
                                                    integrate its views
@@ -189,7 +192,110 @@ later commit with the same flow, the run name in the SDC files and the
 two tables changes unless ``HANDOFF_RUN`` is set as above. Another thread count or another version of the
 tools gives another database and other views.
 
-3. Release 1.0
+3. Release 1.2
+==============
+
+3.1 Build
+---------
+
+Release 1.2 is release 1.1 with ECO 1 (*ECO 1*): CTRL.VETO_FORCE,
+CTRL.VETO_MASK and LAST_INJECTION (*Interface*, sections 3.2, 3.5 and
+5.6), made as a functional ECO on release 1.1's routed database. Its
+design is that of commit ``19d2234``: release 1.1's files unchanged, the
+patches and the ECO stage in ``eco/`` and its sign-off configuration
+``signoff/ipm_eco1.toml``. One command builds and signs off both
+releases::
+
+   git checkout 19d2234
+   make signoff SIGNOFF_FLAGS=--record
+
+It builds release 1.1 to its final database, runs ``ipm``'s sign-off and
+the project's scripts on it beside ECO 1's stage, and then ``ipm_eco1``'s
+sign-off beside the project's scripts on the ECO's database. The ECO's
+views are written into ``build/eco1/handoff`` by ``make handoff
+BACKEND_DIR=build/eco1/backend HANDOFF_DIR=build/eco1/handoff``, which
+``make signoff`` runs.
+
+Run r20 is that command in a clean worktree with an empty build folder.
+It started on commit ``c189ae9``, stopped when the ECO stage's ``make``
+and the base's scripts checked the same stage key at once, and resumed
+on ``19d2234``, which fixes that; every stage built before the stop was
+up to date after it, so nothing was built twice (run r20's record). Its
+release 1.1 database equals release 1.1's byte for byte.
+
+Time, measured in r20 on 15 cores: release 1.1's final database after 3
+hours 24 minutes; ECO 1's stage 50 minutes and its resynthesis and
+patched sources 3 minutes, beside ``ipm``'s sign-off (51 minutes) and
+scripts (30 minutes); then ``ipm_eco1``'s sign-off (50
+minutes) beside its scripts (25 minutes). The critical path is release
+1.1's final database, then the longer of ECO 1's stage and ``ipm``'s
+sign-off, then ``ipm_eco1``'s sign-off: 3 hours 25 minutes, 53 minutes
+and 50 minutes, about 5 hours 7 minutes without r20's stop. The ECO adds
+about 51 minutes to ``ipm`` alone (4 hours 16 minutes to its verdict in
+r20). On the machine of run r17, where release 1.1's final database took
+4 hours 58 minutes, the same path scaled by that ratio (1.46) would take
+about 7 hours 30 minutes, close to a whole session; that figure is an
+estimate, not a measurement. A run cut short resumes at its first
+unfinished stage, as r20 did.
+
+3.2 Verdict and figures
+-----------------------
+
+In run r20 ``signoff run`` gave **SIGNOFF PASS** at ``ipm`` (29 checks,
+release 1.1 unchanged) and **SIGNOFF FAIL** at ``ipm_eco1``: 29 checks
+passed and the goals failed. Release 1.2 is **not signed off**. The one
+miss is the ECO's own goal on rerouted nets:
+
+================ ====== ========= ===========================================
+Goal             Bound  Run r20   Result
+================ ====== ========= ===========================================
+cells_added      366    232       pass
+cells_removed    0      0         pass
+cells_moved      0      0         pass
+cells_resized    10     0         pass
+nets_rerouted    698    801       **fail**: the route step routed 419 nets;
+                                  382 more changed their wires
+================ ====== ========= ===========================================
+
+Every check of the block passed at ``ipm_eco1``: among them slack,
+corners, electrical, clocks, drc, lvs, antenna, equivalence of the ECO's
+netlist with the resynthesized patched RTL, frozen (ports, pins, pin
+order, outline and clock tree unchanged but for the 27 new sinks),
+bench, mutants and gate-level simulation. The project's own scripts
+passed on the ECO's database. Its figures against release 1.1:
+
+============================================ ============ ============
+Figure                                       Release 1.1  Run r20, 1.2
+============================================ ============ ============
+Setup slack, slow corner, ``func``           +0.053 ns    +0.043 ns
+Hold slack, worst over modes and corners     +0.052 ns    +0.027 ns
+                                                          (``func`` fast)
+Hold cells                                   636, 0.59%   636, 0.59%
+Clock skew, bclk at slow                     0.485 ns     0.487 ns
+Clock insertion, bclk at slow, ``func``      2.088 ns     2.090 ns
+Longest scan chain                           2,031        2,056
+Power, func, typical, workload               159.44 mW    159.79 mW
+Cell area                                    1,758,440    1,762,270
+                                             um2          um2
+============================================ ============ ============
+
+Run r20's record gives setup and hold for each mode and corner before and
+after the ECO.
+
+3.3 Open
+--------
+
+* The goal nets_rerouted (801 against 698). The next attempt holds every
+  net outside the changed list during the route step, as special nets
+  with their shapes kept, and routes only the changed nets.
+* Run r20 was stopped once, on a race between two ``make`` calls over
+  one stage key, and resumed on the commit that fixes it. A single
+  uninterrupted ``make signoff`` of both levels has not yet been run.
+* The items of release 1.1 (section 2.3) stay open, and *Test Plan*,
+  section 9 lists what the release 1.2 runs do not cover.
+
+
+4. Release 1.0
 ==============
 
 Release 1.0 is commit ``a92f74b``, run r13. It is **not signed off**: its

@@ -31,7 +31,10 @@ release 1.1's final database (level ``ipm_eco1``): r18a's slack is from
 the stage's hold rounds on the extracted layout with estimates for the new
 nets, and r18b's slack, hold and area are sign-off's, whose electrical
 check failed on the fanout of four clock leaves; the cell count of r18b is
-the cells that the ECO added.
+the cells that the ECO added. r20 is one ``make signoff`` of both levels
+from a clean worktree, stopped once and resumed; its row is ECO 1's
+database (``ipm_eco1``), whose sign-off failed on the goal nets_rerouted
+alone, while ``ipm`` passed with r16's figures.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -59,6 +62,7 @@ r17   rebuild of r16          +0.053    0.000     +0.052    0        0         -
 r18a  ECO 1 hold rounds       -0.54     --        --        --       not run   --        --
 r18b  ECO 1 sign-off, failed  +0.035    0.000     +0.049    0        0         +241      1,762,270
 r18c  ECO 1 route, cut off    --        --        --        --       --        --        --
+r20   ECO 1 sign-off, goals   +0.043    0.000     +0.027    0        0         +232      1,762,270
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

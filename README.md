@@ -47,6 +47,24 @@ table gives the measured size of each unit.
 
 ## Status
 
+Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
+and LAST_INJECTION at 0x064 (doc/eco1.rst, and *Interface*, sections
+3.2, 3.5 and 5.6), made as a functional ECO on release 1.1's routed
+database. Its design is commit `19d2234`. Run r20, one `make signoff
+SIGNOFF_FLAGS=--record` in a clean worktree with an empty build folder,
+rebuilt release 1.1 byte for byte and gave **SIGNOFF PASS** at `ipm`
+again, and **SIGNOFF FAIL** at `ipm_eco1`: all 29 checks of the block
+pass (timing in both modes at every corner, electrical, DRC, LVS,
+equivalence with the patched RTL, frozen ports, pins and outline), and
+the ECO's own goal on rerouted nets is missed, 801 against 698, because
+the router changed the wires of 382 nets beyond the 419 it was given.
+The project's own scripts pass on both final databases. **Release 1.2
+is not signed off**; release 1.1 stays the release for chip integration.
+r20 was stopped once, by a race between two `make` calls over one stage
+key, and resumed on the commit that fixes it, `19d2234`; run r20's
+record (runs/) gives the figures per mode and corner, the time (about
+5 hours 7 minutes without the stop) and the layout picture.
+
 Release 1.1 is the design of commit `918b1ce`, signed off by run r16: it
 gave **SIGNOFF PASS** at `ipm`, with every check passing and nothing
 pending, and the project's own scripts pass on the same database. r16 is
