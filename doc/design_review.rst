@@ -160,6 +160,17 @@ F10  Test plan, review table, bench runs and   low        Added: *Test Plan*, se
      document index had no ECO entries                    table, two bench runs, the index
 ==== ========================================= ========== ======================================== ============================
 
+In run r20, the first ``make signoff`` of both levels, the rows' checks
+gave: equivalence of ``ipm_eco1`` passed (E1, F1, F7); gate-level
+simulation, with the new runs on the final netlist, passed (F2, F7); the
+longest link was 107.2 um and the clock-tree script met every target on
+the ECO's database (F3); electrical and slack passed in both modes at
+every corner (F4); cells added 232, moved, removed and resized 0 (E1).
+The goals failed on nets_rerouted, 801 against 698 (E1, F5): the
+allowance counted the nets of the edit and of the repair cells, and not
+the neighbours whose wires the router changed, so F5's fix stands but its
+allowance is short. The time is measured in run r20's record (E2).
+
 Points that were ambiguous but not wrong were settled in *Interface*: the two
 edges at which CTRL.CLEAR acts, the read of CTRL after its write, the edge
 of an aclk reset counted from the port, that a CTRL write sets every field of
