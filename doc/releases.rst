@@ -285,7 +285,9 @@ after the ECO.
 3.3 Open
 --------
 
-* The goal nets_rerouted (801 against 698). The next attempt holds every
+* The goal nets_rerouted (801 against 698). 391 nets kept their pins and
+  only their wires moved, 22 of them clock-tree nets (run r20's record).
+  The next attempt holds every
   net outside the changed list during the route step, as special nets
   with their shapes kept, and routes only the changed nets.
 * Run r20 was stopped once, on a race between two ``make`` calls over

@@ -181,8 +181,14 @@ differs from release 1.1's, 801, so 382 more nets than the route step
 was given changed their wires. The detailed router rips up and reroutes
 neighbours of the nets it routes to clear its own violations, and
 ``signoff help closing`` says that the router also moves neighbours and
-the clock trunks; that is the likely cause, but the 382 nets were not
-listed and read in this session. Every other goal is well inside its
+the clock trunks. The DEF files that the frozen check wrote
+(``frozen/start.def`` and ``frozen/final.def`` of the sign-off folder)
+show it: against release 1.1, 232 nets are new and 579 have other
+wiring, and 391 of those 579 keep exactly the same pins, so only their
+wires moved; 22 of the 391 are clock-tree nets (``aclk_tap_all_net``
+and others). These counts come from a short comparison of the two DEF
+files' NETS sections, run by hand on r20's folder and not committed;
+sign-off's own count is 801. Every other goal is well inside its
 bound.
 
 What was not done: the bound was not raised, since it was set before the
