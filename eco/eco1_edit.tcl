@@ -48,12 +48,24 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 remove_fillers
 set_routing_layers -signal $route_layers -clock $route_layers
+
+# Free sites under other nets' wires (eco1_clean.tcl), mapped on the base's
+# wires before any edit, when ECO1_CLEAN is 1.
+set clean $::env(ECO1_CLEAN)
+if {$clean} {
+  source eco/eco1_clean.tcl
+  set clean_map [clean_map $block]
+  puts "eco1: [dict get $::clean_figures free_sites] free sites, [dict get $::clean_figures wired_sites] of them under wires, after [elapsed]"
+}
 global_route -start_incremental
 
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
+set file [open $out/eco1_base_cells.txt w]
+puts $file [join [dict keys $existing] \n]
+close $file
 
 # ----------------------------------------------------------------------------
 # New registers
@@ -508,9 +520,41 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+set base_blockages [llength [$block getBlockages]]
+set clean_blockages 0
+if {$clean} {
+  # A flip-flop is 35 sites wide, and free runs that long with no wire over
+  # them are too rare near its neighbour (the detailed placer left 21 of
+  # the 27 unplaced in a trial), so the flip-flops are legalized first,
+  # each where a Metal2 track over each of its pins is free, and locked.
+  set clean_flops {}
+  foreach register [lsort [dict keys $new_flops]] {
+    lappend clean_flops [lindex [dict get $new_flops $register] 0]
+  }
+  # The reach stays under the link limit below (250 um).
+  set largest [clean_legalize $block clean_map $clean_flops 64 240]
+  foreach inst $clean_flops {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "eco1: [expr {[llength $clean_flops] - [llength $::clean_fallbacks]}] of [llength $clean_flops] flip-flops placed with free tracks over their pins, largest move from a target [expr {$largest / 1000.0}] um"
+  foreach name $::clean_fallbacks {
+    puts "eco1: no position with free tracks in reach for $name"
+  }
+  set clean_blockages [clean_block $block $clean_map]
+  puts "eco1: $clean_blockages blockages over the free sites under wires"
+}
+set file [open $out/eco1_blockages.txt w]
+puts $file "base $base_blockages"
+puts $file "clean $clean_blockages"
+close $file
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {$clean} {
+  foreach inst $clean_flops {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 global_connect
@@ -668,6 +712,11 @@ puts $file [format "%-14s %s" buffers [llength $isolators]]
 puts $file [format "%-14s %s" flip_flops [dict size $new_flops]]
 puts $file [format "%-14s %s" nets_new $net_count]
 puts $file [format "%-14s %s" nets_changed $rerouted]
+if {$clean} {
+  puts $file [format "%-14s %s" free_sites [dict get $::clean_figures free_sites]]
+  puts $file [format "%-14s %s" wired_sites [dict get $::clean_figures wired_sites]]
+  puts $file [format "%-14s %s" blockages $clean_blockages]
+}
 puts $file [format "%-14s %s" minutes [expr {([clock seconds] - $start) / 60}]]
 close $file
 puts "eco1: edit done after [elapsed]"

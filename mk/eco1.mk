@@ -61,27 +61,36 @@ ECO1_THREADS := 6
 ECO1_OPENROAD = openroad -threads $(ECO1_THREADS) -no_init -no_splash -exit
 ECO1_RULES   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# The route step is the timing ECO's (flow/eco.tcl), which routes the
-# changed nets and lets the router reroute their neighbours, as in run r20.
-# ECO1_HOLD=1 routes them with every other net held instead
-# (eco/eco1_route.tcl). On r20's edited database that took four attempts
-# and still left 4 violations, and the router rerouted 302 of the 310 nets
-# that the attempts released (run r22), so it is not the default. Where its
-# attempts leave violations, the timing ECO's route step runs after them,
-# so that the stage still ends in a routed database.
+# The route step holds every net that the ECO did not change and routes
+# only the changed nets (eco/eco1_route.tcl, ECO1_HOLD=1). Where a held
+# wire stands in a changed net's way, the router's violations name it, and
+# the next attempt releases it: a regular net with its wires, which the
+# router may move. Where the attempts leave violations, the timing ECO's
+# route step (flow/eco.tcl) runs after them, so that the stage still ends
+# in a routed database. ECO1_HOLD=0 runs that step alone, which lets the
+# router reroute the changed nets' neighbours too (run r20: 801 nets whose
+# wiring changed, against the goal of 698).
 #
-# The held route's attempts: the first stops after 12
-# passes, by which the violations that held wires cause have settled (649 on
-# r20's edited database, from 1,834 after the first pass and 710 after the
-# eighth); the attempts with released nets take up to 24.
+# The held route's attempts: the first stops after 12 passes, by which the
+# violations that held wires cause have settled (649 on r20's edited
+# database, from 1,834 after the first pass and 710 after the eighth); the
+# attempts with released nets take up to 24.
 ECO1_FIRST_PASSES := 12
 ECO1_PASSES       := 24
 ECO1_ATTEMPTS     := 4
-ECO1_HOLD         := 0
+ECO1_HOLD         := 1
+
+# ECO1_CLEAN=1 keeps the new cells and the hold rounds' cells off free
+# sites that other nets' Metal1 or Metal2 wires cross (eco/eco1_clean.tcl),
+# so that the held route reaches their pins without moving those nets. On
+# r20's edited database, placed without it, 613 of the held route's 649
+# violations after its first attempt lay over a new cell (run r22).
+ECO1_CLEAN        := 1
 
 $(ECO1_BACKEND)/edit.key: $(BACKEND_DIR)/final.gds FORCE
 	$(call backend_key,$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/stitch_chains.txt $(BACKEND_DIR)/eco_setup_room.txt \
-	  eco/ipm_eco1_patch.sv eco/patch_synth.tcl eco/eco1_edit.tcl flow/eco.tcl $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) ECO=$(ECO1_ROUNDS))
+	  eco/ipm_eco1_patch.sv eco/patch_synth.tcl eco/eco1_edit.tcl eco/eco1_clean.tcl eco/eco1_unblock.tcl flow/eco.tcl \
+	  $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) ECO=$(ECO1_ROUNDS) CLEAN=$(ECO1_CLEAN))
 
 $(ECO1_BACKEND)/route.key: $(ECO1_BACKEND)/edited.odb FORCE
 	$(call backend_key,$< eco/eco1_route.tcl eco/eco1_splice.py flow/eco.tcl $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) HOLD=$(ECO1_HOLD):$(ECO1_FIRST_PASSES):$(ECO1_PASSES):$(ECO1_ATTEMPTS))
@@ -106,7 +115,7 @@ $(ECO1_BACKEND)/edited.odb: $(ECO1_BACKEND)/edit.key
 	rm -f $@ $(ECO1_BACKEND)/eco_*.txt $(ECO1_BACKEND)/eco_*.spef $(ECO1_BACKEND)/eco_*.odb; \
 	ECO1_DIR=$(ECO1_BACKEND) yosys -q -l $(ECO1_BACKEND)/patch.log -c eco/patch_synth.tcl; \
 	cat $(ECO1_BACKEND)/patch_stat.txt | grep -E 'cells$$'; \
-	ECO1_BACKEND=$(ECO1_BACKEND) ECO1_BASE=$(BACKEND_DIR)/final.odb ECO1_PATCH=$(ECO1_BACKEND)/patch.json \
+	ECO1_BACKEND=$(ECO1_BACKEND) ECO1_BASE=$(BACKEND_DIR)/final.odb ECO1_PATCH=$(ECO1_BACKEND)/patch.json ECO1_CLEAN=$(ECO1_CLEAN) \
 	  BASE_CHAINS=$(BACKEND_DIR)/stitch_chains.txt $(ECO1_OPENROAD) eco/eco1_edit.tcl > $(ECO1_BACKEND)/edit.log 2>&1 \
 	  || { tail -20 $(ECO1_BACKEND)/edit.log; exit 1; }; \
 	grep '^eco1:' $(ECO1_BACKEND)/edit.log; \
@@ -120,6 +129,9 @@ $(ECO1_BACKEND)/edited.odb: $(ECO1_BACKEND)/edit.key
 	  mv $(ECO1_BACKEND)/eco_output.odb $(ECO1_BACKEND)/eco_input.odb; \
 	  rm $(ECO1_BACKEND)/eco_input.spef; \
 	done; \
+	ECO1_BACKEND=$(ECO1_BACKEND) $(ECO1_OPENROAD) eco/eco1_unblock.tcl > $(ECO1_BACKEND)/unblock.log 2>&1 \
+	  || { tail -20 $(ECO1_BACKEND)/unblock.log; exit 1; }; \
+	grep '^eco1 unblock:' $(ECO1_BACKEND)/unblock.log; \
 	mv $(ECO1_BACKEND)/eco_input.odb $@
 
 $(ECO1_BACKEND)/eco.odb: $(ECO1_BACKEND)/route.key
