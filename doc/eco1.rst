@@ -147,8 +147,20 @@ run again. The steps are:
 2. The patch cells and the new flip-flops are created, and their data pins
    are connected.
 3. Each new cell is placed at the mean position of the pins it connects,
-   and detailed placement moves it to free sites nearby. No existing cell
-   moves.
+   and is then legalized to free sites nearby where no other net's wire
+   stands over its pins (``eco/eco1_clean.tcl``). A pin under another
+   net's Metal2 wire has no access, and the router can reach it only by
+   moving that net: in run r22, 613 of the 649 violations that the held
+   route of step 6 left after its first attempt lay over a new cell. The
+   stage first maps the free sites that routed signal nets' Metal1 or
+   Metal2 shapes, Via1 or Via2 cross. Each new flip-flop (35 sites wide)
+   is then put at the free position nearest its target where a Metal2
+   track over each of its pins is free and no other net's Metal1 or Via1
+   lies over it, within 240 um, and locked; where no such position lies in
+   reach it takes the nearest free one, and the log names it. Every other
+   wired free site gets a hard placement blockage, and detailed placement
+   moves the patch cells to free sites nearby outside them. No existing
+   cell moves.
 4. Each new flip-flop then takes its clock, reset and scan enable from the
    nearest placed flip-flop that sits on an ungated tap of its domain's
    tree and has the domain's reset, traced through its buffers to the same
@@ -166,22 +178,26 @@ run again. The steps are:
    round repairs slew, capacitance and fanout first, which buffers the new
    long nets, and then hold on every endpoint with the base's margin of
    0.05 ns. Nets of release 1.1 that have less than 0.8 ns of setup slack
-   at the slow corner are kept from hold buffering, as in the base.
-6. Every net whose pins changed is rerouted by an incremental global and
-   detailed route, and antennas are repaired. The router may reroute the
-   neighbours of those nets too (run r20). ``make eco1 ECO1_HOLD=1`` routes
-   them with every other net held instead (``eco/eco1_route.tcl``): in a
-   session of its own from the edited database's DEF and guides, each
-   routed net that the ECO did not change becomes a special net with its
-   shapes as special wires, which the router keeps, and only the changed
-   nets are routed. The held nets that the violations left after 12
-   passes name are released (regular nets with their wires and guides)
-   and the session runs again, up to four attempts; the routed nets'
-   wiring is then spliced into the edited DEF (``eco/eco1_splice.py``)
-   and read back. On r20's edited database four attempts still left 4
-   violations, and the router rerouted 302 of the 310 released nets (run
-   r22), so the held route is not the default; where its attempts leave
-   violations, the incremental route above runs after them.
+   at the slow corner are kept from hold buffering, as in the base. The
+   blockages of step 3 steer the rounds' new cells too, and are removed
+   after the last round (``eco/eco1_unblock.tcl``), which then counts the
+   added cells that lack a free track over a pin.
+6. Every net whose pins changed is routed with every other net held
+   (``eco/eco1_route.tcl``): in a session of its own from the edited
+   database's DEF and guides, each routed net that the ECO did not change
+   becomes a special net with its shapes as special wires, which the
+   router keeps, and only the changed nets are routed. The held nets that
+   the violations left after 12 passes name are released (regular nets
+   with their wires and guides, which the router may move) and the session
+   runs again once; the routed nets' wiring is then spliced into the
+   edited DEF (``eco/eco1_splice.py``) and read back, and antennas are
+   repaired. Where the second attempt still leaves violations, its layout
+   is spliced as it is and mended: read back with every net a regular
+   net, and routed again from those wires, so that the router rips up and
+   reroutes only round its violations. ``make eco1 ECO1_HOLD=0`` runs an
+   incremental global and detailed route of the changed nets from the
+   edited database instead, which lets the router reroute their
+   neighbours too, as in run r20.
 7. Fill goes back, and the GDS is streamed as for the base.
 
 3.2 Timing of the new paths

@@ -374,11 +374,51 @@ if {$step eq "read"} {
   read_def $out/eco_spliced.def
   supply_rules
   global_connect
+  set_routing_layers -signal $route_layers -clock $route_layers
+
+  # Mending the last attempt
+  # Where the last attempt still left violations, its layout is spliced as
+  # it is and mended here with every net a regular net. The router starts
+  # from the nets' wires and rips up only round its violations, so that it
+  # moves a few nets there, where a route of the changed nets from the
+  # edited database would reroute their neighbours all over (run r20). The
+  # antenna turns and fill that the scratch session runs after a clean
+  # attempt run here too.
+  set mended [expr {[info exists ::env(ECO1_MEND)] && $::env(ECO1_MEND)}]
+  if {$mended} {
+    set block [ord::get_db_block]
+    read_guides $out/eco_edited.guide
+    set detailed_passes $::env(ECO1_PASSES)
+    if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
+      set detailed_passes [expr {min($detailed_passes, $::env(DETAILED_ROUTE_ITERATIONS))}]
+    }
+    set route_options [list -output_drc $out/eco_drc.rpt -droute_end_iter $detailed_passes -verbose 1]
+    detailed_route {*}$route_options
+    set markers [count_markers $out/eco_drc.rpt]
+    puts "eco1 route: the mending route left $markers violations after [elapsed]"
+    set antenna_rounds 0
+    set antenna_nets [check_antennas]
+    set antenna_before $antenna_nets
+    while {$antenna_nets > 0 && $antenna_rounds < 3} {
+      repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+      detailed_route {*}$route_options
+      incr antenna_rounds
+      set previous $antenna_nets
+      set antenna_nets [check_antennas]
+      if {$antenna_nets >= $previous} {
+        break
+      }
+    }
+    set markers [count_markers $out/eco_drc.rpt]
+    puts "eco1 route: $antenna_before antenna nets before, $antenna_nets after $antenna_rounds turns, $markers violations, after [elapsed]"
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+  }
+
   check_placement -verbose
   if {![design_is_routed]} {
     fail "nets are left unrouted"
   }
-  set_routing_layers -signal $route_layers -clock $route_layers
   tee -file $out/eco_antennas.log {check_antennas -report_file $out/eco_antennas.rpt}
   set antenna_nets [antenna_count $out/eco_antennas.log]
   write_db $out/eco.odb
@@ -394,6 +434,12 @@ if {$step eq "read"} {
   }
   close $file
   dict set figures antenna_nets $antenna_nets
+  if {$mended} {
+    dict set figures mended 1
+    dict set figures drc_markers $markers
+    dict set figures antenna_nets_before $antenna_before
+    dict set figures antenna_rounds $antenna_rounds
+  }
   dict set figures minutes [expr {[dict get $figures minutes] + ([clock seconds] - $start) / 60}]
   write_figures $out/eco_route.txt $figures
   exit 0

@@ -65,20 +65,27 @@ ECO1_RULES   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patte
 # only the changed nets (eco/eco1_route.tcl, ECO1_HOLD=1). Where a held
 # wire stands in a changed net's way, the router's violations name it, and
 # the next attempt releases it: a regular net with its wires, which the
-# router may move. Where the attempts leave violations, the timing ECO's
-# route step (flow/eco.tcl) runs after them, so that the stage still ends
-# in a routed database. ECO1_HOLD=0 runs that step alone, which lets the
-# router reroute the changed nets' neighbours too (run r20: 801 nets whose
-# wiring changed, against the goal of 698).
+# router may move. Where the last attempt leaves violations, its layout is
+# mended (ECO1_MEND=1): spliced as it is, read with every net regular, and
+# routed again from those wires, so that the router rips up only round the
+# violations. ECO1_HOLD=0 runs the timing ECO's route step (flow/eco.tcl)
+# instead, which lets the router reroute the changed nets' neighbours too
+# (run r20: 801 nets whose wiring changed, against the goal of 698); it
+# also runs where the attempts leave violations and ECO1_MEND is 0.
 #
 # The held route's attempts: the first stops after 12 passes, by which the
 # violations that held wires cause have settled (649 on r20's edited
-# database, from 1,834 after the first pass and 710 after the eighth); the
-# attempts with released nets take up to 24.
+# database, from 1,834 after the first pass and 710 after the eighth; 37
+# on a database placed with ECO1_CLEAN=1, steady from the ninth pass). The
+# second, with the named nets released, stood at 10 from its sixth pass in
+# that trial, so it stops after 12 passes too, and the mending route
+# follows it.
 ECO1_FIRST_PASSES := 12
-ECO1_PASSES       := 24
-ECO1_ATTEMPTS     := 4
+ECO1_PASSES       := 12
+ECO1_ATTEMPTS     := 2
 ECO1_HOLD         := 1
+ECO1_MEND         := 1
+ECO1_MEND_PASSES  := 24
 
 # ECO1_CLEAN=1 keeps the new cells and the hold rounds' cells off free
 # sites that other nets' Metal1 or Metal2 wires cross (eco/eco1_clean.tcl),
@@ -93,7 +100,7 @@ $(ECO1_BACKEND)/edit.key: $(BACKEND_DIR)/final.gds FORCE
 	  $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) ECO=$(ECO1_ROUNDS) CLEAN=$(ECO1_CLEAN))
 
 $(ECO1_BACKEND)/route.key: $(ECO1_BACKEND)/edited.odb FORCE
-	$(call backend_key,$< eco/eco1_route.tcl eco/eco1_splice.py flow/eco.tcl $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) HOLD=$(ECO1_HOLD):$(ECO1_FIRST_PASSES):$(ECO1_PASSES):$(ECO1_ATTEMPTS))
+	$(call backend_key,$< eco/eco1_route.tcl eco/eco1_splice.py flow/eco.tcl $(BACKEND_COMMON) $(ECO1_RULES),THREADS=$(ECO1_THREADS) HOLD=$(ECO1_HOLD):$(ECO1_FIRST_PASSES):$(ECO1_PASSES):$(ECO1_ATTEMPTS) MEND=$(ECO1_MEND):$(ECO1_MEND_PASSES))
 
 $(ECO1_BACKEND)/finish.key: $(ECO1_BACKEND)/eco.odb FORCE
 	$(call backend_key,$< flow/finish.tcl flow/stream.py $(BACKEND_COMMON),THREADS=$(THREADS))
@@ -154,18 +161,24 @@ $(ECO1_BACKEND)/eco.odb: $(ECO1_BACKEND)/route.key
 	    cat $(ECO1_BACKEND)/eco_named.txt >> $(ECO1_BACKEND)/eco_release.txt; \
 	    passes=$(ECO1_PASSES); \
 	  done; \
-	  rm $(ECO1_BACKEND)/eco_edited.guide; \
 	fi; \
 	if [ -f $(ECO1_BACKEND)/eco_scratch.def ]; then \
 	  $(PYTHON) eco/eco1_splice.py $(ECO1_BACKEND)/eco_edited.def $(ECO1_BACKEND)/eco_scratch.def \
 	    $(ECO1_BACKEND)/eco_held.txt $(ECO1_BACKEND)/eco_spliced.def; \
 	  route read ECO1_ROUTE_STEP=read; \
-	  rm $(ECO1_BACKEND)/eco_edited.def $(ECO1_BACKEND)/eco_scratch.def $(ECO1_BACKEND)/eco_spliced.def; \
+	  rm $(ECO1_BACKEND)/eco_edited.def $(ECO1_BACKEND)/eco_scratch.def $(ECO1_BACKEND)/eco_spliced.def $(ECO1_BACKEND)/eco_edited.guide; \
+	elif [ "$(ECO1_HOLD)" = 1 ] && [ "$(ECO1_MEND)" = 1 ]; then \
+	  echo "eco1 route: violations left after $(ECO1_ATTEMPTS) attempts; the last attempt's layout is mended with every net regular"; \
+	  $(PYTHON) eco/eco1_splice.py $(ECO1_BACKEND)/eco_edited.def $(ECO1_BACKEND)/eco_attempt.def \
+	    $(ECO1_BACKEND)/eco_held.txt $(ECO1_BACKEND)/eco_spliced.def; \
+	  route read ECO1_ROUTE_STEP=read ECO1_MEND=1 ECO1_PASSES=$(ECO1_MEND_PASSES); \
+	  grep '^eco1 route:' $(ECO1_BACKEND)/eco_route_read.log; \
+	  rm $(ECO1_BACKEND)/eco_edited.def $(ECO1_BACKEND)/eco_attempt.def $(ECO1_BACKEND)/eco_spliced.def $(ECO1_BACKEND)/eco_edited.guide; \
 	else \
 	  [ "$(ECO1_HOLD)" != 1 ] || echo "eco1 route: violations left after $(ECO1_ATTEMPTS) attempts; the timing ECO's route step routes the changed nets, its neighbours not held"; \
 	  cp $(ECO1_BACKEND)/edited.odb $(ECO1_BACKEND)/eco_input.odb; \
 	  eco route ECO_STEP=route; \
-	  rm -f $(ECO1_BACKEND)/eco_input.odb $(ECO1_BACKEND)/eco_edited.def; \
+	  rm -f $(ECO1_BACKEND)/eco_input.odb $(ECO1_BACKEND)/eco_edited.def $(ECO1_BACKEND)/eco_edited.guide $(ECO1_BACKEND)/eco_attempt.def; \
 	fi; \
 	eco antenna ECO_STEP=antenna; \
 	eco extract_after ECO_STEP=extract ECO_DATABASE=$@ ECO_SPEF=$(ECO1_BACKEND)/eco_after.spef; \
