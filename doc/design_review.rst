@@ -172,8 +172,14 @@ the neighbours whose wires the router changed, so F5's fix stands but its
 allowance is short. The time is measured in run r20's record (E2).
 The held route tried on r20's edited database (run r22) kept the
 unchanged nets as they were but had to release about 310 of them, 302
-of which the router rerouted, so it does not close F5's allowance either;
-its record gives the cause and the next attempt.
+of which the router rerouted, so it does not close F5's allowance either.
+In run r23, with the new cells placed where the Metal2 tracks over their
+pins are free and the held route, sign-off counted 503 nets rerouted and
+every goal passed (F5), and both levels gave SIGNOFF PASS; equivalence,
+gate-level simulation, electrical, slack and the clock-tree script
+passed again (E1, F1 to F4, F7), with the longest link at 220.1 um of
+the 250 um bound (F3). The ECO's stages added about 1 hour 33 minutes to
+``ipm`` alone, over the hour allowed (E2, *Releases*, section 3.3).
 
 Points that were ambiguous but not wrong were settled in *Interface*: the two
 edges at which CTRL.CLEAR acts, the read of CTRL after its write, the edge

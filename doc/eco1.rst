@@ -273,14 +273,40 @@ other check passed. The derivation above did not count neighbours that
 the detailed router rips up and reroutes. Run r20's record gives the
 figures.
 
-The second attempt on this goal, the held route of section 3.1, step 6,
+The second attempt on this goal, a route that held every unchanged net,
 was tried on r20's edited database (run r22). It kept every held net as
 it was, but about 255 held nets stood in the changed nets' way, and each
 one released was rerouted whole: after four attempts 310 nets were
 released, 302 of them rerouted, with 4 router violations left, so the
-count would be about 720, still over 698, and nothing reached sign-off.
-The third attempt places each new cell only where the Metal2 tracks over
-its pins are free of existing wires, and then holds the other nets.
+count would have been about 720, still over 698. 613 of its first
+attempt's 649 violations lay over a new cell.
+
+The third attempt is the stage as section 3.1 gives it: new cells placed
+where the Metal2 tracks over their pins are free (step 3), the held
+route with two attempts and the mending route (step 6). In run r23 the
+edit placed 26 of the 27 flip-flops and every other new cell that way
+and left 0 of the 232 added cells with a pin under a kept wire (the same
+count gives 161 on r20's edited database); the held route's first
+attempt left 37 violations and released 29 nets, the second 10, and the
+mending route cleared them. Sign-off counted 503 nets rerouted, and
+``ipm_eco1`` gave **SIGNOFF PASS** with every goal met:
+
+================ ====== ========= ========= =========
+Goal             Bound  r20       r22 (est) r23
+================ ====== ========= ========= =========
+cells_added      366    232       --        232
+cells_removed    0      0         --        0
+cells_moved      0      0         --        0
+cells_resized    10     0         --        0
+nets_rerouted    698    801       about 720 503
+================ ====== ========= ========= =========
+
+The new cells keep further from their targets than in r20 (up to 220 um
+for a flip-flop and 214 um for a patch cell, against 114 um), since about
+60% of the free sites lie under wires, and setup and hold stayed met at
+every corner in both modes (run r23's record). The stage is slower than
+r20's: the held route's attempts and the mending route took 63 minutes,
+against 25 for r20's route step (*Releases*, section 3.3).
 
 5. Verification
 ===============

@@ -22,7 +22,7 @@ run r16 signed off (*Releases*, section 2). The clock insertion, the hold
 cells and the chains are r16's. The other figures, which sign-off does not
 record, were read from the views of run r17, a second clean build of the
 same commit whose checked figures equal r16's (*Releases*, section 2.1).
-Section 11 gives what release 1.2 (ECO 1, run r20) changes.
+Section 11 gives what release 1.2 (ECO 1, run r23) changes.
 
 ============================== ==================================================================
 File                           Contents
@@ -566,7 +566,7 @@ corner.
 ===============
 
 Release 1.2 is release 1.1 with ECO 1 (*ECO 1*), made on release 1.1's
-routed database by run r20 (*Releases*, section 3). For the chip it
+routed database by run r23 (*Releases*, section 3). For the chip it
 differs from release 1.1 only as listed here; everything else in these
 notes holds for both.
 
@@ -593,19 +593,19 @@ notes holds for both.
 * Hold cells: the ECO added none. Its hold rounds added 20 buffers for
   slew and capacitance on the new nets, which are not hold cells, so the
   table of section 10 stands: 636 cells, 10,342 um2, now 0.587% of
-  1,762,274 um2 of standard-cell area (``scripts/hold_cells.tcl``, run
-  r20).
+  1,762,265 um2 of standard-cell area (``scripts/hold_cells.tcl``, run
+  r23).
 * Clock trees (``scripts/clock_trees.tcl`` on the ECO's database, run
-  r20): every target met in both modes at every corner. bclk has 10,190
-  sinks (25 more) with skew 0.487 ns and insertion 2.090 ns in ``func``
-  and 2.109 ns in ``shift`` at slow; aclk has 231 sinks with skew
-  0.136 ns and insertion 1.239 ns in ``func`` at slow. The largest
-  insertion is still 2.180 ns (adc_clk in ``shift`` at slow), and the
-  SRAM clocks stay 0.233 to 0.344 ns ahead of their flip-flops at
-  slow.
+  r23): every target met in both modes at every corner. bclk has 10,190
+  sinks (25 more) with skew 0.485 ns and insertion 2.089 ns in ``func``
+  and 2.107 ns in ``shift`` at slow; aclk has 231 sinks with skew
+  0.133 ns and insertion 1.228 ns in ``func`` at slow. The largest
+  insertion is 2.181 ns (adc_clk in ``shift`` at slow), and the SRAM
+  clocks stay 0.234 to 0.344 ns ahead of their flip-flops at slow.
 
 The views are built by ``make handoff BACKEND_DIR=build/eco1/backend
 HANDOFF_DIR=build/eco1/handoff`` from the ECO's final database, with the
-read-back of section 1.1; ``make signoff`` runs it. In run r20 every read-back passed. Release 1.2
-is not signed off (*Releases*, section 3.2): its views are for trial
-integration and must not be taken for signed-off ones.
+read-back of section 1.1; ``make signoff`` runs it. In run r23 every
+read-back passed. Release 1.2 is signed off (*Releases*, section 3.2,
+which lists the views' checksums); its open items are in *Releases*,
+section 3.3.

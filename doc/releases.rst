@@ -17,10 +17,11 @@ records are in ``runs/`` under the run's name.
 ======= =========== ====== ======================= ==========================================
 Release Commit      Run    Verdict                 Use
 ======= =========== ====== ======================= ==========================================
-1.2     ``19d2234`` r20    SIGNOFF FAIL at         Not signed off: its goal nets_rerouted
-                           ``ipm_eco1`` (goals)    is missed (section 3.2); do not
-                                                   integrate its views as signed off
+1.2     ``19a628c`` r23    SIGNOFF PASS at ``ipm`` The release for chip integration with
+                           and at ``ipm_eco1``     ECO 1's registers (section 3); its
+                                                   open items are in section 3.3
 1.1     ``918b1ce`` r16    SIGNOFF PASS at ``ipm`` The release for chip integration
+                                                   without ECO 1
 1.0     ``a92f74b`` r13    SIGNOFF FAIL            Not signed off; superseded by 1.1, do not
                                                    integrate its views
 ======= =========== ====== ======================= ==========================================
@@ -201,12 +202,12 @@ tools gives another database and other views.
 Release 1.2 is release 1.1 with ECO 1 (*ECO 1*): CTRL.VETO_FORCE,
 CTRL.VETO_MASK and LAST_INJECTION (*Interface*, sections 3.2, 3.5 and
 5.6), made as a functional ECO on release 1.1's routed database. Its
-design is that of commit ``19d2234``: release 1.1's files unchanged, the
+design is that of commit ``19a628c``: release 1.1's files unchanged, the
 patches and the ECO stage in ``eco/`` and its sign-off configuration
 ``signoff/ipm_eco1.toml``. One command builds and signs off both
 releases::
 
-   git checkout 19d2234
+   git checkout 19a628c
    make signoff SIGNOFF_FLAGS=--record
 
 It builds release 1.1 to its final database, runs ``ipm``'s sign-off and
@@ -216,52 +217,54 @@ views are written into ``build/eco1/handoff`` by ``make handoff
 BACKEND_DIR=build/eco1/backend HANDOFF_DIR=build/eco1/handoff``, which
 ``make signoff`` runs.
 
-Run r20 is that command in a clean worktree with an empty build folder.
-It started on commit ``c189ae9``, stopped when the ECO stage's ``make``
-and the base's scripts checked the same stage key at once, and resumed
-on ``19d2234``, which fixes that; every stage built before the stop was
-up to date after it, so nothing was built twice (run r20's record). Its
-release 1.1 database equals release 1.1's byte for byte.
+Run r23 is that command in the worktree of run r21, whose build folder
+held release 1.1 as r21 had rebuilt it from a clean checkout with an
+empty build folder (``final.odb`` release 1.1's byte for byte). ``make``
+found release 1.1's stages up to date and started at ECO 1's edit stage.
+r23 started on commit ``dea4d4b``, was stopped after the edit stage, and
+resumed on ``19a628c``, which changes the route step only; the edit
+stage did not run again (run r23's record).
 
-Time, measured in r20 on 15 cores: release 1.1's final database after 3
-hours 24 minutes; ECO 1's stage 50 minutes and its resynthesis and
-patched sources 3 minutes, beside ``ipm``'s sign-off (51 minutes) and
-scripts (30 minutes); then ``ipm_eco1``'s sign-off (50
-minutes) beside its scripts (25 minutes). The critical path is release
-1.1's final database, then the longer of ECO 1's stage and ``ipm``'s
-sign-off, then ``ipm_eco1``'s sign-off: 3 hours 25 minutes, 53 minutes
-and 50 minutes, about 5 hours 7 minutes without r20's stop. The ECO adds
-about 51 minutes to ``ipm`` alone (4 hours 16 minutes to its verdict in
-r20). On the machine of run r17, where release 1.1's final database took
-4 hours 58 minutes, the same path scaled by that ratio (1.46) would take
-about 7 hours 30 minutes, close to a whole session; that figure is an
-estimate, not a measurement. A run cut short resumes at its first
-unfinished stage, as r20 did.
+Time, measured on 15 cores: release 1.1's final database after 3 hours
+24 minutes (run r20; 4 hours 10 minutes in run r21 on a shared machine);
+then ECO 1's edit stage 26 minutes, its route step 63 minutes, fill and
+GDS 6 minutes and the resynthesis 2 minutes, beside ``ipm``'s sign-off
+(70 minutes in r23, 51 in r20) and scripts (42 minutes); then
+``ipm_eco1``'s sign-off (47 minutes) beside its scripts (26 minutes).
+The critical path is release 1.1's final database, ECO 1's stages and
+``ipm_eco1``'s sign-off: about 3 hours 24 minutes and 2 hours 24
+minutes, about 5 hours 48 minutes in all, a sum of measured parts and
+not one uninterrupted run. On the machine of run r17, where release
+1.1's final database took 4 hours 58 minutes, the same path scaled by
+that ratio (1.46) would take about 8 hours 30 minutes, more than one
+session; that figure is an estimate, not a measurement. A run cut short
+resumes at its first unfinished stage, as r20 and r23 did.
 
 3.2 Verdict and figures
 -----------------------
 
-In run r20 ``signoff run`` gave **SIGNOFF PASS** at ``ipm`` (29 checks,
-release 1.1 unchanged) and **SIGNOFF FAIL** at ``ipm_eco1``: 29 checks
-passed and the goals failed. Release 1.2 is **not signed off**. The one
-miss is the ECO's own goal on rerouted nets:
+In run r23 ``signoff run`` gave **SIGNOFF PASS** at ``ipm`` (29 checks,
+release 1.1 unchanged) and **SIGNOFF PASS** at ``ipm_eco1`` (30 checks,
+the goals included). Release 1.2 is **signed off**. The ECO's goals:
 
-================ ====== ========= ===========================================
-Goal             Bound  Run r20   Result
-================ ====== ========= ===========================================
-cells_added      366    232       pass
-cells_removed    0      0         pass
-cells_moved      0      0         pass
-cells_resized    10     0         pass
-nets_rerouted    698    801       **fail**: the route step routed 419 nets;
-                                  382 more changed their wires
-================ ====== ========= ===========================================
+================ ====== ========= ========= ===================================
+Goal             Bound  Run r20   Run r23   Result in r23
+================ ====== ========= ========= ===================================
+cells_added      366    232       232       pass
+cells_removed    0      0         0         pass
+cells_moved      0      0         0         pass
+cells_resized    10     0         0         pass
+nets_rerouted    698    801       503       pass: 419 nets routed, 29 held
+                                            nets released, and the nets that
+                                            the mending route and the antenna
+                                            turn moved
+================ ====== ========= ========= ===================================
 
-A second attempt on nets_rerouted, a route that holds every unchanged net,
-was tried on r20's edited database (run r22) and does not meet the goal
-either: about 310 held nets had to be released and were rerouted, with 4
-router violations left after four attempts, so it stays an option
-(``ECO1_HOLD=1``) and is not in the release's build.
+Run r20 missed nets_rerouted because the router rerouted the changed
+nets' neighbours; run r22, a route that holds every other net, had to
+release about 310 of them, because the new cells sat in former fill
+sites under other nets' Metal2 wires. r23 places them where the tracks
+over their pins are free (*ECO 1*, section 3.1).
 
 Every check of the block passed at ``ipm_eco1``: among them slack,
 corners, electrical, clocks, drc, lvs, antenna, equivalence of the ECO's
@@ -271,34 +274,72 @@ bench, mutants and gate-level simulation. The project's own scripts
 passed on the ECO's database. Its figures against release 1.1:
 
 ============================================ ============ ============
-Figure                                       Release 1.1  Run r20, 1.2
+Figure                                       Release 1.1  Run r23, 1.2
 ============================================ ============ ============
-Setup slack, slow corner, ``func``           +0.053 ns    +0.043 ns
-Hold slack, worst over modes and corners     +0.052 ns    +0.027 ns
+Setup slack, slow corner, ``func``           +0.053 ns    +0.057 ns
+Hold slack, worst over modes and corners     +0.052 ns    +0.040 ns
                                                           (``func`` fast)
 Hold cells                                   636, 0.59%   636, 0.59%
-Clock skew, bclk at slow                     0.485 ns     0.487 ns
-Clock insertion, bclk at slow, ``func``      2.088 ns     2.090 ns
+Clock skew, bclk at slow                     0.485 ns     0.485 ns
+Clock insertion, bclk at slow, ``func``      2.088 ns     2.089 ns
 Longest scan chain                           2,031        2,056
-Power, func, typical, workload               159.44 mW    159.79 mW
-Cell area                                    1,758,440    1,762,270
+Power, func, typical, workload               159.44 mW    159.82 mW
+Cell area                                    1,758,440    1,762,265
                                              um2          um2
 ============================================ ============ ============
 
-Run r20's record gives setup and hold for each mode and corner before and
-after the ECO.
+Run r23's record gives setup and hold for each mode and corner before and
+after the ECO. ECO 1's ``final.odb`` has the SHA-256
+``8b5d9d8e1da75bc226e533b397b46f34dcb055c5f0ae8af1a00d19f3e16b9442``.
+The hand-off views that r23 wrote into ``build/eco1/handoff``, by
+``scripts/view_checksums.py`` (SHA-256 and size in bytes):
+
+======================== ================================================================ =========
+View                     SHA-256                                                          Bytes
+======================== ================================================================ =========
+``ipm.gds``              6b86df23fb88b4c9743665c347f54ed071fac347de4ee9e7553c52316cfcbfb3 138917496
+``ipm.lef``              75d3d393ff49324c8058ceee1836535680e685145f4e66df4b84014ce1044357 62291
+``ipm_func_slow.lib``    fbcda270bec2d19960cfa0d0c637a48fa1152ce1a459599696a62ec44d6e84c9 177148
+``ipm_func_typical.lib`` 357f57a5fb0623d42e70c8813fa4b1424ea7d2236ddaef96a2a56133aa86148c 177150
+``ipm_func_fast.lib``    e06b17530f8e3b0eeae0ddabf23c1b55b28fd7bc9d0cfcf7c0d2a4497c7fb629 177147
+``ipm_shift_slow.lib``   5ab8447c1e92b40c0738de9bd93b1b1404eb77375f662afc7b17e7ab941846df 176697
+``ipm_shift_fast.lib``   f25e1098026d48c946f30e02efc5448a433b983ee99fd76b3fae9032f44dc68d 176701
+``ipm.v``                41b3f6df51de49b38d5e5792fe10741c720985a37f68d5b46e797637eac04aa7 14772534
+``ipm_pg.v``             29a0297d72c283907fea3d4d2677b1b53cf861c6fb001d161b4ca4c6f2dd9466 18404548
+``ipm_slow.spef``        e2226ebbb7e32160d73e1f3af54b4c0ea4046501fb42364552dcc47674f49eb2 132252484
+``ipm_typical.spef``     a9bc1d7faea2c31ce37d6258970afcb166ccc1c682abddc9d34f05873f5648f2 132252483
+``ipm_fast.spef``        a54d4d0a7fbca7f4575e8ba726a3ff8f2251fec73dc182293d5dd14f6c065a0d 132252484
+``ipm_func_slow.sdc``    743f9294b5751879789be45ec34353db864a4f620447470102cac13b55697941 273118
+``ipm_func_typical.sdc`` a54e772deafbfd80e242b634be03232a45fd86bd5550360ec7c362255ce45233 273127
+``ipm_func_fast.sdc``    da1b0208b59a8bb875316b7775664c53dfbde5577f31b4342a0c45aaae96ce02 273118
+``ipm_shift_slow.sdc``   7d8e76baca73627ecd250cc48b72e8d5180c18f0d3227d3aeef45e1bbf4d7ea4 78635
+``ipm_shift_fast.sdc``   5488dd0be65e082961c5ebe769391e62cf6c5eeb9ed18162b9256ada192eac4d 78635
+``hold_cells.rst``       1dfd001766099bd8e1cbb5fb6b18077cb5c760621aa6763580b34f8adab8c680 1468
+``pins.rst``             e9d0297883faea4cb629c413b4e63089e1eee6ae97262be9f66a6d78d2846e47 5301
+======================== ================================================================ =========
+
+The GDS and the SPEF files carry dates; without them their SHA-256 are
+``f43ac199…`` (GDS), ``bf047145…`` (slow), ``4d83fcce…`` (typical) and
+``fb3104c4…`` (fast).
 
 3.3 Open
 --------
 
-* The goal nets_rerouted (801 against 698). 391 nets kept their pins and
-  only their wires moved, 22 of them clock-tree nets (run r20's record).
-  The next attempt holds every
-  net outside the changed list during the route step, as special nets
-  with their shapes kept, and routes only the changed nets.
-* Run r20 was stopped once, on a race between two ``make`` calls over
-  one stage key, and resumed on the commit that fixes it. A single
-  uninterrupted ``make signoff`` of both levels has not yet been run.
+* Time: the ECO's stages add about 1 hour 33 minutes to ``ipm`` alone,
+  against the hour that ECO 1 allows. The held route's two attempts (34
+  minutes) and the mending route with its antenna turn (28 minutes) are
+  most of it; each reruns the router's pin access over the whole block.
+  The route step runs at 6 threads beside ``ipm``'s sign-off; more
+  threads there, or fewer passes (attempt 1 was steady from its ninth
+  pass, attempt 2 from its sixth), would shorten it. Not tried.
+* r23 is not one uninterrupted ``make signoff`` from an empty build
+  folder: release 1.1's stages came from run r21 in the same worktree,
+  and the run was stopped and resumed once. The time above is a sum of
+  measured parts.
+* ``signoff run --release`` has not been run on ``ipm_eco1``.
+* One new flip-flop, ``u_axi_registers.last_valid``, found no position
+  with free tracks over its pins within 240 um and sits under other
+  nets' wires; the routes reached it.
 * The items of release 1.1 (section 2.3) stay open, and *Test Plan*,
   section 9 lists what the release 1.2 runs do not cover.
 

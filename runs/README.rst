@@ -40,7 +40,11 @@ release 1.1's), kept for the next clean ``make signoff``; its figures are
 r16's. r22a to r22f are trials of ECO 1's route with the unchanged nets
 held, on r20's edited database; their DRC count is the router's
 violations after the last pass of the last attempt (r22d's 0 left the
-256 released nets unrouted), and none reached sign-off.
+256 released nets unrouted), and none reached sign-off. r23 is ``make
+signoff`` of both levels in r21's worktree, which started at ECO 1's edit
+stage with release 1.1 from r21, stopped once and resumed; its row is
+ECO 1's database, which passed sign-off with every goal (503 nets
+rerouted), while ``ipm`` passed with r16's figures.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -76,6 +80,7 @@ r22c  ECO 1 held route        --        --        --        --       665       -
 r22d  ECO 1 held route        --        --        --        --       0 (open)  --        --
 r22e  ECO 1 held route, stop  --        --        --        --       62        --        --
 r22f  ECO 1 held route, 4 att --        --        --        --       4         --        --
+r23   ECO 1 sign-off, passed  +0.057    0.000     +0.040    0        0         +232      1,762,265
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

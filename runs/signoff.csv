@@ -25,11 +25,11 @@ ipm_eco1,core_area_um2,4.67442e+06
 ipm_eco1,die_area_um2,4.74055e+06
 ipm_eco1,excepted_endpoints,3592
 ipm_eco1,exceptions,30
-ipm_eco1,hold_slack_ns,0.027162
+ipm_eco1,hold_slack_ns,0.0403
 ipm_eco1,max_delays_ns,74
 ipm_eco1,period_ns,8.005
-ipm_eco1,power_mw,159.785
-ipm_eco1,setup_slack_ns,0.043381
+ipm_eco1,power_mw,159.819
+ipm_eco1,setup_slack_ns,0.056531
 ipm_eco1,synth_cells,86660
 ipm_eco1,timed_endpoints,50295
-ipm_eco1,wire_length_um,6.1487e+06
+ipm_eco1,wire_length_um,6.16261e+06

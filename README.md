@@ -50,25 +50,24 @@ table gives the measured size of each unit.
 Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
 and LAST_INJECTION at 0x064 (doc/eco1.rst, and *Interface*, sections
 3.2, 3.5 and 5.6), made as a functional ECO on release 1.1's routed
-database. Its design is commit `19d2234`. Run r20, one `make signoff
-SIGNOFF_FLAGS=--record` in a clean worktree with an empty build folder,
-rebuilt release 1.1 byte for byte and gave **SIGNOFF PASS** at `ipm`
-again, and **SIGNOFF FAIL** at `ipm_eco1`: all 29 checks of the block
-pass (timing in both modes at every corner, electrical, DRC, LVS,
-equivalence with the patched RTL, frozen ports, pins and outline), and
-the ECO's own goal on rerouted nets is missed, 801 against 698, because
-the router changed the wires of 382 nets beyond the 419 it was given.
-The project's own scripts pass on both final databases. **Release 1.2
-is not signed off**; release 1.1 stays the release for chip integration.
-r20 was stopped once, by a race between two `make` calls over one stage
-key, and resumed on the commit that fixes it, `19d2234`; run r20's
-record (runs/) gives the figures per mode and corner, the time (about
-5 hours 7 minutes without the stop) and the layout picture. A second
-attempt on nets_rerouted, a route that holds every unchanged net
-(`make eco1 ECO1_HOLD=1`, not the default), was tried on r20's edited
-database in run r22 and does not meet the goal either (310 held nets
-released, 302 of them rerouted, 4 router violations left); its record
-gives the cause and the third attempt.
+database. Its design is commit `19a628c`. Run r23, `make signoff
+SIGNOFF_FLAGS=--record` on that commit, gave **SIGNOFF PASS** at `ipm`
+(release 1.1, unchanged) and **SIGNOFF PASS** at `ipm_eco1` (release
+1.2): every check, timing in both modes at every corner and the ECO's
+own goals included (232 cells added, none moved, removed or resized, 503
+nets rerouted against a bound of 698). The project's own scripts pass on
+both final databases. **Release 1.2 is signed off.** r23 ran in the
+worktree of run r21, whose clean build of release 1.1 (byte for byte
+release 1.1's database) it reused, and was stopped and resumed once at
+the ECO's route step; its record (runs/) gives the figures per mode and
+corner, the layout picture with the new cells marked and the time. The
+ECO's stages add about 1 hour 33 minutes to `ipm` alone, more than the
+hour that ECO 1 allows; that stays open (*Releases*, section 3.3).
+Earlier attempts missed nets_rerouted: run r20 (801, the router moved
+the changed nets' neighbours) and run r22 (a route holding every other
+net, which had to release about 310 of them). r23 places the new cells
+where the Metal2 tracks over their pins are free, which r22 showed was
+the cause.
 
 Release 1.1 is the design of commit `918b1ce`, signed off by run r16: it
 gave **SIGNOFF PASS** at `ipm`, with every check passing and nothing
