@@ -331,7 +331,11 @@ The GDS and the SPEF files carry dates; without them their SHA-256 are
   most of it; each reruns the router's pin access over the whole block.
   The route step runs at 6 threads beside ``ipm``'s sign-off; more
   threads there, or fewer passes (attempt 1 was steady from its ninth
-  pass, attempt 2 from its sixth), would shorten it. Not tried.
+  pass, attempt 2 from its sixth), would shorten it; neither was tried.
+  One held attempt before the mending route took the step from 63 to 49
+  minutes in a trial (run r24, 490 changed nets by a count before
+  sign-off), but left hold at ``func`` fast at +0.016 ns against
+  +0.040 ns, and was not made the default.
 * r23 is not one uninterrupted ``make signoff`` from an empty build
   folder: release 1.1's stages came from run r21 in the same worktree,
   and the run was stopped and resumed once. The time above is a sum of

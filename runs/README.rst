@@ -44,7 +44,9 @@ violations after the last pass of the last attempt (r22d's 0 left the
 signoff`` of both levels in r21's worktree, which started at ECO 1's edit
 stage with release 1.1 from r21, stopped once and resumed; its row is
 ECO 1's database, which passed sign-off with every goal (503 nets
-rerouted), while ``ipm`` passed with r16's figures.
+rerouted), while ``ipm`` passed with r16's figures. r24 is a trial of ECO
+1's route step with one held attempt on r23's edited database; its slack
+is the stage's, on extracted parasitics, and it did not reach sign-off.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -81,6 +83,7 @@ r22d  ECO 1 held route        --        --        --        --       0 (open)  -
 r22e  ECO 1 held route, stop  --        --        --        --       62        --        --
 r22f  ECO 1 held route, 4 att --        --        --        --       4         --        --
 r23   ECO 1 sign-off, passed  +0.057    0.000     +0.040    0        0         +232      1,762,265
+r24   ECO 1 route, 1 attempt  +0.057    0.000     +0.016    --       0         +232      --
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

@@ -247,6 +247,31 @@ threads at a time:
   on that database, extracted: ``func`` slow setup +0.057, hold +0.057;
   ``func`` fast hold +0.039.
 
+After the run: one held attempt, then the mending route (r24)
+=============================================================
+
+To see how much of the route step's time the second held attempt costs,
+the route step of ``19a628c`` ran once more in the dev build on the same
+edited database (the dev trial's, equal to r23's) with ``make
+ECO1_ATTEMPTS=1``, beside the CI run of this record's commit. It is a
+trial: nothing of it reached sign-off, and the figures are the stage's.
+
+* Held attempt 1 as in r23: 37 violations, 29 held nets named; they
+  stayed held, and the mending route took the 37 to 0 in 10 minutes.
+  Antennas: 13 nets, 0 after two turns.
+* The route step took 49 minutes, against 63 in r23.
+* Nets whose wiring differs from release 1.1's, by the comparison above:
+  490 (232 new, 258 other wiring), against 501 for r23's database by the
+  same comparison.
+* The stage's timing table after the route: every row as r23's within
+  7 ps except hold at ``func`` fast, +0.016 ns against +0.040 ns (release
+  1.1: +0.052 ns), so the mending route's wider rip-up cost hold margin on
+  one path. That path was not read here.
+
+So one attempt is enough for the goal and saves about a quarter of an
+hour, at a cost in fast-corner hold that would need reading before it is
+made the default; the default stays two attempts, as r23 ran.
+
 Not done
 ========
 
