@@ -56,7 +56,9 @@
       "+test=backpressure",
       "+test=markers",
       "+test=config +aclk_lag_ps=300",
-      "+test=capture"
+      "+test=capture",
+      "+test=veto_controls",
+      "+test=last_injection"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,12 @@ Release 1.1 is frozen. Its RTL, constraints and flow scripts are unchanged,
 so that ``make`` rebuilds its databases, and the ECO is made as patches and
 scripts in eco/ that act on copies in the build.
 
+This document describes release 1.2 as its commit ``19a628c`` builds it.
+From release 2.0 the patches are applied to the RTL, the testbench and the
+model, and the ECO's scripts, its sign-off level ``ipm_eco1`` and its make
+files are no longer part of the main line (*Releases*, section 3.1 gives
+the commands that rebuild release 1.2).
+
 2. Logic
 ========
 

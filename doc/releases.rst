@@ -207,10 +207,22 @@ patches and the ECO stage in ``eco/`` and its sign-off configuration
 ``signoff/ipm_eco1.toml``. One command builds and signs off both
 releases::
 
-   git checkout 19a628c
+   git worktree add --detach ../release-1.2/ipm 19a628c
+   cd ../release-1.2/ipm
    make signoff SIGNOFF_FLAGS=--record
 
-It builds release 1.1 to its final database, runs ``ipm``'s sign-off and
+The worktree's parent folder must hold no locked files. Release 1.2's
+commit carries the testbench in release 1.1's form and builds release
+1.2's testbench as a patched copy, while the locked testbench of later
+releases is release 1.2's own, so a lock check against today's files would
+fail. With no lock beside it, the lock check has nothing to compare (N/A)
+and the other checks run as they did in r23. Run r25 followed these
+commands from a new worktree as far as ``make eco1-src`` and ``signoff run
+--only lock,design,bench`` at both levels: ``lock`` N/A, ``design`` and
+``bench`` passed at ``ipm`` (17 items) and at ``ipm_eco1`` (19 items, the
+two runs of release 1.2 included), 23 seconds each.
+
+The command builds release 1.1 to its final database, runs ``ipm``'s sign-off and
 the project's scripts on it beside ECO 1's stage, and then ``ipm_eco1``'s
 sign-off beside the project's scripts on the ECO's database. The ECO's
 views are written into ``build/eco1/handoff`` by ``make handoff

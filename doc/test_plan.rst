@@ -424,13 +424,13 @@ mid-shift fails the run (finding R5). The run passes on the line ``SCAN PASS``.
 ===================
 
 Release 1.2 adds CTRL.VETO_FORCE, CTRL.VETO_MASK and LAST_INJECTION
-(*Interface*, sections 3.5 and 5.6). The testbench and the system model are
-changed by a patch in eco/, and the patched copies are built with the patched
-RTL. The two new runs read their case files from ``eco/cases``, named with
-``+cases=eco/cases``, while the ten runs of section 4 read ``tests/cases`` as
-before and pass unchanged. ``make eco1-vectors`` writes the new case files
-with the patched model, and ``make eco1-bench`` builds the patched sources and
-runs every run listed in ``eco/design.json``.
+(*Interface*, sections 3.5 and 5.6), and with them two runs,
+``veto_controls`` and ``last_injection``. Release 1.2 built its testbench
+and model as patched copies beside release 1.1's. From release 2.0 they are
+the testbench and model of the design: the bench has its twelve runs, every
+case file is in ``tests/cases``, and ``make vectors`` writes all twelve. The
+ten runs of section 4 read the same stimulus and expect the same results as
+in release 1.2.
 
 9.1 Testbench additions
 -----------------------

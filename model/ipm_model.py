@@ -2,6 +2,7 @@
 # ipm_model.py : system model of the injection phase monitor
 # ============================================================================
 
+import copy
 import os
 import sys
 
@@ -33,6 +34,7 @@ REG_CNT_DUE        = 0x054
 REG_SLOTS_LAST     = 0x058
 REG_SLOTS_MIN      = 0x05C
 REG_ACTIVE         = 0x060
+REG_LAST_INJECTION = 0x064
 REG_CONTEXT_BASE   = 0x100
 REG_FILL_BASE      = 0x800
 
@@ -47,6 +49,8 @@ RESET_VALUES = {
 }
 
 CTRL_CLEAR        = 3
+CTRL_VETO_FORCE   = 4
+CTRL_VETO_MASK    = 5
 
 ST_DECISION_LATE  = 1
 ST_ALLOC_FAIL     = 2
@@ -56,6 +60,9 @@ ST_SAMPLE_MARKER  = 6
 # The detector decides slot s at E(s+8), so a shadow loaded at E(1) of turn t
 # is first used for slot 324 of turn t-1.
 SHADOW_FIRST_SLOT = frontend.SLOTS - frontend.DECISION_OFFSET + 2
+
+# LAST_INJECTION and CNT_INJECTIONS are loaded at E(s+9)
+LANDING_OFFSET = frontend.WRITEBACK_OFFSET
 
 
 def fill_word(reference, fit_enable, armed):
@@ -72,6 +79,11 @@ class Scenario:
     acts on "write" (register), "fill" (host fields of one slot) and "reset"
     with the bclk bit set. Other events leave the model unchanged and are
     covered by skip windows and loose records.
+
+    late lists (turn, first, last) slot ranges decided without an estimate,
+    and unsure the ranges whose outcome is not fixed and which must decide
+    alike either way. release "1.2" marks a run of the veto controls and
+    LAST_INJECTION.
     """
 
     def __init__(self, name, seed, turns, contexts=48):
@@ -97,6 +109,11 @@ class Scenario:
         self.record_count = None
         self.dropped = None
         self.views = []
+        self.late = []
+        self.unsure = []
+        self.release = "1.1"
+        self.last_reads = []
+        self.last_probes = []
 
     def register(self, address, value):
         self.setup.append((address, value))
@@ -117,6 +134,9 @@ class Result:
         self.charges = {}
         self.active = 0
         self.cleared = False
+        self.late = {}
+        self.passes = {}
+        self.history = []
 
 
 def shadow(registers):
@@ -155,6 +175,7 @@ def simulate(scenario, extra_turns=3):
         if action == "write" and values[0] == REG_CTRL:
             if values[1] & 1 << CTRL_CLEAR:
                 clears.add(turn)
+                result.history.append((turn * frontend.SLOTS + slot, None))
             writes.setdefault(turn + 1, []).append((values[0], values[1] & ~(1 << CTRL_CLEAR)))
         elif action == "write":
             writes.setdefault(turn + 1, []).append((values[0], values[1]))
@@ -162,6 +183,7 @@ def simulate(scenario, extra_turns=3):
             host.setdefault(turn + 1, []).append((values[0], values[1]))
         elif action == "reset" and values[0] & 1:
             resets[turn] = slot
+            result.history.append((turn * frontend.SLOTS + slot, None))
         elif action == "reload":
             for target, word in (scenario.refill or scenario.fill).items():
                 host.setdefault(turn + 3, []).append((target, word))
@@ -174,6 +196,13 @@ def simulate(scenario, extra_turns=3):
                     state[address] = value
             loads[turn] = shadow(state)
         return loads[turn]
+
+    late = set()
+    for turn, first, last in scenario.late:
+        late.update((turn, slot) for slot in range(first, last + 1))
+    unsure = set()
+    for turn, first, last in scenario.unsure:
+        unsure.update((turn, slot) for slot in range(first, last + 1))
 
     invalid = set()
     for turn, slot, count in scenario.invalid:
@@ -215,13 +244,27 @@ def simulate(scenario, extra_turns=3):
             estimate = frontend.Estimate(sample_valid=valid, charge=charge, derivative=derivative)
             result.charges[(turn, slot)] = charge
             gate = turn in gates and slot < 300
+            if (turn, slot) in late:
+                estimate = None
+            if (turn, slot) in unsure:
+                missing = frontend.detector_slot_step(fill[slot], None, settings["config"],
+                                                      copy.deepcopy(contexts), slot, turn, gate)
+            result.passes[(turn, slot)] = fill[slot]
             outcome = frontend.detector_slot_step(fill[slot], estimate, settings["config"], contexts,
                                                   slot, turn, gate)
+            if (turn, slot) in unsure and (missing.word, missing.injection) != (outcome.word, outcome.injection):
+                raise ValueError(f"{scenario.name}: slot {slot} of turn {turn} decides apart with and "
+                                 f"without an estimate")
             fill[slot] = outcome.word
             if outcome.veto:
                 result.veto.setdefault(slot, []).append(turn)
+            if outcome.late:
+                result.late.setdefault(slot, []).append(turn)
+                status |= 1 << ST_DECISION_LATE
             if outcome.injection:
                 counters["injections"] += 1
+                value = 1 << 31 | slot << 16 | frontend.clip_charge(charge)
+                result.history.append((turn * frontend.SLOTS + slot + LANDING_OFFSET, value))
             if outcome.alloc_fail:
                 counters["alloc_fail"] += 1
                 status |= 1 << ST_ALLOC_FAIL
@@ -271,3 +314,28 @@ def simulate(scenario, extra_turns=3):
     result.active = contexts.active_count()
     result.cleared = bool(clears)
     return result
+
+
+# ----------------------------------------------------------------------------
+# LAST_INJECTION and CNT_INJECTIONS
+# ----------------------------------------------------------------------------
+def injection_registers(result, crossing):
+    """LAST_INJECTION and CNT_INJECTIONS after `crossing`, counted from beam turn 0.
+
+    A clear or a bclk reset is placed at the crossing of its event, and an
+    injection at the edge that loads it.
+    """
+    last, count = 0, 0
+    for when, value in sorted(result.history, key=lambda item: item[0]):
+        if when > crossing:
+            break
+        if value is None:
+            last, count = 0, 0
+        else:
+            last, count = value, count + 1
+    return last, count
+
+
+def changes_near(result, crossing, before, after):
+    """Changes of LAST_INJECTION from `before` crossings ahead of `crossing` to `after` past it."""
+    return [when for when, _ in result.history if crossing - before <= when <= crossing + after]

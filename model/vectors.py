@@ -20,11 +20,23 @@ FIT_CONFIG = 0x84
 ENABLE = 0x1
 TRIGGER_GATE = 0x2
 FIT_ENABLE = 0x4
+CLEAR = 1 << model.CTRL_CLEAR
+VETO_FORCE = 1 << model.CTRL_VETO_FORCE
+VETO_MASK = 1 << model.CTRL_VETO_MASK
 
 # Reset domains, one bit each
 BCLK, ACLK, ADC, DCLK = 1, 2, 4, 8
 
 RECORD_EXACT, RECORD_OPTIONAL, RECORD_LOOSE = 0, 1, 2
+
+# Slots around an adc_clk reset whose decision may or may not be late, from
+# UNSURE_BEFORE slots ahead of its crossing to UNSURE_AFTER past it
+UNSURE_BEFORE = 10
+UNSURE_AFTER = 4
+
+# No LAST_INJECTION change may come this close to a planned read
+READ_CLEARANCE = 12
+READ_SETTLE = 40
 
 
 # ============================================================================
@@ -116,6 +128,35 @@ def refill_words(scenario, table, turn):
             fit_enable = bool(words[slot] >> 14 & 1)
             words[slot] = model.fill_word(reference(table, slot, turn, scenario.turns), fit_enable, True)
     return words
+
+
+def inject_plain(scenario, generator, turn, slots):
+    """New bunches in empty armed slots without fit enable."""
+    for slot in slots:
+        first, second = oscillator(generator)
+        scenario.bunches[slot] = (generator.randint(-80, 80), first, second)
+        scenario.injections.append((turn, slot, generator.randint(200, 420), generator.randint(-300, 300)))
+        scenario.fill[slot] = model.fill_word(0, False, True)
+
+
+def raise_reference(scenario, table, turn, slot):
+    """Reference written just ahead of the slot's pass, so the port is busy only briefly."""
+    word = model.fill_word(reference(table, slot, turn, scenario.turns), False, True)
+    scenario.event(turn, slot - 20, "fill", slot, word)
+
+
+def adc_reset(scenario, turn, slot, delay=2100):
+    """adc_clk reset alone. The rest of the turn is decided without an estimate."""
+    scenario.event(turn, slot, "reset", ADC, delay, 1)
+    scenario.unsure.append((turn, slot - UNSURE_BEFORE, slot + UNSURE_AFTER))
+    scenario.late.append((turn, slot + UNSURE_AFTER + 1, frontend.SLOTS - 1))
+
+
+def control(scenario, turn, slot, value, read_back=True):
+    """CTRL write in mid-turn, read back whole once it is answered."""
+    scenario.event(turn, slot, "write", model.REG_CTRL, value)
+    if read_back:
+        scenario.event(turn, slot + 15, "read", model.REG_CTRL, value & ~CLEAR, 0xFFFFFFFF)
 
 
 # ============================================================================
@@ -420,13 +461,172 @@ def capture():
     return scenario
 
 
+def veto_controls():
+    generator = random.Random(21)
+    scenario = Scenario("veto_controls", 0x5EED000B, 44, CONTEXTS)
+    scenario.release = "1.2"
+    configure(scenario, 16, veto_turns=6, ctrl=ENABLE)
+
+    # Slots 100 to 139 carry bunches with no reference, so each is detected
+    # again whenever its veto runs out and the block is vetoed in every turn
+    store(scenario, generator, range(100, 140))
+    for slot in range(100, 140):
+        scenario.fill[slot] = model.fill_word(0, False, True)
+    inject_plain(scenario, generator, 2, [280])
+    inject_plain(scenario, generator, 6, [200, 231])
+    inject_plain(scenario, generator, 7, [262, 293])
+    inject_plain(scenario, generator, 9, [300])
+    inject_plain(scenario, generator, 16, [310])
+    inject_plain(scenario, generator, 20, [150])
+    table = charges(scenario)
+    for turn, slot in ((4, 280), (8, 200), (8, 231), (9, 262), (9, 293), (11, 300), (19, 310), (22, 150)):
+        raise_reference(scenario, table, turn, slot)
+
+    # Force set and cleared over empty slots, mask set and cleared inside
+    # the vetoed block, while an injection in slot 280 runs under force
+    control(scenario, 2, 250, ENABLE | VETO_FORCE)
+    control(scenario, 3, 60, ENABLE)
+    control(scenario, 4, 120, ENABLE | VETO_MASK)
+    control(scenario, 5, 130, ENABLE)
+
+    # Mask changes whose first slot falls one before, on and one after the
+    # slot of an injection (write handshake at E(s+6), E(s+7) and E(s+8))
+    control(scenario, 6, 202, ENABLE | VETO_MASK, read_back=False)
+    control(scenario, 6, 233, ENABLE, read_back=False)
+    control(scenario, 7, 265, ENABLE | VETO_MASK, read_back=False)
+    control(scenario, 7, 296, ENABLE, read_back=False)
+
+    # Mask over running veto turns: slot 300 is vetoed again after the
+    # clear, slot 310 runs out while masked and is not vetoed again
+    control(scenario, 10, 20, ENABLE | VETO_MASK)
+    control(scenario, 12, 100, ENABLE)
+    control(scenario, 17, 5, ENABLE | VETO_MASK)
+    scenario.event(18, 290, "read", model.REG_FILL_BASE + 4 * 310, "passes", 0xFF800000)
+    control(scenario, 20, 153, ENABLE | VETO_FORCE | VETO_MASK, read_back=False)
+    control(scenario, 20, 180, ENABLE | VETO_MASK)
+    scenario.last_reads.append((21, 100))
+    control(scenario, 23, 50, ENABLE)
+
+    # Both bits at once, then the mask alone
+    control(scenario, 24, 250, ENABLE | VETO_FORCE | VETO_MASK)
+    control(scenario, 25, 250, ENABLE | VETO_MASK)
+
+    # adc_clk reset with the mask set, then with both set. Late slots stay
+    # vetoed under the mask.
+    adc_reset(scenario, 28, 200)
+    scenario.event(29, 150, "read", model.REG_STATUS, 1 << model.ST_DECISION_LATE, 1 << model.ST_DECISION_LATE)
+    control(scenario, 30, 60, ENABLE | VETO_FORCE | VETO_MASK)
+    adc_reset(scenario, 30, 200)
+
+    # dclk reset alone with the force set
+    control(scenario, 31, 60, ENABLE | VETO_FORCE)
+    scenario.event(31, 150, "reset", DCLK, 1500, 1)
+
+    # aclk reset alone clears both bits over empty slots
+    control(scenario, 33, 40, ENABLE | VETO_FORCE | VETO_MASK)
+    scenario.event(33, 160, "reset", ACLK, 1200, 1)
+    scenario.event(33, 175, "read", model.REG_CTRL, 0, 0xFFFFFFFF)
+    scenario.event(33, 185, "setup")
+    scenario.last_reads.append((34, 200))
+
+    # bclk reset alone with the force set: low through the sweep, then high
+    # before the next turn_marker
+    control(scenario, 35, 40, ENABLE | VETO_FORCE)
+    scenario.event(35, 200, "reset", BCLK, 2500, 1)
+    scenario.event(37, 20, "read", model.REG_CTRL, ENABLE | VETO_FORCE, 0xFFFFFFFF)
+    scenario.last_reads.append((37, 40))
+    control(scenario, 37, 100, ENABLE)
+
+    # Every reset together with both bits set
+    control(scenario, 38, 20, ENABLE | VETO_FORCE | VETO_MASK)
+    scenario.event(38, 100, "reset", BCLK | ACLK | ADC | DCLK, 1300, 1)
+    scenario.event(40, 50, "read", model.REG_CTRL, 0, 0xFFFFFFFF)
+    scenario.last_reads.append((40, 60))
+
+    # The force with ENABLE low, after the run's last detection
+    control(scenario, 41, 150, VETO_FORCE)
+    control(scenario, 42, 150, 0)
+
+    scenario.skips = [(35, 36), (38, 39)]
+    scenario.status_expect = (0, STATUS_CHECKED)
+    return scenario
+
+
+def last_injection():
+    generator = random.Random(22)
+    scenario = Scenario("last_injection", 0x5EED000C, 30, CONTEXTS)
+    scenario.release = "1.2"
+    configure(scenario, 16, veto_turns=4, ctrl=ENABLE)
+    store(scenario, generator, range(260, 290), armed=range(260, 290, 3))
+
+    # One injection, then five in one turn and four in the next but one.
+    # A read started two to four slots after an injection has its handshake
+    # between E(s+6) and E(s+9), set by the offset and the slot's parity.
+    waves = {1: [50], 2: [21, 90, 161, 230, 301], 4: [41, 117, 188, 255], 7: [30], 10: [70], 13: [110],
+             19: [130], 23: [171], 24: [240]}
+    offsets = {90: 4, 161: 2, 117: 2, 255: 2, 30: 2, 110: 4}
+    for turn, slots in waves.items():
+        inject_plain(scenario, generator, turn, slots)
+        for slot in slots:
+            scenario.last_probes.append((turn, slot, offsets.get(slot, 3)))
+    table = charges(scenario)
+    arm_stored(scenario, table)
+    for slot in (50, 21, 90, 161, 230, 301):
+        raise_reference(scenario, table, 3, slot)
+    for slot in (41, 117, 188, 255):
+        raise_reference(scenario, table, 5, slot)
+    for turn, slot in ((8, 30), (11, 70), (24, 171), (25, 240)):
+        raise_reference(scenario, table, turn, slot)
+    scenario.last_reads += [(1, 100), (3, 110), (5, 10)]
+
+    # CTRL.CLEAR, then a write to the register, which changes nothing
+    scenario.event(6, 100, "write", model.REG_CTRL, ENABLE | CLEAR)
+    scenario.last_reads += [(6, 150), (7, 100)]
+    scenario.event(8, 100, "write", model.REG_LAST_INJECTION, 0xFFFFFFFF)
+    scenario.event(8, 130, "read", model.REG_CTRL, ENABLE, 0xFFFFFFFF)
+    scenario.last_reads.append((8, 120))
+
+    # Each reset alone, then all four together. Only a bclk reset clears it.
+    scenario.event(9, 100, "reset", ACLK, 1200, 1)
+    scenario.last_reads.append((9, 115))
+    scenario.event(9, 125, "read", model.REG_CTRL, 0, 0xFFFFFFFF)
+    scenario.event(9, 140, "setup")
+    scenario.last_reads.append((10, 150))
+    adc_reset(scenario, 11, 200)
+    scenario.last_reads.append((12, 20))
+    scenario.event(12, 150, "reset", DCLK, 1500, 1)
+    scenario.last_reads += [(12, 170), (13, 200)]
+    scenario.event(14, 100, "reset", BCLK, 2500, 1)
+    scenario.last_reads.append((15, 150))
+    for slot in (130, 171, 240):
+        scenario.event(15, 200, "fill", slot, model.fill_word(0, False, True))
+    scenario.last_reads.append((19, 200))
+    scenario.event(20, 100, "reset", BCLK | ACLK | ADC | DCLK, 1300, 1)
+    scenario.event(20, 110, "setup")
+    scenario.last_reads.append((22, 20))
+    for slot in (171, 240):
+        scenario.event(22, 60, "fill", slot, model.fill_word(0, False, True))
+    scenario.last_reads += [(23, 250), (25, 10)]
+
+    scenario.skips = [(14, 15), (20, 21)]
+    scenario.status_expect = (0, STATUS_CHECKED)
+    return scenario
+
+
 def finish(scenario):
     """Detection off for the last turns, so that the counters stand still."""
     ctrl = dict(scenario.setup)[model.REG_CTRL]
     scenario.event(scenario.turns - 4, 100, "write", model.REG_CTRL, ctrl & ~ENABLE)
 
 
-RUNS = [workload, train, slot_edges, fill_access, resets, adc_phase, backpressure, markers, config, capture]
+# Every run of the testbench. The last two came with release 1.2 and also
+# compare the last-injection register.
+RUNS = [workload, train, slot_edges, fill_access, resets, adc_phase, backpressure, markers, config, capture,
+        veto_controls, last_injection]
+
+# Sticky bits compared at the end of the release 1.2 runs. SAMPLE_GAP is left
+# out because an adc_clk reset may or may not leave a gap.
+STATUS_CHECKED = 0x7E
 
 
 # ============================================================================
@@ -475,6 +675,35 @@ def add_views(scenario, result):
         scenario.event(turn, slot, "read", model.REG_CONTEXT_BASE + 4 * context, view, 0xF3FF01FF)
 
 
+def add_injection_reads(scenario, result):
+    """LAST_INJECTION and CNT_INJECTIONS reads, and reads in the cycle of a landing."""
+    for turn, slot in scenario.last_reads:
+        crossing = turn * frontend.SLOTS + slot
+        if model.changes_near(result, crossing, READ_CLEARANCE, READ_SETTLE):
+            raise ValueError(f"{scenario.name}: LAST_INJECTION changes near the read in turn {turn} slot {slot}")
+        last, count = model.injection_registers(result, crossing)
+        scenario.event(turn, slot, "read", model.REG_LAST_INJECTION, last, 0xFFFFFFFF)
+        scenario.event(turn, slot + 1, "read", model.REG_CNT_INJECTIONS, count, 0xFFFFFFFF)
+    for turn, slot, offset in scenario.last_probes:
+        landing = turn * frontend.SLOTS + slot + model.LANDING_OFFSET
+        if landing not in [when for when, value in result.history if value is not None]:
+            raise ValueError(f"{scenario.name}: no injection in turn {turn} slot {slot}")
+        if len(model.changes_near(result, landing, READ_SETTLE, READ_SETTLE)) != 1:
+            raise ValueError(f"{scenario.name}: another change near the landing in turn {turn} slot {slot}")
+        old = model.injection_registers(result, landing - 1)[0]
+        new = model.injection_registers(result, landing)[0]
+        start = turn * frontend.SLOTS + slot + offset
+        scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "lastread", turn, slot, old, new)
+
+
+def add_pass_reads(scenario, result):
+    """Fill-word reads that expect the word as the pass of their turn read it."""
+    for index, (turn, slot, action, *values) in enumerate(scenario.events):
+        if action == "read" and values[1] == "passes":
+            target = (values[0] - model.REG_FILL_BASE) // 4
+            scenario.events[index] = (turn, slot, action, values[0], result.passes[(turn, target)], values[2])
+
+
 def write_case(scenario, result, folder):
     lines = [f"# Made by model/vectors.py for the {scenario.name} run. Remake with `make vectors`."]
     lines.append(f"turns {scenario.turns}")
@@ -498,9 +727,14 @@ def write_case(scenario, result, folder):
         lines.append(" ".join(["at", str(turn), str(slot), action] + [str(value) for value in values]))
     for first, last in scenario.skips:
         lines.append(f"skip {first} {last}")
+    for turn, first, last in scenario.unsure:
+        lines.append(f"skipslots {turn} {first} {last}")
     for slot in sorted(result.veto):
         for first, last in intervals(result.veto[slot]):
             lines.append(f"veto {slot} {first} {last}")
+    for slot in sorted(result.late):
+        for first, last in intervals(result.late[slot]):
+            lines.append(f"late {slot} {first} {last}")
 
     # Records, kept or dropped as the run allows
     for record in sorted(result.records, key=lambda item: (item["close"], item["context"])):
@@ -531,6 +765,9 @@ def write_case(scenario, result, folder):
     value, mask = scenario.status_expect or (status, scenario.status_mask)
     lines.append(f"expect {model.REG_STATUS:03x} {value:08x} {mask:08x}")
     lines.append(f"expect {model.REG_ACTIVE:03x} {result.active:08x} 0000007f")
+    if scenario.release != "1.1":
+        last, _ = model.injection_registers(result, (scenario.turns + 3) * frontend.SLOTS)
+        lines.append(f"expect {model.REG_LAST_INJECTION:03x} {last:08x} ffffffff")
 
     path = os.path.join(folder, f"{scenario.name}.case")
     with open(path, "w") as handle:
@@ -541,7 +778,7 @@ def write_case(scenario, result, folder):
 def main():
     parser = argparse.ArgumentParser(description="Write the expected results of the testbench runs.")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("runs", nargs="*")
+    parser.add_argument("runs", nargs="*", help="runs to write, by default all of them")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for build in RUNS:
@@ -551,6 +788,8 @@ def main():
         finish(scenario)
         result = model.simulate(scenario)
         add_views(scenario, result)
+        add_injection_reads(scenario, result)
+        add_pass_reads(scenario, result)
         path = write_case(scenario, result, arguments.out)
         print(f"{path}: {len(result.records)} records, {result.counters['injections']} injections, "
               f"{result.counters['alloc_fail']} without context")

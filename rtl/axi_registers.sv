@@ -42,6 +42,8 @@ module axi_registers
   output logic [23:0] cfg_template_d,
   output logic [9:0]  cfg_window_turns,
   output logic [7:0]  cfg_fit_config,
+  output logic        cfg_veto_force,
+  output logic        cfg_veto_mask,
 
   output logic        fill_req_valid,
   output logic        fill_req_write,
@@ -53,6 +55,8 @@ module axi_registers
   input  logic        sweep_busy,
 
   input  logic        injection_pulse,
+  input  logic [8:0]  injection_slot,
+  input  logic [13:0] injection_charge,
   input  logic        alloc_fail_pulse,
   input  logic        decision_late_pulse,
   input  logic        turn_early_pulse,
@@ -114,7 +118,7 @@ module axi_registers
       REG_WINDOW_TURNS, REG_TEMPLATE_Q, REG_TEMPLATE_D, REG_FIT_CONFIG,
       REG_CONTEXTS, REG_CNT_INJECTIONS, REG_CNT_ALLOC_FAIL, REG_CNT_RECORDS,
       REG_CNT_DROPPED, REG_CNT_UPDATES, REG_CNT_DUE, REG_SLOTS_LAST,
-      REG_SLOTS_MIN, REG_ACTIVE: return TARGET_REGISTER;
+      REG_SLOTS_MIN, REG_ACTIVE, REG_LAST_INJECTION: return TARGET_REGISTER;
       default: return TARGET_NONE;
     endcase
   endfunction
@@ -144,6 +148,8 @@ module axi_registers
 
   // Configuration, aclk
   logic [2:0]  ctrl;
+  logic        veto_force;
+  logic        veto_mask;
   logic [13:0] threshold;
   logic [8:0]  veto_turns;
   logic [9:0]  window_turns;
@@ -174,6 +180,9 @@ module axi_registers
   logic [8:0]  slots_min;
   logic        turn_seen;
   logic [7:1]  status_sticky;
+  logic        last_valid;
+  logic [8:0]  last_slot;
+  logic [13:0] last_charge;
 
   // ==========================================================================
   // Write channel
@@ -203,7 +212,7 @@ module axi_registers
 
   always_comb begin
     case (write_address)
-      REG_CTRL:         write_current = {21'd0, ctrl};
+      REG_CTRL:         write_current = {18'd0, veto_mask, veto_force, 1'b0, ctrl};
       REG_THRESHOLD:    write_current = {10'd0, threshold};
       REG_VETO_TURNS:   write_current = {15'd0, veto_turns};
       REG_WINDOW_TURNS: write_current = {14'd0, window_turns};
@@ -223,6 +232,8 @@ module axi_registers
       s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
       ctrl          <= 3'd0;
+      veto_force    <= 1'b0;
+      veto_mask     <= 1'b0;
       threshold     <= THRESHOLD_RESET;
       veto_turns    <= VETO_TURNS_RESET;
       window_turns  <= WINDOW_TURNS_RESET;
@@ -255,6 +266,8 @@ module axi_registers
           case (write_address)
             REG_CTRL: begin
               ctrl          <= write_merged[2:0];
+              veto_force    <= write_merged[CTRL_VETO_FORCE];
+              veto_mask     <= write_merged[CTRL_VETO_MASK];
               counter_clear <= write_strobe[0] & write_data[CTRL_CLEAR];
             end
             REG_STATUS: begin
@@ -333,7 +346,7 @@ module axi_registers
   always_comb begin
     case (read_address)
       REG_ID:             read_value = IPM_ID;
-      REG_CTRL:           read_value = {29'd0, ctrl};
+      REG_CTRL:           read_value = {26'd0, veto_mask, veto_force, 1'b0, ctrl};
       REG_STATUS:         read_value = {24'd0, status_sticky, sweep_busy};
       REG_THRESHOLD:      read_value = {18'd0, threshold};
       REG_VETO_TURNS:     read_value = {23'd0, veto_turns};
@@ -351,6 +364,7 @@ module axi_registers
       REG_SLOTS_LAST:     read_value = {23'd0, slots_last};
       REG_SLOTS_MIN:      read_value = {23'd0, slots_min};
       REG_ACTIVE:         read_value = {25'd0, ctx_active_count};
+      REG_LAST_INJECTION: read_value = {last_valid, 6'd0, last_slot, 2'd0, last_charge};
       default:            read_value = ctx_view_data;
     endcase
   end
@@ -411,6 +425,10 @@ module axi_registers
       read_address <= s_axi_araddr;
     end
   end
+
+  // The veto controls act on the veto register without the shadow.
+  assign cfg_veto_force = veto_force;
+  assign cfg_veto_mask  = veto_mask;
 
   // ==========================================================================
   // Fill-pattern request
@@ -541,6 +559,23 @@ module axi_registers
       count_dropped    <= count_dropped + 32'(record_dropped_pulse);
       count_updates    <= count_updates + 32'(update_made_pulse);
       count_due        <= count_due + 32'(update_due_pulse);
+    end
+  end
+
+  // Last injection
+  always_ff @(posedge bclk or negedge bclk_rst_n) begin
+    if (!bclk_rst_n) begin
+      last_valid  <= 1'b0;
+      last_slot   <= 9'd0;
+      last_charge <= 14'd0;
+    end else if (counter_clear) begin
+      last_valid  <= 1'b0;
+      last_slot   <= 9'd0;
+      last_charge <= 14'd0;
+    end else if (injection_pulse) begin
+      last_valid  <= 1'b1;
+      last_slot   <= injection_slot;
+      last_charge <= injection_charge;
     end
   end
 

@@ -20,6 +20,8 @@ module injection_detector
   input  logic                         cfg_fit_enable,
   input  logic [FP_REF_BITS-1:0]       cfg_threshold,
   input  logic [FP_VETO_BITS-1:0]      cfg_veto_turns,
+  input  logic                         cfg_veto_force,
+  input  logic                         cfg_veto_mask,
 
   input  logic                         fill_req_valid,
   input  logic                         fill_req_write,
@@ -57,6 +59,7 @@ module injection_detector
   output logic [31:0]                  pb_write_data,
 
   output logic                         injection_pulse,
+  output logic [FP_REF_BITS-1:0]       injection_charge,
   output logic                         alloc_fail_pulse,
   output logic                         decision_late_pulse
 );
@@ -318,17 +321,22 @@ module injection_detector
     decide_charge    <= measured ? charge : '0;
   end
 
-  assign alloc_slot     = decide_slot;
+  assign alloc_slot       = decide_slot;
+  assign injection_charge = decide_charge;
   assign reinject_index = decide_word[FP_CTX_LSB +: CONTEXT_BITS];
 
   // ==========================================================================
   // Write-back and release, edge s+9
   // ==========================================================================
 
+  // The late outcome is released beside the veto, so that the mask can keep
+  // the veto of late slots. The force waits for the sweep after a reset.
+
   logic [15:0] detector_fields;
   logic [15:0] host_mask;
   logic        fields_changed;
   logic        release_veto;
+  logic        release_late;
 
   always_comb begin
     detector_fields = '0;
@@ -349,6 +357,7 @@ module injection_detector
     if (!rst_n) begin
       port_a_enable    <= 1'b0;
       release_veto     <= 1'b0;
+      release_late     <= 1'b0;
       injection_veto   <= 1'b0;
       alloc_fail_pulse <= 1'b0;
       fill_rsp_pulse   <= 1'b0;
@@ -360,7 +369,8 @@ module injection_detector
         port_a_enable <= decide_valid && (fields_changed || host_mask != '0);
       end
       release_veto     <= decide_veto;
-      injection_veto   <= release_veto;
+      release_late     <= decision_late_pulse;
+      injection_veto   <= (cfg_veto_force && !sweep_busy) || (cfg_veto_mask ? release_late : release_veto);
       alloc_fail_pulse <= alloc_valid && !alloc_available;
       fill_rsp_pulse   <= decide_valid && decide_serve;
 

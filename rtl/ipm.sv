@@ -187,6 +187,8 @@ module ipm
   logic [23:0]                    cfg_template_d;
   logic [9:0]                     cfg_window_turns;
   logic [7:0]                     cfg_fit_config;
+  logic                           cfg_veto_force;
+  logic                           cfg_veto_mask;
 
   // Fill-pattern access
   logic                           fill_req_valid;
@@ -200,6 +202,7 @@ module ipm
 
   // Detector status
   logic                           injection_pulse;
+  logic [13:0]                    injection_charge;
   logic                           alloc_fail_pulse;
   logic                           decision_late_pulse;
 
@@ -326,6 +329,8 @@ module ipm
     .cfg_fit_enable        (cfg_fit_enable),
     .cfg_threshold         (cfg_threshold),
     .cfg_veto_turns        (cfg_veto_turns),
+    .cfg_veto_force        (cfg_veto_force),
+    .cfg_veto_mask         (cfg_veto_mask),
     .lookup_slot           (lookup_slot),
     .estimate_present      (estimate_present),
     .estimate_sample_valid (estimate_sample_valid),
@@ -358,6 +363,7 @@ module ipm
     .fill_rsp_rdata        (fill_rsp_rdata),
     .sweep_busy            (sweep_busy),
     .injection_pulse       (injection_pulse),
+    .injection_charge      (injection_charge),
     .alloc_fail_pulse      (alloc_fail_pulse),
     .decision_late_pulse   (decision_late_pulse)
   );
@@ -527,6 +533,8 @@ module ipm
     .cfg_template_d            (cfg_template_d),
     .cfg_window_turns          (cfg_window_turns),
     .cfg_fit_config            (cfg_fit_config),
+    .cfg_veto_force            (cfg_veto_force),
+    .cfg_veto_mask             (cfg_veto_mask),
     .fill_req_valid            (fill_req_valid),
     .fill_req_write            (fill_req_write),
     .fill_req_slot             (fill_req_slot),
@@ -536,6 +544,8 @@ module ipm
     .fill_rsp_rdata            (fill_rsp_rdata),
     .sweep_busy                (sweep_busy),
     .injection_pulse           (injection_pulse),
+    .injection_slot            (alloc_slot),
+    .injection_charge          (injection_charge),
     .alloc_fail_pulse          (alloc_fail_pulse),
     .decision_late_pulse       (decision_late_pulse),
     .turn_early_pulse          (turn_early_pulse),

@@ -86,6 +86,7 @@ package ipm_pkg;
   localparam logic [11:0] REG_SLOTS_LAST     = 12'h058;
   localparam logic [11:0] REG_SLOTS_MIN      = 12'h05C;
   localparam logic [11:0] REG_ACTIVE         = 12'h060;
+  localparam logic [11:0] REG_LAST_INJECTION = 12'h064;
   localparam logic [11:0] REG_CONTEXT_BASE   = 12'h100;
   localparam logic [11:0] REG_FILL_BASE      = 12'h800;
 
@@ -96,6 +97,8 @@ package ipm_pkg;
   localparam int CTRL_TRIGGER_GATE = 1;
   localparam int CTRL_FIT_ENABLE   = 2;
   localparam int CTRL_CLEAR        = 3;
+  localparam int CTRL_VETO_FORCE   = 4;
+  localparam int CTRL_VETO_MASK    = 5;
 
   // STATUS bits, sticky, write one to clear (bit 0 is live)
   localparam int ST_SWEEP_BUSY     = 0;

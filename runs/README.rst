@@ -47,6 +47,9 @@ ECO 1's database, which passed sign-off with every goal (503 nets
 rerouted), while ``ipm`` passed with r16's figures. r24 is a trial of ECO
 1's route step with one held attempt on r23's edited database; its slack
 is the stage's, on extracted parasitics, and it did not reach sign-off.
+r25 is release 1.2's commit checked out in a worktree with no lock beside
+it and run through ``signoff run --only lock,design,bench`` at both
+levels; it has no layout.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -84,6 +87,7 @@ r22e  ECO 1 held route, stop  --        --        --        --       62        -
 r22f  ECO 1 held route, 4 att --        --        --        --       4         --        --
 r23   ECO 1 sign-off, passed  +0.057    0.000     +0.040    0        0         +232      1,762,265
 r24   ECO 1 route, 1 attempt  +0.057    0.000     +0.016    --       0         +232      --
+r25   release 1.2 bench only  --        --        --        --       --        --        --
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

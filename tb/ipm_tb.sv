@@ -13,6 +13,7 @@ module ipm_tb;
   // Run settings
   // ==========================================================================
   string   test;
+  string   cases;
   string   case_path;
   real     period_ns;
   longint  period_ps;
@@ -24,15 +25,21 @@ module ipm_tb;
   // In the capture run scan_clk drives all four roots at the shift period
   localparam longint SCAN_PERIOD_PS = 40000;
 
+  // Release 1.2 register and CTRL bits
+  localparam logic [11:0] LAST_INJECTION_ADDRESS = 12'h064;
+  localparam int          VETO_FORCE_BIT         = 4;
+  localparam int          VETO_MASK_BIT          = 5;
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.005;
     if (!$value$plusargs("aclk_lag_ps=%d", aclk_lag_ps)) aclk_lag_ps = 500;
     if (!$value$plusargs("dclk_offset_ps=%d", dclk_offset_ps)) dclk_offset_ps = 3217;
     period_ps = longint'(period_ns * 1000.0);
     capture   = test == "capture";
     if (capture) period_ps = SCAN_PERIOD_PS;
-    case_path = {"tests/cases/", test, ".case"};
+    case_path = {cases, "/", test, ".case"};
     errors    = 0;
   end
 
@@ -299,6 +306,8 @@ module ipm_tb;
   int           dropped_low;
   int           dropped_high;
   logic [SLOTS-1:0] veto_expected[];
+  logic [SLOTS-1:0] veto_late[];
+  logic [SLOTS-1:0] slot_skip[];
   bit           veto_skip[];
   event_t       events[$];
   record_t      expected_records[$];
@@ -347,9 +356,13 @@ module ipm_tb;
           code = $sscanf(line, "%s %d", keyword, a);
           beam_turns = int'(a);
           veto_expected = new[beam_turns + 8];
+          veto_late     = new[beam_turns + 8];
+          slot_skip     = new[beam_turns + 8];
           veto_skip     = new[beam_turns + 8];
           foreach (veto_expected[t]) begin
             veto_expected[t] = '0;
+            veto_late[t]     = '0;
+            slot_skip[t]     = '0;
             veto_skip[t]     = 1'b0;
           end
         end
@@ -413,10 +426,30 @@ module ipm_tb;
             end
           end
         end
+        "late": begin
+          code = $sscanf(line, "%s %d %d %d", keyword, a, b, c);
+          for (longint t = b; t <= c; t++) begin
+            if (t < beam_turns + 8) begin
+              row = veto_late[t];
+              row[a] = 1'b1;
+              veto_late[t] = row;
+            end
+          end
+        end
         "skip": begin
           code = $sscanf(line, "%s %d %d", keyword, a, b);
           for (longint t = a; t <= b; t++) begin
             if (t >= 0 && t < beam_turns + 8) veto_skip[t] = 1'b1;
+          end
+        end
+        "skipslots": begin
+          code = $sscanf(line, "%s %d %d %d", keyword, a, b, c);
+          if (a >= 0 && a < beam_turns + 8) begin
+            row = slot_skip[a];
+            for (longint s = b; s <= c; s++) begin
+              if (s >= 0 && s < SLOTS) row[s] = 1'b1;
+            end
+            slot_skip[a] = row;
           end
         end
         "record": begin
@@ -482,13 +515,20 @@ module ipm_tb;
     return veto_expected[turn][slot_of(crossing)];
   endfunction
 
+  function automatic bit late_due(longint crossing);
+    int turn;
+    turn = turn_of(crossing);
+    if (turn < 0 || turn >= veto_late.size()) return 1'b0;
+    return veto_late[turn][slot_of(crossing)];
+  endfunction
+
   // The model covers three turns after the beam
   function automatic bit veto_unchecked(longint crossing);
     int turn;
     turn = turn_of(crossing);
     if (turn >= beam_turns + 3) return 1'b1;
     if (turn < 0) return 1'b0;
-    return veto_skip[turn];
+    return veto_skip[turn] || slot_skip[turn][slot_of(crossing)];
   endfunction
 
   // ==========================================================================
@@ -622,6 +662,54 @@ module ipm_tb;
   end
 
   // ==========================================================================
+  // Veto controls
+  // ==========================================================================
+  // CTRL.VETO_FORCE (bit 0 here) and CTRL.VETO_MASK (bit 1) reach the veto
+  // register at W+3 for a write whose handshake is sampled at bclk edge W,
+  // and an aclk reset clears both one bclk edge after its internal reset
+  // asserts. Each change is queued with the first edge that drives it.
+  longint     control_edge[$];
+  logic [1:0] control_value[$];
+  logic [1:0] control_written = 2'b00;
+  logic [1:0] control_now = 2'b00;
+  logic [1:0] control_before = 2'b00;
+  longint     read_edge = 0;
+
+  function automatic string crossing_name(longint crossing);
+    return $sformatf("crossing %0d (turn %0d slot %0d)", crossing, turn_of(crossing), slot_of(crossing));
+  endfunction
+
+  // A handshake is seen 15 ns after an aclk edge, as the AXI master sees it,
+  // and is taken at the next aclk edge, which is the next bclk edge
+  initial begin
+    longint handshake;
+    forever begin
+      @(posedge axi_clock);
+      #15.0;
+      handshake = bclk_count + 1;
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) read_edge = handshake;
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1
+          && s_axi_awaddr == REG_CTRL && s_axi_wstrb[0] === 1'b1) begin
+        control_edge.push_back(handshake + 3);
+        control_value.push_back({s_axi_wdata[VETO_MASK_BIT], s_axi_wdata[VETO_FORCE_BIT]});
+        if (s_axi_wdata[VETO_MASK_BIT:VETO_FORCE_BIT] != 2'b00 || control_written != 2'b00) begin
+          $display("CTRL %h taken at %s, first slot with it %s", s_axi_wdata, crossing_name(handshake),
+                   crossing_name(handshake + 3 - VETO_LATENCY));
+        end
+        control_written = {s_axi_wdata[VETO_MASK_BIT], s_axi_wdata[VETO_FORCE_BIT]};
+      end
+
+      // The aclk reset port first sampled low at this edge asserts the
+      // internal reset at the next aclk edge
+      if (!capture && u_axi.aclk_stages == 2'b10) begin
+        control_edge.push_back(bclk_count + 2);
+        control_value.push_back(2'b00);
+        control_written = 2'b00;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Veto check and latency
   // ==========================================================================
   bit     veto_checking = 1'b0;
@@ -635,10 +723,15 @@ module ipm_tb;
     longint crossing;
     longint found;
     real    latency;
+    logic   expected;
     forever begin
       @(negedge bclk);
       driven   = bclk_count;
       crossing = driven - VETO_LATENCY;
+      while (control_edge.size() > 0 && control_edge[0] <= driven) begin
+        control_now = control_value.pop_front();
+        void'(control_edge.pop_front());
+      end
 
       // Veto low in bclk reset and the sweep
       if ((u_axi.bclk_outputs_reset || driven <= veto_low_until) && injection_veto !== 1'b0 && veto_checking) begin
@@ -647,18 +740,34 @@ module ipm_tb;
         errors++;
       end
 
-      if (veto_checking && !u_axi.bclk_in_reset && driven > veto_low_until && !veto_unchecked(crossing)) begin
-        if (injection_veto !== veto_due(crossing)) begin
+      // The force holds the veto high in every edge out of reset and sweep,
+      // up to the fourth edge with bclk_rst_n sampled low. The fifth edge,
+      // at which the reset takes the veto register, is not compared.
+      if (veto_checking && control_now[0] && driven > veto_low_until && u_axi.bclk_stages[4] === 1'b1) begin
+        if (injection_veto !== 1'b1) begin
           veto_errors++;
           if (veto_errors <= 10) begin
-            $display("BENCH FAIL %0t injection_veto %b for turn %0d slot %0d, expected %b", $time,
-                     injection_veto, turn_of(crossing), slot_of(crossing), veto_due(crossing));
+            $display("BENCH FAIL %0t injection_veto %b for %s, expected 1 (force %b mask %b)", $time,
+                     injection_veto, crossing_name(crossing), control_now[0], control_now[1]);
+          end
+        end
+      end
+      else if (veto_checking && !control_now[0] && !u_axi.bclk_in_reset && driven > veto_low_until
+               && !veto_unchecked(crossing)) begin
+        expected = control_now[1] ? late_due(crossing) : veto_due(crossing);
+        if (injection_veto !== expected) begin
+          veto_errors++;
+          if (veto_errors <= 10) begin
+            $display("BENCH FAIL %0t injection_veto %b for %s, expected %b (force %b mask %b)", $time,
+                     injection_veto, crossing_name(crossing), expected, control_now[0], control_now[1]);
           end
         end
       end
 
-      // Latency from the load of the run's first slot
-      if (injection_veto === 1'b1 && !veto_previous && veto_checking) begin
+      // Latency from the load of the run's first slot, with both controls
+      // clear in this edge and the one before
+      if (injection_veto === 1'b1 && !veto_previous && veto_checking && control_now == 2'b00
+          && control_before == 2'b00) begin
         // A rise in a compared cycle belongs to the expected run that starts
         // ten crossings back, or a little earlier if the veto is late
         found = -1;
@@ -671,7 +780,8 @@ module ipm_tb;
           if (latency > veto_latency_worst) veto_latency_worst = latency;
         end
       end
-      veto_previous = injection_veto === 1'b1;
+      veto_previous  = injection_veto === 1'b1;
+      control_before = control_now;
     end
   end
 
@@ -824,6 +934,42 @@ module ipm_tb;
   endtask
 
   // ==========================================================================
+  // LAST_INJECTION probes
+  // ==========================================================================
+  // A read whose handshake is sampled at bclk edge W loads its data at the
+  // aclk edge that shares bclk edge W+2. In the timed netlist that edge still
+  // sees the register as it stood after W+1. Here aclk rises aclk_lag_ps
+  // after bclk and the RTL has no delay, so it sees the update of W+2 as
+  // well, as CNT_INJECTIONS does. The probes expect that, and count the
+  // reads on the last edge with the old value and the first with the new.
+  localparam int READ_CAPTURE_EDGE = 2;
+
+  int last_probes = 0;
+  int last_probes_before = 0;
+  int last_probes_landing = 0;
+
+  task automatic probe_last_injection(int turn, int slot, logic [31:0] old_value, logic [31:0] new_value);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  response;
+    longint      landing;
+    u_axi.read(LAST_INJECTION_ADDRESS, data, response);
+    if (u_axi.aborted) return;
+    landing  = beam_start + longint'(turn) * SLOTS + slot + 9;
+    expected = read_edge + READ_CAPTURE_EDGE >= landing ? new_value : old_value;
+    last_probes++;
+    if (read_edge + READ_CAPTURE_EDGE == landing - 1) last_probes_before++;
+    if (read_edge + READ_CAPTURE_EDGE == landing) last_probes_landing++;
+    $display("LAST_INJECTION read with its handshake at E(s+%0d) of turn %0d slot %0d: %h",
+             read_edge - landing + 9, turn, slot, data);
+    if (response !== 2'b00 || data !== expected) begin
+      $display("BENCH FAIL %0t LAST_INJECTION read at %s reads %h (%b), expected %h", $time,
+               crossing_name(read_edge), data, response, expected);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
   // Events
   // ==========================================================================
   // An address outside the map is answered with SLVERR, and a read with zero
@@ -866,6 +1012,8 @@ module ipm_tb;
       "setup": foreach (setup_address[i]) write_register(setup_address[i], setup_data[i]);
       "reload": load_fill_pattern(1'b1);
       "slverr": refused_access(item.value[0][11:0], item.value[1] != 0);
+      "lastread": probe_last_injection(int'(item.value[0]), int'(item.value[1]), item.value[2][31:0],
+                                       item.value[3][31:0]);
       "probe": probe_fill(int'(item.value[0]), item.value[1] != 0, item.value[2][31:0]);
       "ready": begin
         u_readout.mode          = int'(item.value[0]);
@@ -1098,6 +1246,11 @@ module ipm_tb;
     end
 
     check_records();
+    if (last_probes > 0 && (last_probes_before == 0 || last_probes_landing == 0)) begin
+      $display("BENCH FAIL LAST_INJECTION reads: %0d on the edge before the landing, %0d on it, of %0d",
+               last_probes_before, last_probes_landing, last_probes);
+      errors++;
+    end
 
     // Figures
     if (veto_rises > 0) $display("FIGURE veto_latency_cycles %.2f", veto_latency_worst);

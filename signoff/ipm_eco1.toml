@@ -1,227 +1,0 @@
-# ============================================================================
-# ipm_eco1.toml : sign-off of ECO 1 on release 1.1 (release 1.2)
-# ============================================================================
-
-include = "signoff/ipm.limits.toml"
-design  = "eco/design.json"
-
-# aclk is bclk divided by two in the clock tracker, so the two keep one phase.
-related_clocks = [["aclk", "bclk"]]
-
-# The ECO's folder and the base's, which make passes
-[vars]
-backend = "build/eco1/backend"
-base    = "build/backend"
-
-# The resynthesized patched RTL, which equivalence compares the ECO's
-# netlist with
-[files]
-synth = "build/eco1/flow/synth.v"
-odb   = "$backend/final.odb"
-gds   = "$backend/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ipm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ipm_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan ports in func mode
-# ----------------------------------------------------------------------------
-# Idle outside shift mode, they keep 2 ns against their chain's clock.
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
-driver    = "sg13g2_buf_8"
-load_ff   = 20
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 2.0]
-driver    = "sg13g2_buf_8"
-load_ff   = 20
-
-# ----------------------------------------------------------------------------
-# Functional ports in shift mode
-# ----------------------------------------------------------------------------
-# The tester holds them still while it shifts, and they get the scan ports'
-# budget of a quarter of the shift period.
-[[timing.port]]
-name      = "sample_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = "turn_marker"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = "injection_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = "s_axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = "readout_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched during placement"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
-          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "no register of the map holds write bits 31 to 24, so the top byte and its strobe are ignored"
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "every response is OKAY or SLVERR, so bit 0 of a response is always 0"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-# Test modes first: in shift mode the reset wrappers pass the ports straight
-# through and every domain shifts on scan_clk.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["bclk_rst_n", "aclk_rst_n", "adc_rst_n", "dclk_rst_n"]
-reason = "in shift mode the reset ports bypass their synchronizers and are held inactive by the tester"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["bclk_rst_n", "aclk_rst_n", "adc_rst_n", "dclk_rst_n"]
-reason = "each reset port is released through the reset synchronizer of its own domain"
-
-# Synthesis names the Gray write pointer of the sample FIFO after the
-# synchronizer input that it drives.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_input.u_write_pointer_sync.d"]
-reason = "sample FIFO write pointer in Gray code, adc_clk to bclk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_sample_input.entry_word", "u_sample_input.entry_written"]
-reason = "sample FIFO entries, read only after the write pointer has passed its synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_bclk_reset.stage"]
-to     = ["u_sample_input.u_reader_reset_sync.capture"]
-reason = "bclk reset state, seen by the write half of the sample FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_adc_reset.stage"]
-to     = ["u_sample_input.u_writer_reset_sync.capture"]
-reason = "adc_clk reset state, seen by the read half of the sample FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_result_fifo.commit_gray", "u_result_fifo.read_gray"]
-reason = "result FIFO pointers in Gray code, bclk to dclk and back"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_result_fifo.read_side_up"]
-reason = "result FIFO read half out of reset, seen by the write half"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_bclk_reset.stage"]
-to     = ["u_result_fifo.u_read_reset.stage"]
-reason = "a bclk reset clears the result FIFO read half through its dclk reset synchronizer"
-
-# ----------------------------------------------------------------------------
-# Frozen release 1.1
-# ----------------------------------------------------------------------------
-# The new flip-flops are new sinks of existing clock leaves, and fill is
-# removed and placed again round the new cells.
-[frozen]
-start  = "$base/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["cfg_veto_force*", "cfg_veto_mask*", "u_injection_detector.release_late*",
-          "u_axi_registers.last_valid*", "u_axi_registers.last_slot*", "u_axi_registers.last_charge*"]
-reason = "the 27 flip-flops of ECO 1 join existing clock leaves as new sinks"
-
-# ----------------------------------------------------------------------------
-# ECO goals
-# ----------------------------------------------------------------------------
-# Set from the edit list before the ECO run (ECO 1, section 4): 127 patch
-# cells, 58 buffers that isolate the existing nets from the patch and 27
-# flip-flops, with up to 100 buffers for slew and capacitance on the new
-# long nets and 54 hold cells, one for each new path (24 read-data bits, the
-# veto, two CTRL bits and 27 scan links). Every existing cell stays where it
-# is.
-[[goal]]
-figure = "cells_added"
-max    = 366
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 10
-
-# 390 nets changed by the edit and two for each repair or hold cell.
-[[goal]]
-figure = "nets_rerouted"
-max    = 698

@@ -35,7 +35,7 @@ named below unless a run is named.
 | Result latency, window close to last record word | at most 2 turns | 1.45 worst over all runs | bench, config |
 | Setup slack after placement, slow corner, OCV, scan | -0.40 ns or better | -1.355 ns (missed), on wire estimates calibrated to extraction; r10's -0.051 ns was read with estimates 0.6 to 1.2 ns too fast | run r13 |
 | Setup and hold at slow, typical and fast, both modes | 0 ns or better | setup +0.053 ns at slow in func (shift +22.568), hold met in both modes at every corner (worst +0.052 ns, fast), sign-off on extracted parasitics | run r16 |
-| Hold cells, all corners and modes | under 8% of cell area | 0.59% (636 cells, 10,342 um2), table in doc/integration.rst | run r16 |
+| Hold cells, all corners and modes | under 8% of cell area | 0.59% (636 cells, 10,342 um2), table in *Integration Notes* | run r16 |
 | Clock skew in a domain / insertion delay | 0.6 ns / 2.7 ns | skew at most 0.485 ns (bclk at slow), insertion at most 2.180 ns in both modes at every corner (bclk 2.088 ns in func and 2.106 ns in shift at slow), extracted | run r16 |
 | SRAM clock ahead of its flip-flops, slow corner | 0.2 to 0.4 ns | 0.231 to 0.344 ns | run r16 |
 | Static IR drop per rail | 3% | 0.120% (1.44 mV) in sign-off, supplies fed over their TopMetal1 pins | run r16 |
@@ -47,8 +47,19 @@ table gives the measured size of each unit.
 
 ## Status
 
+Release 2.0, in work, re-implements the block from RTL with clock gating
+for lower power and a smaller cell area, keeping release 1.2's function,
+outline, pins and port timing. Its first step is in: ECO 1's changes are
+now part of the RTL, the testbench and the model, the bench has its twelve
+runs (all in `tests/cases`, written by `make vectors` with the same
+stimulus and results as before), the ECO's stage, scripts and sign-off
+level `ipm_eco1` have left the main line (release 1.2 is rebuilt from
+its own commit, *Releases*, section 3.1), and open items are listed in
+`tb/pending`. Release 2.0 is not signed off yet; the figures below are
+release 1.1's and 1.2's.
+
 Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
-and LAST_INJECTION at 0x064 (doc/eco1.rst, and *Interface*, sections
+and LAST_INJECTION at 0x064 (*ECO 1*, and *Interface*, sections
 3.2, 3.5 and 5.6), made as a functional ECO on release 1.1's routed
 database. Its design is commit `19a628c`. Run r23, `make signoff
 SIGNOFF_FLAGS=--record` on that commit, gave **SIGNOFF PASS** at `ipm`
@@ -95,7 +106,7 @@ its RTL name; the outline is unchanged.
 
 Closed:
 - Full-size RTL of every unit, with the bit-exact reference model and a
-  self-checking testbench of ten runs that passes in `signoff run --only
+  self-checking testbench of twelve runs that passes in `signoff run --only
   lock,design,bench`, with mutants and coverage (98.7% of lines, 96.6% of
   branches), all in CI.
 - Constraints for the `func` and `shift` modes, the flow through placement
@@ -127,7 +138,7 @@ Closed:
 - `make handoff` (also run by `make signoff`) builds the hand-off views
   (GDS, LEF abstract of the L, Liberty per corner and mode, netlists, SPEF,
   standalone SDC, hold-cell and pin tables) and reads each one back; see
-  doc/integration.rst.
+  *Integration Notes*.
 
 Open:
 - The setup target after placement (-0.40 ns) is missed at -1.355 ns on
@@ -152,7 +163,7 @@ abstract of the L (the notch and TopMetal2 free), Liberty models for
 netlist with and without supplies, SPEF for each corner, standalone SDC
 for each mode with the port delays as numbers, and the hold-cell and pin
 tables. Each view is read back by a tool that uses it, and the target
-fails if one can't be read. doc/integration.rst gives the outline, pins,
+fails if one can't be read. *Integration Notes* gives the outline, pins,
 supplies, clocks, budgets, resets, scan chains and hold cells.
 
 ## Tools
@@ -189,13 +200,13 @@ runs/signoff.csv). The route stage restarts at detailed routing with
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench |
+| tb/ | top-level testbench (locked) and the open items (`tb/pending`) |
 | model/ | bit-exact reference model, beam generator, vector generator |
 | tests/ | vectors in tests/cases, unit tests, kit-cell models for unit sims |
 | constraints/ | SDC by mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the project's own checks and the layout picture |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, resets, fit engine, front end, test plan, design review, integration notes, releases |
 | runs/ | table and records of the implementation runs |
 
