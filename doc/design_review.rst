@@ -186,3 +186,36 @@ edges at which CTRL.CLEAR acts, the read of CTRL after its write, the edge
 of an aclk reset counted from the port, that a CTRL write sets every field of
 byte 0, that a forced veto lasts until the bclk reset asserts, and which
 injections load LAST_INJECTION.
+
+
+4. Review of release 2.0
+========================
+
+Release 2.0 adds clock gating (*Specification*, section 8). Its request was
+reviewed before it was filed, which gave P1 to P5. The gating plan and the
+gated RTL are under review by one reviewer who had no part in them, who
+works failing cases through them; its findings will be added here as G1
+onwards, each with its test or run. The rows below give where each finding
+of the request is covered; none of those runs has been made on a layout of
+release 2.0 yet.
+
+==== ========================================= ========== ======================================== ============================
+ID   Failing case                              Severity   Fix or reason                            Covered by
+==== ========================================= ========== ======================================== ============================
+P1   One gate fed from a leaf for the 1,205    high       Gates copied by place, at most 64        Clock-tree script: skew,
+     lane registers drives three buffer                   registers each; a copy enters its tree   insertion and mean arrival
+     stages and puts them about 0.83 ns late,             three stages above the registers;        with gated and ungated
+     over the skew or insertion limit                     means within 0.2 ns of release 1.2's     flip-flops, both modes,
+                                                          (*Specification*, sections 8.3, 8.4)     three corners
+P2   An enable that meets period less delay    high       Budget 8.005 ns less the delay below     ``scripts/gate_enables.tcl``
+     below, setup and uncertainty fails the               the gate, the latch setup and 1 ns;      at synthesis, placement and
+     gating check by about 0.4 ns at                      fanout to the copies counted             after the tree; sign-off's
+     sign-off under 5% derate                             (*Specification*, section 8.5)           slack check
+P3   A power baseline from the placed          high       Baseline from run r23's final database   *Specification*, section
+     database has no clock tree                           with its trees, sign-off's power check   8.1; release 2.0's record
+P4   Release 1.2 cannot be signed off from     low        Rebuilt in a worktree with no lock       Run r25
+     its commit against today's lock                      beside it (*Releases*, section 3.1)
+P5   A four-state run on the final netlist     low        The four-state and scan shift            Four-state and scan shift
+     in Icarus reads new values behind a                  simulations stay on release 1.2's views  simulations in release
+     deep clock tree                                                                               2.0's record
+==== ========================================= ========== ======================================== ============================

@@ -156,6 +156,14 @@ ahead at the fast corner. This gives every macro read path that margin and
 shortens the delay that each macro input needs for hold, but does not remove
 it (section 7.2).
 
+From release 2.0 most registers that hold their value are clocked through
+clock gates (section 8). Every gate is copied by place, at most 64 registers
+a copy, and each copy enters its domain's tree three stages above the
+registers, so that gated and ungated registers land together. The limits
+above hold over gated and ungated sinks together, and each domain's mean
+flip-flop arrival at the slow corner stays within 0.2 ns of release 1.2's.
+The SRAM clocks stay ungated.
+
 There are eight scan chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. Five
 are on bclk and one each on aclk, adc_clk and dclk. No chain crosses from one tree to
 another, and no chain ends on the first stage of a synchronizer. In shift mode
@@ -632,3 +640,298 @@ flip-flops take 44% of the cell area. The size ceiling that the limits set
 for synthesis is 1.5 times 62,000, which is 93,000 cells, and the block stays
 under it. The count and setting of every synthesis are recorded with the
 runs.
+
+
+8. Clock gating
+===============
+
+From release 2.0 the registers that hold their value for most cycles are
+clocked through clock gates instead of feedback multiplexers. The function,
+the outline, the pins and the port timing stay those of release 1.2. This
+section gives release 1.2's power, the load share of every register group,
+the gates, their place in the clock trees, the timing of their enables, and
+the saving that sets the goals.
+
+8.1 Release 1.2 power
+---------------------
+
+Release 1.2's power is sign-off's power check on run r23's final database,
+with its clock trees and extracted parasitics, on the workload run at the
+typical corner (1.20 V, 25 C) in ``func`` mode. The groups are sign-off's.
+
+=================== ========== =====================================================
+Group               Power (mW) Contents
+=================== ========== =====================================================
+Clock               48.40      Root muxes, trunk and tree buffers, the shadow bank's
+                               gate, and the switching of every clock net, the
+                               flip-flops' clock pins included
+Sequential          65.95      Flip-flops and their tie cells
+Combinational       37.50      Logic, repair and hold buffers
+Macro               7.96       The eight SRAMs
+Leakage             0.02       Included in the groups above
+Total               159.82
+=================== ========== =====================================================
+
+The table below splits the same figures by unit (``scripts/power_by_unit.tcl``
+on the final database and sign-off's ``power/instances.tsv``). A flip-flop,
+its tie cell and a macro belong to the unit in their names. A gate that
+synthesis or the back end named belongs to the unit of the nearest named
+instance over signal nets. Registers that synthesis named after a top-level
+net (unit outputs such as ``fifo_data``) are under ``ipm``. The clock
+network is given per domain. The sums equal sign-off's groups to 0.01 mW.
+
+===================== ============ =============== ======= ========
+Unit                  Sequential   Combinational   Macro   Total
+                      (mW)         (mW)            (mW)    (mW)
+===================== ============ =============== ======= ========
+fit_engine            40.25        30.53           3.15    73.93
+injection_detector    5.01         0.73            4.50    10.24
+sample_input          4.17         1.89                    6.06
+phase_divider         4.81         0.92                    5.73
+context_table         3.97         0.63                    4.60
+ipm (top level)       2.46         1.85            0.20    4.51
+slot_estimator        1.73         0.65                    2.38
+axi_registers         1.96         0.18                    2.15
+result_fifo           1.52         0.11            0.11    1.74
+Others                0.07         0.01                    0.08
+Clock tree, bclk                                           43.17
+Clock tree, adc_clk                                        3.91
+Clock tree, dclk                                           0.77
+Clock tree, aclk                                           0.55
+===================== ============ =============== ======= ========
+
+A flip-flop of sg13g2_sdfrbpq_1 that holds its value draws 4.56 uW on bclk
+(the mean of the 956 bclk flip-flops whose group loads in under 1% of the
+cycles), nearly all of it on its clock pin's edges, and its share of its
+leaf buffer and leaf net is 2.31 uW on average. A held flip-flop on bclk
+therefore costs about 6.9 uW, or about 73 mW for the 10,632 bclk flip-flops
+together. This is what gating takes back.
+
+8.2 Register groups and their load share
+----------------------------------------
+
+A register group is one declared variable of the RTL (indices and structure
+fields folded in). Its load share is the share of its own domain's cycles in
+which its enable is true on the workload run, where the enable holds every
+condition that loads the register, a synchronous reset included. ``make
+register-activity`` measures it: Yosys flattens the RTL and extracts each
+flip-flop's enable, a counter is added for every distinct enable, and the
+unchanged testbench runs the workload on that netlist, which must pass. It
+writes the whole list of groups (``build/activity/register_groups.tsv``). The
+summary by unit and domain for release 1.2's RTL is below. The counts are
+those of the RTL after ``opt_dff``; synthesis later removes 460 constant or
+unread bits, so the netlist has 11,440 flip-flops.
+
+===================== ========= ========== ========== =========== ==========
+Unit                  Domain    Flip-flops Under 1/2  Under 1/6   Mean share
+===================== ========= ========== ========== =========== ==========
+fit_engine            bclk      7,247      4,602      4,602       0.471
+context_table         bclk      814        704        704         0.136
+axi_registers         aclk      227        216        216         0.049
+axi_registers         bclk      376        167        167         0.557
+sample_input          adc_clk   763        656        656         0.248
+sample_input          bclk      106        1          1           0.991
+result_fifo           dclk      228        164        164         0.281
+result_fifo           bclk      92         12         12          0.870
+slot_estimator        bclk      280        160        0           0.575
+injection_detector    bclk      908        72         72          0.921
+readout               dclk      36         35         35          0.029
+phase_divider         bclk      745        0          0           1.000
+timebase, resets,     all       70         0          0           1.000
+phase buffer output
+All                   all       11,892     6,789      6,629       0.504
+===================== ========= ========== ========== =========== ==========
+
+Every group of 8 or more flip-flops that loads in fewer than half of the
+cycles has a gate, in every domain, except the two below. The gates of the
+RTL are listed below by unit, with the flip-flops under them and their
+enable's share on the workload run (``make register-activity`` on the gated
+RTL, where a gated register's load condition is its gate's enable).
+
+===================== ========= ====== =========== ========== ================================================
+Unit                  Domain    Gates  Flip-flops  Share      Enables
+===================== ========= ====== =========== ========== ================================================
+fit_engine            bclk      8      4,565       0.167      The frame-cycle registers ``at[0]`` to ``at[5]``
+                                                              (one gate each, the lanes under cycle 1),
+                                                              cycles 2 or 3 for ``p_step``, cycle 1 or reset
+                                                              for the lane flags
+context_table         bclk      32     800         0.003      One per context: allocation, priming, command,
+                                                              reinjection or reset
+sample_input          adc_clk   8      656         0.125      One per FIFO entry: write and entry select
+axi_registers         aclk      10     201         under      Write and read handshakes, read data, the six
+                                                   0.002      configuration registers' decoded writes, the
+                                                              fill request
+axi_registers         bclk      4      167         under      Shadow bank (turn start or reset), fill read
+                                                   0.004      data, last injection, slot statistics
+result_fifo           dclk      7      164         under      Four buffer entries, issue, return and pop
+                                                   0.002      pointers
+result_fifo           bclk      1      21          0.001      Record write or reset
+slot_estimator        bclk      4      160         0.25       One per estimate entry
+injection_detector    bclk      4      70          under      Fill access served, fill response, sweep,
+                                                   0.003      trigger window
+readout               dclk      1      32          0.001      Record word taken
+All                             79     6,836
+===================== ========= ====== =========== ========== ================================================
+
+Two groups of the fit engine stay ungated: ``clip_amount`` (28 flip-flops)
+and ``h_late`` (25) are delay lines whose entries (7 and 5 flip-flops) each
+load in a different frame cycle, so a gate for the whole array would run in
+four or five of the six cycles, and each entry alone is under 8 flip-flops.
+Groups under 8 flip-flops stay ungated unless they share an enable with a
+gated group. The pipelines that load in every cycle (the multipliers, the
+reciprocal, the square root, the CORDIC, the phase divider, 3,390 flip-flops
+in all) and the six 32-bit counters of the register file, which are written
+as ``count + pulse`` and so load in every cycle, stay ungated too.
+Synchronizers, reset synchronizers and the FIFO pointers' synchronizer stages
+are never gated.
+
+An array whose entries each have a gate is declared packed, because Yosys
+maps an unpacked one to a memory and refuses a memory with several write
+clocks. The variable names are those of release 1.2.
+
+8.3 Gates and copies
+--------------------
+
+Every gate is an ``ipm_clock_gate``, the kit's latch-based gate
+``sg13g2_slgcp_1`` behind the wrapper, written in the RTL. The RTL has one
+gate for each enable. Its ``scan_en`` input takes the ``scan_en`` port, so in
+shift mode every gated register shifts, while capture runs on the functional
+enables and their faults stay testable. An enable holds every condition that
+loads its registers: the load itself, a synchronous clear (CTRL.CLEAR), the
+fill sweep, and a synchronous reset, so that a register with a synchronous
+reset keeps its clock in reset. A register with an asynchronous reset resets
+without a clock. The SRAM clocks stay ungated, because their chip enables
+already stop them and their clock pins keep release 1.2's early arrival.
+
+The placement stage cuts the registers of each gate by place into parts of
+at most 64 and gives each part its own copy of the gate at the middle of its
+registers, on the gate's clock, enable and scan enable. The largest gate,
+the fit engine's frame cycle 1 with the lanes and their flags (1,205
+flip-flops), thus becomes 19 copies. The copies are listed in
+``place_gates.txt`` of the flow folder.
+
+8.4 Gates in the clock trees
+----------------------------
+
+Each copy drives one sg13g2_buf_16 beside it, which drives the leaves of its
+registers (at most 8 leaves of at most 8 registers). A gated register is thus
+three stages below its copy: the copy, the buffer and the leaf. The tree
+below each tap is built from the registers up, and a copy enters it at the
+level three stages above the registers, beside the buffers whose own trees
+are three stages deep. Gated and ungated registers therefore have the same
+number of stages from the tap, and the copy's delay stands in for the delay
+of the buffer it replaces. The taps are balanced as before, over gated and
+ungated registers together.
+
+A copy fed from a leaf would put its registers about 0.8 ns after the
+others at the slow corner (the gate, two sg13g2_buf_16 and a sg13g2_buf_8 at
+a fanout of 8 on release 1.2's shadow bank, run r23), which breaks both the
+skew and the insertion limit.
+
+Every clock target of section 2.3 holds over gated and ungated sinks together:
+skew within a domain at most 0.6 ns, insertion at most 2.7 ns with the SRAM
+clock pins, and the SRAM clock pins 0.2 to 0.4 ns ahead of their flip-flops
+at the slow corner, in both modes at three corners. Each domain's mean
+flip-flop arrival at the slow corner must stay within 0.2 ns of release
+1.2's in both modes, because the port budgets and the hand-off Liberty count
+from it. Release 1.2's means (``scripts/clock_trees.tcl`` on run r23's final
+database, extracted) are below. The clock-tree script compares against them
+and reports the gated and ungated flip-flops of each domain apart.
+
+======== ============== ===============
+Domain   func, slow     shift, slow
+======== ============== ===============
+bclk     1.941 ns       1.960 ns
+aclk     1.193 ns       1.884 ns
+adc_clk  1.124 ns       2.024 ns
+dclk     0.846 ns       1.982 ns
+======== ============== ===============
+
+8.5 Enable timing
+-----------------
+
+A gate's clock pin sees the clock earlier than its registers by the tree
+below the gate, and the latch must hold the enable before the clock rises.
+An enable path therefore has the bclk period less that delay, less the
+latch's setup, less the 1 ns that the fit engine's timing rule keeps for
+wires, uncertainty and OCV (5% derate on a 6 to 7 ns path is about 0.35 ns
+alone).
+
+=============================================== ===========
+Term                                            Slow corner
+=============================================== ===========
+Period (bclk, adc_clk)                          8.005 ns
+Delay below a copy: the gate, a sg13g2_buf_16   0.60 ns
+and a sg13g2_buf_8 leaf
+Latch setup (sg13g2_slgcp_1, GATE)              0.20 ns
+Wires, uncertainty and OCV                      1.00 ns
+Budget for the enable path                      6.20 ns
+=============================================== ===========
+
+The delay below a copy is taken from release 1.2's shadow-bank tree at the
+slow corner (gate 0.25 ns driving one sg13g2_buf_16, a sg13g2_buf_16 at a
+fanout of 8 0.18 to 0.24 ns, a leaf 0.13 ns). The budget includes the
+enable's own fanout to its copies, at most about 40 for the largest gate,
+which the placement stage buffers. aclk (16.01 ns) and dclk (10 ns) leave
+more. ``scripts/gate_enables.tcl`` reports each gate's enable at synthesis
+against the budget, and the gating check's slack at placement (target -0.40
+ns, as every path) and after the tree. Sign-off's slack check includes the
+gating checks in both modes at every corner.
+
+At synthesis every enable meets its budget. ``scripts/gate_enables.tcl`` on
+the synthesized netlist, with ideal clocks, no wires and each stage that
+drives more than 8 pins counted as the buffer tree that the placement stage
+puts there (0.25 ns a level), gives a worst margin of 1.81 ns, on the
+context table's gate of context 30, whose enable decodes the fit engine's
+command index. The fit engine's gates take their enables straight from the
+``at`` register and have 2.8 ns or more. No enable had to be pipelined.
+
+8.6 Expected saving and goals
+-----------------------------
+
+The saving is estimated per gated flip-flop from release 1.2's final
+database (``scripts/gating_estimate.py``). A gated flip-flop saves its held
+power and its share of its leaf, both measured there, in every cycle in
+which its gate is closed: (4.56 uW + leaf share) x (1 - share) on bclk and
+adc_clk, with 2.69 uW held on aclk and 4.30 uW on dclk. Against that count
+the copies of the gates at full clock rate (1.94 uW each on bclk, release
+1.2's shadow-bank gate) and, for each gated flip-flop, one toggle of its raw
+data input in three cycles (0.020 pJ at the D pin), which the feedback
+multiplexer held still before. The multiplexers' own power that goes is not
+counted. The upper levels of the trees are assumed unchanged.
+
+===================== ============ ============ ============
+Gates                 Flip-flops   Saving (mW)  Cost (mW)
+===================== ============ ============ ============
+fit_engine, at[k]     4,219        24.28        3.71
+context_table         800          5.42         0.74
+sample_input          656          4.03         0.59
+fit_engine, others    215          1.26         0.19
+All others            813          4.38         0.62
+All                   6,703        39.37        5.85
+===================== ============ ============ ============
+
+6,703 of the 6,836 gated flip-flops have a name in release 1.2's database;
+the others are counted as nothing saved. The estimate is 159.82 - 39.37 +
+5.85 = 126.3 mW on the same workload, 21% below release 1.2. It is lower
+than 135.8 mW, 15% below release 1.2, so the power goal is the estimate:
+``power_mw`` at most 126.3.
+
+Synthesis gives back the feedback multiplexers: release 1.2's RTL
+synthesizes to 86,668 cells and 1,239,449 um2, the gated RTL to 76,932
+cells and 1,146,522 um2, 92,927 um2 (7.5%) less, with 79 gates (2,437
+um2). The copies, about 150 in all, add about 70 gates (2,200 um2) and a
+sg13g2_buf_16 each (6,800 um2), so the layout is expected to come out near
+80,000 um2 below release 1.2's. The area goal is release 1.2's: ``cell_area_um2`` at
+most 1,762,270 (run r23). Both goals are in ``signoff/ipm.toml``.
+
+8.7 Verification of the gates
+-----------------------------
+
+The locked testbench runs unchanged on the gated RTL, on the synthesized
+netlist and on the final one, in every run. Equivalence is checked between
+the RTL and the netlists by sign-off. A mutant that survives in a gate's
+enable gets stimulus in an existing run. The four-state reset simulation
+and the scan shift simulation run on the views that release 1.2 used, with
+the gates in. The design review's rows for the gating (*Design Review*,
+section 4) give the test or run of each finding.

@@ -55,6 +55,7 @@ handoff:
 	\
 	step check_gds GDS=$(HANDOFF_DIR)/ipm.gds ABSTRACT=$(HANDOFF_DIR)/ipm.lef $(PYTHON_EXE) scripts/check_gds.py; \
 	step check_abstract DATABASE=$(BACKEND_DIR)/final.odb ABSTRACT=$(HANDOFF_DIR)/ipm.lef $(HANDOFF_OPENROAD) scripts/check_abstract.tcl; \
+	step compare_pins $(PYTHON) scripts/compare_pins.py $(HANDOFF_DIR)/ipm.lef tests/pins/release_1.2.tsv; \
 	step check_netlist NETLIST=$(HANDOFF_DIR)/ipm.v SUPPLIES=0 COUNTS=$(HANDOFF_DIR)/work/netlist_counts.txt \
 	  $(HANDOFF_OPENROAD) scripts/check_netlist.tcl; \
 	step check_netlist_supplies NETLIST=$(HANDOFF_DIR)/ipm_pg.v SUPPLIES=1 COUNTS=$(HANDOFF_DIR)/work/netlist_counts.txt \

@@ -18,6 +18,15 @@ read_constraints constraints/ipm_$mode.sdc $::env(BACKEND_DIR)/clock_trees_${mod
 set max_skew      0.60
 set max_insertion 2.70
 set sram_offset   {0.20 0.40}
+
+# Port budgets and the hand-off Liberty count from each domain's mean
+# flip-flop arrival at the slow corner, so it stays within max_mean_shift
+# of release 1.2's (run r23, extracted).
+set max_mean_shift 0.20
+set release_means {
+  func  {bclk 1.941 aclk 1.193 adc_clk 1.124 dclk 0.846}
+  shift {bclk 1.960 aclk 1.884 adc_clk 2.024 dclk 1.982}
+}
 set failures 0
 
 proc verdict {ok text} {
@@ -119,13 +128,15 @@ proc mean {values} {
 }
 
 # Sinks and tree pins below one root mux, through buffers and clock gates.
+# A sink below a clock gate is listed as gated too.
 proc walk_tree {root_net} {
   set sinks {}
+  set gated {}
   set macros {}
   set tree_pins {}
-  set queue [list $root_net]
+  set queue [list [list $root_net 0]]
   while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net below_gate
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -139,16 +150,20 @@ proc walk_tree {root_net} {
         lappend macros $name
       } elseif {[string match sg13g2_sdf* [$master getName]]} {
         lappend sinks $name
+        if {$below_gate} {
+          lappend gated $name
+        }
       } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_slgcp* [$master getName]]} {
+        set next [expr {$below_gate || [string match sg13g2_slgcp* [$master getName]]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
+            lappend queue [list [$output getNet] $next]
           }
         }
       }
     }
   }
-  return [list $sinks $macros [lsort -unique $tree_pins]]
+  return [list $sinks $macros [lsort -unique $tree_pins] $gated]
 }
 
 sta::worst_slack_cmd max
@@ -168,7 +183,7 @@ set roots {
 # the scan_clk distribution and the balancing cells as well.
 set tree_means {}
 dict for {tree mux} $roots {
-  lassign [walk_tree [[[$block findInst $mux] findITerm X] getNet]] sinks macros tree_pins($tree)
+  lassign [walk_tree [[[$block findInst $mux] findITerm X] getNet]] sinks macros tree_pins($tree) gated
   set port [expr {$mode eq "shift" ? "scan_clk" : $tree}]
   set port_time [arrival [$top find_pin $port]]
   if {$port_time eq "" || ![llength $sinks]} {
@@ -188,6 +203,36 @@ dict for {tree mux} $roots {
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   dict set tree_means $tree [mean $times]
+
+  # Gated and ungated flip-flops apart
+  set gated_times {}
+  set free_times {}
+  foreach name $sinks {
+    if {![info exists sink_time($name)]} {
+      continue
+    }
+    if {$name in $gated} {
+      lappend gated_times [expr {$sink_time($name) - $port_time}]
+    } else {
+      lappend free_times [expr {$sink_time($name) - $port_time}]
+    }
+  }
+  set register_mean [mean [concat $gated_times $free_times]]
+  foreach {kind values} [list gated $gated_times ungated $free_times] {
+    if {[llength $values]} {
+      puts [format "clock_trees %s %s: note: %-8s %-8s %5d flip-flops from %.3f to %.3f ns, mean %.3f, %s" \
+        $mode $corner $tree $kind [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [mean $values] $source]
+    } else {
+      puts [format "clock_trees %s %s: note: %-8s %-8s     0 flip-flops" $mode $corner $tree $kind]
+    }
+  }
+  if {$corner eq "slow"} {
+    set reference [dict get $release_means $mode $tree]
+    verdict [expr {abs($register_mean - $reference) <= $max_mean_shift}] [format \
+      "%-8s mean flip-flop arrival %.3f ns, release 1.2 %.3f, within %.2f, %s" \
+      $tree $register_mean $reference $max_mean_shift $source]
+  }
   verdict [expr {$high - $low <= $max_skew}] [format "%-8s skew %.3f ns over %d sinks (%d SRAM), limit %.2f, %s" \
     $tree [expr {$high - $low}] [llength $times] [llength $macros] $max_skew $source]
   verdict [expr {$high <= $max_insertion}] [format "%-8s insertion %.3f ns (earliest %.3f), limit %.2f, %s" \

@@ -180,3 +180,17 @@ scheme = "reset"
 from   = ["u_bclk_reset.stage"]
 to     = ["u_result_fifo.u_read_reset.stage"]
 reason = "a bclk reset clears the result FIFO read half through its dclk reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+# Set from the clock gating plan before the first layout run (Specification,
+# section 8.6): the plan's power estimate on the workload, which lies below
+# 15% under release 1.2's 159.82 mW, and release 1.2's cell area.
+[[goal]]
+figure = "power_mw"
+max    = 126.3
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1762270
