@@ -23,7 +23,9 @@ RTL_FILES     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 # variables carry bits that no stage reads. A FIFO side's internal reset is
 # also sampled by the other side's synchroniser, because each FIFO is reset
 # as a unit. At 32 contexts a six-bit context number indexes 32 entries, and
-# every such access is guarded by a range check.
+# every such access is guarded by a range check. An array whose entries each
+# load on a gated clock of their own is driven from several clocking blocks,
+# which only slows the simulation.
 $(BUILD)/infra/lint.vlt: mk/rtl.mk
 	mkdir -p $(@D)
 	printf '%s\n' '`verilator_config' \
@@ -35,7 +37,11 @@ $(BUILD)/infra/lint.vlt: mk/rtl.mk
 	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/ipm.sv" -match "*scan_in*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/fit_*.sv" -match "Bits of *"' \
 	  'lint_off -rule SYNCASYNCNET -file "*rtl/ipm.sv" -match "*_rst_sync_n*"' \
-	  'lint_off -rule WIDTHTRUNC -file "*rtl/context_table.sv" -match "Bit extraction of *"' > $@
+	  'lint_off -rule WIDTHTRUNC -file "*rtl/context_table.sv" -match "Bit extraction of *"' \
+	  'lint_off -rule MULTIDRIVEN -file "*rtl/context_table.sv"' \
+	  'lint_off -rule MULTIDRIVEN -file "*rtl/slot_estimator.sv"' \
+	  'lint_off -rule MULTIDRIVEN -file "*rtl/result_fifo.sv"' \
+	  'lint_off -rule MULTIDRIVEN -file "*rtl/sample_input.sv"' > $@
 
 lint: $(BUILD)/infra/lint.vlt
 	verilator --lint-only -Wall -DFUNCTIONAL --top-module ipm \
@@ -49,6 +55,7 @@ lint: $(BUILD)/infra/lint.vlt
 UNIT_INFRA_FLAGS := --binary --timing -j 2 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique
 
 UNIT_FIFO_FILES  := rtl/ipm_pkg.sv rtl/ipm_sync.sv rtl/ipm_reset_sync.sv \
+                    rtl/ipm_clock_gate.sv tests/models/sg13g2_slgcp_1.v \
                     rtl/ipm_sram_2p256x32.sv rtl/result_fifo.sv rtl/readout.sv \
                     $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                     $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -4,10 +4,10 @@
 
 FIT_BUILD    := $(BUILD)/fit
 FIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-FIT_RTL      := rtl/ipm_pkg.sv rtl/ipm_sram_1p64x64.sv rtl/ipm_sram_2p256x32.sv \
+FIT_RTL      := rtl/ipm_pkg.sv rtl/ipm_clock_gate.sv rtl/ipm_sram_1p64x64.sv rtl/ipm_sram_2p256x32.sv \
                 rtl/fit_multiplier.sv rtl/fit_reciprocal.sv rtl/fit_sqrt.sv rtl/fit_cordic.sv \
                 rtl/fit_engine.sv
-FIT_MODELS   := $(FIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+FIT_MODELS   := tests/models/sg13g2_slgcp_1.v $(FIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(FIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(FIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 $(FIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

@@ -234,12 +234,6 @@ module axi_registers
       ctrl          <= 3'd0;
       veto_force    <= 1'b0;
       veto_mask     <= 1'b0;
-      threshold     <= THRESHOLD_RESET;
-      veto_turns    <= VETO_TURNS_RESET;
-      window_turns  <= WINDOW_TURNS_RESET;
-      template_q    <= TEMPLATE_Q_RESET;
-      template_d    <= TEMPLATE_D_RESET;
-      fit_config    <= FIT_CONFIG_RESET;
       counter_clear <= 1'b0;
       status_clear  <= '0;
     end else begin
@@ -273,18 +267,6 @@ module axi_registers
             REG_STATUS: begin
               status_clear <= write_strobe[0] ? write_data[7:1] : 7'd0;
             end
-            REG_THRESHOLD:    threshold  <= write_merged[13:0];
-            REG_VETO_TURNS:   veto_turns <= write_merged[8:0];
-            REG_WINDOW_TURNS: begin
-              if (write_merged[9:0] < WINDOW_TURNS_MIN) begin
-                window_turns <= WINDOW_TURNS_MIN;
-              end else begin
-                window_turns <= write_merged[9:0];
-              end
-            end
-            REG_TEMPLATE_Q:   template_q <= write_merged[23:0];
-            REG_TEMPLATE_D:   template_d <= write_merged[23:0];
-            REG_FIT_CONFIG:   fit_config <= write_merged[7:0];
             default: begin
             end
           endcase
@@ -312,11 +294,140 @@ module axi_registers
     end
   end
 
-  always_ff @(posedge aclk) begin
-    if (write_handshake) begin
-      write_address <= s_axi_awaddr;
-      write_data    <= s_axi_wdata[23:0];
-      write_strobe  <= s_axi_wstrb[2:0];
+  // Write address and data
+  logic write_handshake_clk;
+
+  ipm_clock_gate u_write_handshake_gate (
+    .clk       (aclk),
+    .enable    (write_handshake),
+    .scan_en   (scan_en),
+    .gated_clk (write_handshake_clk)
+  );
+
+  always_ff @(posedge write_handshake_clk) begin
+    write_address <= s_axi_awaddr;
+    write_data    <= s_axi_wdata[23:0];
+    write_strobe  <= s_axi_wstrb[2:0];
+  end
+
+  // ==========================================================================
+  // Configuration registers, aclk
+  // ==========================================================================
+
+  // Each register has a gate of its own, opened in the decode cycle of a
+  // write to its address. The gates also open in reset, so that a reset held
+  // from power-up reaches the registers where a simulator sees no reset edge.
+  logic write_decode;
+  logic threshold_enable;
+  logic veto_turns_enable;
+  logic window_turns_enable;
+  logic template_q_enable;
+  logic template_d_enable;
+  logic fit_config_enable;
+  logic threshold_clk;
+  logic veto_turns_clk;
+  logic window_turns_clk;
+  logic template_q_clk;
+  logic template_d_clk;
+  logic fit_config_clk;
+
+  assign write_decode        = write_state == WRITE_DECODE;
+  assign threshold_enable    = (write_decode & (write_address == REG_THRESHOLD)) | ~aclk_rst_n;
+  assign veto_turns_enable   = (write_decode & (write_address == REG_VETO_TURNS)) | ~aclk_rst_n;
+  assign window_turns_enable = (write_decode & (write_address == REG_WINDOW_TURNS)) | ~aclk_rst_n;
+  assign template_q_enable   = (write_decode & (write_address == REG_TEMPLATE_Q)) | ~aclk_rst_n;
+  assign template_d_enable   = (write_decode & (write_address == REG_TEMPLATE_D)) | ~aclk_rst_n;
+  assign fit_config_enable   = (write_decode & (write_address == REG_FIT_CONFIG)) | ~aclk_rst_n;
+
+  ipm_clock_gate u_threshold_gate (
+    .clk       (aclk),
+    .enable    (threshold_enable),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  ipm_clock_gate u_veto_turns_gate (
+    .clk       (aclk),
+    .enable    (veto_turns_enable),
+    .scan_en   (scan_en),
+    .gated_clk (veto_turns_clk)
+  );
+
+  ipm_clock_gate u_window_turns_gate (
+    .clk       (aclk),
+    .enable    (window_turns_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_turns_clk)
+  );
+
+  ipm_clock_gate u_template_q_gate (
+    .clk       (aclk),
+    .enable    (template_q_enable),
+    .scan_en   (scan_en),
+    .gated_clk (template_q_clk)
+  );
+
+  ipm_clock_gate u_template_d_gate (
+    .clk       (aclk),
+    .enable    (template_d_enable),
+    .scan_en   (scan_en),
+    .gated_clk (template_d_clk)
+  );
+
+  ipm_clock_gate u_fit_config_gate (
+    .clk       (aclk),
+    .enable    (fit_config_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fit_config_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      threshold <= THRESHOLD_RESET;
+    end else begin
+      threshold <= write_merged[13:0];
+    end
+  end
+
+  always_ff @(posedge veto_turns_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      veto_turns <= VETO_TURNS_RESET;
+    end else begin
+      veto_turns <= write_merged[8:0];
+    end
+  end
+
+  always_ff @(posedge window_turns_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      window_turns <= WINDOW_TURNS_RESET;
+    end else if (write_merged[9:0] < WINDOW_TURNS_MIN) begin
+      window_turns <= WINDOW_TURNS_MIN;
+    end else begin
+      window_turns <= write_merged[9:0];
+    end
+  end
+
+  always_ff @(posedge template_q_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      template_q <= TEMPLATE_Q_RESET;
+    end else begin
+      template_q <= write_merged[23:0];
+    end
+  end
+
+  always_ff @(posedge template_d_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      template_d <= TEMPLATE_D_RESET;
+    end else begin
+      template_d <= write_merged[23:0];
+    end
+  end
+
+  always_ff @(posedge fit_config_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      fit_config <= FIT_CONFIG_RESET;
+    end else begin
+      fit_config <= write_merged[7:0];
     end
   end
 
@@ -334,6 +445,8 @@ module axi_registers
   read_state_t read_state;
   logic        read_ready;
   logic        read_handshake;
+  logic        read_decode;
+  logic        read_fill_done;
   logic [11:0] read_address;
   logic [31:0] read_value;
   target_t     read_target;
@@ -341,6 +454,8 @@ module axi_registers
   assign s_axi_arready  = read_ready & port_open;
   assign read_handshake = s_axi_arready & s_axi_arvalid;
   assign read_target    = decode(read_address);
+  assign read_decode    = read_state == READ_DECODE;
+  assign read_fill_done = (read_state == READ_FILL) & fill_finish & ~fill_req_write;
   assign ctx_view_index = read_address[7:2];
 
   always_comb begin
@@ -374,8 +489,6 @@ module axi_registers
       read_state   <= READ_IDLE;
       read_ready   <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp  <= RESP_OKAY;
-      s_axi_rdata  <= 32'd0;
     end else begin
       read_ready <= (read_state == READ_IDLE) & s_axi_arvalid & ~read_handshake;
 
@@ -392,17 +505,13 @@ module axi_registers
           end else begin
             read_state   <= READ_RESP;
             s_axi_rvalid <= 1'b1;
-            s_axi_rresp  <= (read_target == TARGET_NONE) ? RESP_SLVERR : RESP_OKAY;
-            s_axi_rdata  <= (read_target == TARGET_NONE) ? 32'd0 : read_value;
           end
         end
 
         READ_FILL: begin
-          if (fill_finish & ~fill_req_write) begin
+          if (read_fill_done) begin
             read_state   <= READ_RESP;
             s_axi_rvalid <= 1'b1;
-            s_axi_rresp  <= RESP_OKAY;
-            s_axi_rdata  <= fill_read_data;
           end
         end
 
@@ -420,10 +529,44 @@ module axi_registers
     end
   end
 
-  always_ff @(posedge aclk) begin
-    if (read_handshake) begin
-      read_address <= s_axi_araddr;
+  // Read data and response
+  logic read_data_enable;
+  logic read_data_clk;
+
+  assign read_data_enable = read_decode | read_fill_done | ~aclk_rst_n;
+
+  ipm_clock_gate u_read_data_gate (
+    .clk       (aclk),
+    .enable    (read_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= 32'd0;
+    end else if (read_decode) begin
+      s_axi_rresp <= (read_target == TARGET_NONE) ? RESP_SLVERR : RESP_OKAY;
+      s_axi_rdata <= (read_target == TARGET_NONE) ? 32'd0 : read_value;
+    end else begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= fill_read_data;
     end
+  end
+
+  // Read address
+  logic read_handshake_clk;
+
+  ipm_clock_gate u_read_handshake_gate (
+    .clk       (aclk),
+    .enable    (read_handshake),
+    .scan_en   (scan_en),
+    .gated_clk (read_handshake_clk)
+  );
+
+  always_ff @(posedge read_handshake_clk) begin
+    read_address <= s_axi_araddr;
   end
 
   // The veto controls act on the veto register without the shadow.
@@ -458,16 +601,24 @@ module axi_registers
     end
   end
 
-  always_ff @(posedge aclk) begin
-    if (fill_start) begin
-      if (fill_want_write) begin
-        fill_req_slot  <= 9'((write_address - REG_FILL_BASE) >> 2);
-      end else begin
-        fill_req_slot  <= 9'((read_address - REG_FILL_BASE) >> 2);
-      end
-      fill_req_wdata <= write_data[15:0];
-      fill_req_wstrb <= write_strobe[1:0];
+  // Request slot and data
+  logic fill_start_clk;
+
+  ipm_clock_gate u_fill_start_gate (
+    .clk       (aclk),
+    .enable    (fill_start),
+    .scan_en   (scan_en),
+    .gated_clk (fill_start_clk)
+  );
+
+  always_ff @(posedge fill_start_clk) begin
+    if (fill_want_write) begin
+      fill_req_slot <= 9'((write_address - REG_FILL_BASE) >> 2);
+    end else begin
+      fill_req_slot <= 9'((read_address - REG_FILL_BASE) >> 2);
     end
+    fill_req_wdata <= write_data[15:0];
+    fill_req_wstrb <= write_strobe[1:0];
   end
 
   // ==========================================================================
@@ -482,10 +633,18 @@ module axi_registers
     end
   end
 
-  always_ff @(posedge bclk) begin
-    if (fill_rsp_pulse) begin
-      fill_read_data <= fill_rsp_rdata;
-    end
+  // Response data
+  logic fill_response_clk;
+
+  ipm_clock_gate u_fill_response_gate (
+    .clk       (bclk),
+    .enable    (fill_rsp_pulse),
+    .scan_en   (scan_en),
+    .gated_clk (fill_response_clk)
+  );
+
+  always_ff @(posedge fill_response_clk) begin
+    fill_read_data <= fill_rsp_rdata;
   end
 
   // ==========================================================================
@@ -563,7 +722,19 @@ module axi_registers
   end
 
   // Last injection
-  always_ff @(posedge bclk or negedge bclk_rst_n) begin
+  logic last_injection_enable;
+  logic last_injection_clk;
+
+  assign last_injection_enable = injection_pulse | counter_clear | ~bclk_rst_n;
+
+  ipm_clock_gate u_last_injection_gate (
+    .clk       (bclk),
+    .enable    (last_injection_enable),
+    .scan_en   (scan_en),
+    .gated_clk (last_injection_clk)
+  );
+
+  always_ff @(posedge last_injection_clk or negedge bclk_rst_n) begin
     if (!bclk_rst_n) begin
       last_valid  <= 1'b0;
       last_slot   <= 9'd0;
@@ -572,7 +743,7 @@ module axi_registers
       last_valid  <= 1'b0;
       last_slot   <= 9'd0;
       last_charge <= 14'd0;
-    end else if (injection_pulse) begin
+    end else begin
       last_valid  <= 1'b1;
       last_slot   <= injection_slot;
       last_charge <= injection_charge;
@@ -580,29 +751,49 @@ module axi_registers
   end
 
   // Slots per turn
-  // The turn before the first turn start is incomplete and is not reported.
   always_ff @(posedge bclk or negedge bclk_rst_n) begin
     if (!bclk_rst_n) begin
       slots_this_turn <= 9'd0;
-      slots_last      <= 9'd0;
-      slots_min       <= '1;
-      turn_seen       <= 1'b0;
     end else if (counter_clear) begin
       slots_this_turn <= 9'd0;
-      slots_last      <= 9'd0;
-      slots_min       <= '1;
-      turn_seen       <= 1'b0;
     end else if (turn_start_pulse) begin
       slots_this_turn <= 9'(slot_estimated_pulse);
-      turn_seen       <= 1'b1;
+    end else begin
+      slots_this_turn <= slots_this_turn + 9'(slot_estimated_pulse);
+    end
+  end
+
+  // Slot statistics
+  // The turn before the first turn start is incomplete and is not reported.
+  logic slot_statistics_enable;
+  logic slot_statistics_clk;
+
+  assign slot_statistics_enable = turn_start_pulse | counter_clear | ~bclk_rst_n;
+
+  ipm_clock_gate u_slot_statistics_gate (
+    .clk       (bclk),
+    .enable    (slot_statistics_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slot_statistics_clk)
+  );
+
+  always_ff @(posedge slot_statistics_clk or negedge bclk_rst_n) begin
+    if (!bclk_rst_n) begin
+      slots_last <= 9'd0;
+      slots_min  <= '1;
+      turn_seen  <= 1'b0;
+    end else if (counter_clear) begin
+      slots_last <= 9'd0;
+      slots_min  <= '1;
+      turn_seen  <= 1'b0;
+    end else begin
+      turn_seen <= 1'b1;
       if (turn_seen) begin
         slots_last <= slots_this_turn;
         if (slots_this_turn < slots_min) begin
           slots_min <= slots_this_turn;
         end
       end
-    end else begin
-      slots_this_turn <= slots_this_turn + 9'(slot_estimated_pulse);
     end
   end
 

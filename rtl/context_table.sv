@@ -9,6 +9,7 @@ module context_table
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [CONTEXT_BITS-1:0] det_query_index,
   output logic [2:0]              det_query_state,
@@ -68,13 +69,29 @@ module context_table
     logic allocate;
     logic prime;
     logic command;
+    logic reinject;
+    logic context_enable;
+    logic context_clk;
 
     assign allocate = alloc_valid && alloc_available && alloc_index == CONTEXT_BITS'(c);
     assign prime    = prime_valid && prime_index == CONTEXT_BITS'(c);
     assign command  = ctx_cmd_valid && ctx_cmd_index == CONTEXT_BITS'(c);
+    assign reinject = reinject_valid && reinject_index == CONTEXT_BITS'(c);
     assign free[c]  = state[c] == CTX_FREE;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Context clock gate
+    // The clock also runs in reset, so that a reset held from power-up
+    // reaches the context even where a simulator sees no reset edge.
+    assign context_enable = allocate || prime || command || reinject || !rst_n;
+
+    ipm_clock_gate u_context_gate (
+      .clk       (clk),
+      .enable    (context_enable),
+      .scan_en   (scan_en),
+      .gated_clk (context_clk)
+    );
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         state[c]      <= CTX_FREE;
         slot[c]       <= '0;
@@ -119,7 +136,7 @@ module context_table
           endcase
         end
 
-        if (reinject_valid && reinject_index == CONTEXT_BITS'(c) && state[c] != CTX_FREE) begin
+        if (reinject && state[c] != CTX_FREE) begin
           reinjected[c] <= 1'b1;
         end
       end

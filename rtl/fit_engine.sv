@@ -9,6 +9,7 @@ module fit_engine
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [8:0]  pb_slot,
   input  logic [1:0]  pb_turn,
@@ -158,6 +159,84 @@ module fit_engine
   end
 
   // ==========================================================================
+  // Frame cycle clock gates
+  // ==========================================================================
+  logic cycle0_clk;
+  logic cycle1_clk;
+  logic cycle2_clk;
+  logic cycle3_clk;
+  logic cycle4_clk;
+  logic cycle5_clk;
+  logic step_clk;
+  logic step_load;
+  logic lane_flags_clk;
+  logic lane_flags_load;
+
+  ipm_clock_gate u_cycle0_gate (
+    .clk       (clk),
+    .enable    (at[0]),
+    .scan_en   (scan_en),
+    .gated_clk (cycle0_clk)
+  );
+
+  ipm_clock_gate u_cycle1_gate (
+    .clk       (clk),
+    .enable    (at[1]),
+    .scan_en   (scan_en),
+    .gated_clk (cycle1_clk)
+  );
+
+  ipm_clock_gate u_cycle2_gate (
+    .clk       (clk),
+    .enable    (at[2]),
+    .scan_en   (scan_en),
+    .gated_clk (cycle2_clk)
+  );
+
+  ipm_clock_gate u_cycle3_gate (
+    .clk       (clk),
+    .enable    (at[3]),
+    .scan_en   (scan_en),
+    .gated_clk (cycle3_clk)
+  );
+
+  ipm_clock_gate u_cycle4_gate (
+    .clk       (clk),
+    .enable    (at[4]),
+    .scan_en   (scan_en),
+    .gated_clk (cycle4_clk)
+  );
+
+  ipm_clock_gate u_cycle5_gate (
+    .clk       (clk),
+    .enable    (at[5]),
+    .scan_en   (scan_en),
+    .gated_clk (cycle5_clk)
+  );
+
+  // The covariance steps are one array that loads in cycles 2 and 3, so
+  // their gate opens in both cycles.
+  assign step_load = at[2] | at[3];
+
+  ipm_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_load),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  // The lane flags keep their clock in reset, so that a reset held from
+  // power-up reaches them even where a simulator sees no reset edge.
+  assign lane_flags_load = at[1] | ~rst_n;
+
+  ipm_clock_gate u_lane_flags_gate (
+    .clk       (clk),
+    .enable    (lane_flags_load),
+    .scan_en   (scan_en),
+    .gated_clk (lane_flags_clk)
+  );
+
+  // ==========================================================================
   // Context query, t0
   // ==========================================================================
   logic       query_valid;
@@ -178,15 +257,13 @@ module fit_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      query_index      <= frame;
-      query_state      <= ctx_query_state;
-      query_slot       <= ctx_query_slot;
-      query_first_bank <= ctx_query_first_bank;
-      query_count      <= ctx_query_count;
-      query_reinjected <= ctx_query_reinjected;
-    end
+  always_ff @(posedge cycle0_clk) begin
+    query_index      <= frame;
+    query_state      <= ctx_query_state;
+    query_slot       <= ctx_query_slot;
+    query_first_bank <= ctx_query_first_bank;
+    query_count      <= ctx_query_count;
+    query_reinjected <= ctx_query_reinjected;
   end
 
   // ==========================================================================
@@ -246,7 +323,7 @@ module fit_engine
   assign pb_read_enable  = at[1] && (start_now || fitting_now);
   assign pb_read_address = {bank, query_index};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < LANES; stage++) begin
         lane_active[stage] <= 1'b0;
@@ -254,7 +331,7 @@ module fit_engine
         lane_last[stage]   <= 1'b0;
         lane_due[stage]    <= 1'b0;
       end
-    end else if (at[1]) begin
+    end else begin
       lane_active[0] <= start_now || fitting_now;
       lane_start[0]  <= start_now;
       lane_last[0]   <= fitting_now && phase_index >= 11'(window);
@@ -401,21 +478,19 @@ module fit_engine
   assign phase_value = pb_read_data[15:0];
   assign update_now  = lane_active[0] && !lane_start[0] && phase_valid && early.v1 && early.v2;
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      u           <= 17'(phase_value) - 17'(early.y0);
-      u1          <= 17'(early.y1) - 17'(early.y0);
-      u2          <= 17'(early.y2) - 17'(early.y0);
-      p12         <= early.p12;
-      a1_high     <= early.a1[31:8];
-      a2_high     <= early.a2[31:8];
-      c_term      <= 39'((47'(early.c) <<< early.shift) >>> 8);
-      x_early     <= early.x;
-      shift_early <= early.shift;
-      p02_shifted <= 44'(early.p02) <<< early.shift;
-      p12_shifted <= 44'(early.p12) <<< early.shift;
-      p22_shifted <= 44'(early.p22) <<< early.shift;
-    end
+  always_ff @(posedge cycle3_clk) begin
+    u           <= 17'(phase_value) - 17'(early.y0);
+    u1          <= 17'(early.y1) - 17'(early.y0);
+    u2          <= 17'(early.y2) - 17'(early.y0);
+    p12         <= early.p12;
+    a1_high     <= early.a1[31:8];
+    a2_high     <= early.a2[31:8];
+    c_term      <= 39'((47'(early.c) <<< early.shift) >>> 8);
+    x_early     <= early.x;
+    shift_early <= early.shift;
+    p02_shifted <= 44'(early.p02) <<< early.shift;
+    p12_shifted <= 44'(early.p12) <<< early.shift;
+    p22_shifted <= 44'(early.p22) <<< early.shift;
   end
 
   // Counter pulses
@@ -430,20 +505,21 @@ module fit_engine
   end
 
   // Phase and update flag, carried to the write-back
-  logic signed [15:0] phase_carry  [YDEPTH];
-  logic               valid_carry  [YDEPTH];
-  logic               update_carry [YDEPTH];
+  // valid_carry, no_equilibrium and theta_new are packed. A register on
+  // another gated clock loads straight from them, and Yosys would fold that
+  // register into a read port of an unpacked array and drop its name.
+  logic signed [15:0]  phase_carry  [YDEPTH];
+  logic [YDEPTH - 1:0] valid_carry;
+  logic                update_carry [YDEPTH];
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      phase_carry[0]  <= phase_value;
-      valid_carry[0]  <= phase_valid;
-      update_carry[0] <= update_now;
-      for (int depth = 1; depth < YDEPTH; depth++) begin
-        phase_carry[depth]  <= phase_carry[depth - 1];
-        valid_carry[depth]  <= valid_carry[depth - 1];
-        update_carry[depth] <= update_carry[depth - 1];
-      end
+  always_ff @(posedge cycle3_clk) begin
+    phase_carry[0]  <= phase_value;
+    valid_carry[0]  <= phase_valid;
+    update_carry[0] <= update_now;
+    for (int depth = 1; depth < YDEPTH; depth++) begin
+      phase_carry[depth]  <= phase_carry[depth - 1];
+      valid_carry[depth]  <= valid_carry[depth - 1];
+      update_carry[depth] <= update_carry[depth - 1];
     end
   end
 
@@ -473,12 +549,10 @@ module fit_engine
   logic signed [43:0] g1;
   logic signed [43:0] g2;
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      g0_sum  <= 44'(mul_product[0]) + 44'(mul_product[1]);
-      g1_sum  <= 44'(mul_product[2]) + 44'(mul_product[3]);
-      g2_part <= 44'(mul_product[4]) + p22_shifted;
-    end
+  always_ff @(posedge cycle0_clk) begin
+    g0_sum  <= 44'(mul_product[0]) + 44'(mul_product[1]);
+    g1_sum  <= 44'(mul_product[2]) + 44'(mul_product[3]);
+    g2_part <= 44'(mul_product[4]) + p22_shifted;
   end
 
   // Prediction error, rounded to a quarter LSB, t4 to t8
@@ -489,29 +563,23 @@ module fit_engine
   logic signed [17:0] error_early;
   logic               error_saturated;
 
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      error_base <= (44'(u) <<< 20) - 44'(c_term) + 44'sd131072;
-    end
+  always_ff @(posedge cycle4_clk) begin
+    error_base <= (44'(u) <<< 20) - 44'(c_term) + 44'sd131072;
   end
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      g0         <= g0_sum + p02_shifted;
-      g1         <= g1_sum + p12_shifted;
-      g2         <= g2_part + 44'(mul_product[0]);
-      prediction <= 44'(mul_product[1]) + 44'(mul_product[2]);
-    end
+  always_ff @(posedge cycle1_clk) begin
+    g0         <= g0_sum + p02_shifted;
+    g1         <= g1_sum + p12_shifted;
+    g2         <= g2_part + 44'(mul_product[0]);
+    prediction <= 44'(mul_product[1]) + 44'(mul_product[2]);
   end
 
   assign error_wide    = error_base - prediction;
   assign error_rounded = 26'(error_wide >>> 18);
 
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      error_early     <= 18'(clip(73'(error_rounded), 18));
-      error_saturated <= !fits(73'(error_rounded), 18);
-    end
+  always_ff @(posedge cycle2_clk) begin
+    error_early     <= 18'(clip(73'(error_rounded), 18));
+    error_saturated <= !fits(73'(error_rounded), 18);
   end
 
   // ==========================================================================
@@ -533,17 +601,15 @@ module fit_engine
   assign gn_next[1] = 24'(g1 >>> g_shift);
   assign gn_next[2] = 24'(g2 >>> g_shift);
 
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      h            <= g_shift;
-      q            <= (x_early > 7'(g_shift)) ? x_early - 7'(g_shift) : 7'd0;
-      shift_middle <= shift_early;
-      for (int entry = 0; entry < 3; entry++) begin
-        gn[entry]         <= gn_next[entry];
-        gn_copy[0][entry] <= gn[entry];
-        for (int depth = 1; depth < 5; depth++) begin
-          gn_copy[depth][entry] <= gn_copy[depth - 1][entry];
-        end
+  always_ff @(posedge cycle2_clk) begin
+    h            <= g_shift;
+    q            <= (x_early > 7'(g_shift)) ? x_early - 7'(g_shift) : 7'd0;
+    shift_middle <= shift_early;
+    for (int entry = 0; entry < 3; entry++) begin
+      gn[entry]         <= gn_next[entry];
+      gn_copy[0][entry] <= gn[entry];
+      for (int depth = 1; depth < 5; depth++) begin
+        gn_copy[depth][entry] <= gn_copy[depth - 1][entry];
       end
     end
   end
@@ -552,14 +618,12 @@ module fit_engine
   logic signed [17:0] error_copy     [6];
   logic               saturated_copy [6];
 
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      error_copy[0]     <= error_early;
-      saturated_copy[0] <= error_saturated;
-      for (int depth = 1; depth < 6; depth++) begin
-        error_copy[depth]     <= error_copy[depth - 1];
-        saturated_copy[depth] <= saturated_copy[depth - 1];
-      end
+  always_ff @(posedge cycle2_clk) begin
+    error_copy[0]     <= error_early;
+    saturated_copy[0] <= error_saturated;
+    for (int depth = 1; depth < 6; depth++) begin
+      error_copy[depth]     <= error_copy[depth - 1];
+      saturated_copy[depth] <= saturated_copy[depth - 1];
     end
   end
 
@@ -582,67 +646,68 @@ module fit_engine
   logic        [16:0] divisor;
   logic        [5:0]  z_length;
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      g2_shifted <= 44'(gn[2]) <<< shift_middle;
-    end
+  always_ff @(posedge cycle3_clk) begin
+    g2_shifted <= 44'(gn[2]) <<< shift_middle;
   end
 
-  always_ff @(posedge clk) begin
-    if (at[5]) begin
-      s_part <= 44'(mul_product[0]) + 44'(mul_product[1]);
-    end
+  always_ff @(posedge cycle5_clk) begin
+    s_part <= 44'(mul_product[0]) + 44'(mul_product[1]);
   end
 
   assign s_sum = s_part + g2_shifted;
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      s          <= s_sum[43] ? 43'd0 : s_sum[42:0];
-      q_late     <= q;
-      h_late[0]  <= h;
-    end
+  always_ff @(posedge cycle0_clk) begin
+    s      <= s_sum[43] ? 43'd0 : s_sum[42:0];
+    q_late <= q;
   end
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      if (q_late <= 7'd47) begin
-        z_one          <= 48'd1 << q_late;
-        z_low          <= 48'(s);
-        clip_amount[0] <= 7'd0;
-      end else begin
-        z_one          <= 48'd1 << 47;
-        z_low          <= 48'(s >> (q_late - 7'd47));
-        clip_amount[0] <= q_late - 7'd47;
-      end
-      h_late[1] <= h_late[0];
+  always_ff @(posedge cycle1_clk) begin
+    if (q_late <= 7'd47) begin
+      z_one <= 48'd1 << q_late;
+      z_low <= 48'(s);
+    end else begin
+      z_one <= 48'd1 << 47;
+      z_low <= 48'(s >> (q_late - 7'd47));
     end
   end
 
   // The 48-bit sum is split over two cycles to keep one short add per cycle.
+  always_ff @(posedge cycle2_clk) begin
+    z_lower_sum <= {1'b0, z_one[23:0]} + {1'b0, z_low[23:0]};
+    z_one_upper <= z_one[47:24];
+    z_low_upper <= z_low[47:24];
+  end
+
+  always_ff @(posedge cycle3_clk) begin
+    z <= {z_one_upper + z_low_upper + 24'(z_lower_sum[24]), z_lower_sum[23:0]};
+  end
+
+  always_ff @(posedge cycle4_clk) begin
+    {z_length, divisor} <= normalise17(z, length_unsigned(z));
+  end
+
+  // Clip amount and gain shift delay lines
+  // Each entry of these two arrays loads in a different frame cycle, and one
+  // array takes one clock, so they stay on the free-running clock.
   always_ff @(posedge clk) begin
+    if (at[0]) begin
+      h_late[0] <= h;
+    end
+    if (at[1]) begin
+      clip_amount[0] <= (q_late <= 7'd47) ? 7'd0 : q_late - 7'd47;
+      h_late[1]      <= h_late[0];
+    end
     if (at[2]) begin
-      z_lower_sum    <= {1'b0, z_one[23:0]} + {1'b0, z_low[23:0]};
-      z_one_upper    <= z_one[47:24];
-      z_low_upper    <= z_low[47:24];
       clip_amount[1] <= clip_amount[0];
       h_late[2]      <= h_late[1];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (at[3]) begin
-      z              <= {z_one_upper + z_low_upper + 24'(z_lower_sum[24]), z_lower_sum[23:0]};
       clip_amount[2] <= clip_amount[1];
       h_late[3]      <= h_late[2];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (at[4]) begin
-      {z_length, divisor} <= normalise17(z, length_unsigned(z));
-      clip_amount[3]      <= clip_amount[2];
-      h_late[4]           <= h_late[3];
+      clip_amount[3] <= clip_amount[2];
+      h_late[4]      <= h_late[3];
     end
   end
 
@@ -665,21 +730,17 @@ module fit_engine
   logic signed [8:0]  p_shift     [5];
   logic signed [8:0]  theta_shift [5];
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      rm <= reciprocal_out;
-    end
+  always_ff @(posedge cycle1_clk) begin
+    rm <= reciprocal_out;
   end
 
   // Step exponents, t20
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      p_shift[0]     <= 9'(z_length) + 9'(clip_amount[3]) - 9'(h_late[4]) - 9'sd7;
-      theta_shift[0] <= 9'(z_length) + 9'(clip_amount[3]) - 9'sd27;
-      for (int depth = 1; depth < 5; depth++) begin
-        p_shift[depth]     <= p_shift[depth - 1];
-        theta_shift[depth] <= theta_shift[depth - 1];
-      end
+  always_ff @(posedge cycle2_clk) begin
+    p_shift[0]     <= 9'(z_length) + 9'(clip_amount[3]) - 9'(h_late[4]) - 9'sd7;
+    theta_shift[0] <= 9'(z_length) + 9'(clip_amount[3]) - 9'sd27;
+    for (int depth = 1; depth < 5; depth++) begin
+      p_shift[depth]     <= p_shift[depth - 1];
+      theta_shift[depth] <= theta_shift[depth - 1];
     end
   end
 
@@ -689,12 +750,10 @@ module fit_engine
   logic signed [23:0] kt [3];
   logic signed [17:0] gs [3];
 
-  always_ff @(posedge clk) begin
-    if (at[5]) begin
-      kt[0] <= 24'(mul_product[2] >>> 17);
-      kt[1] <= 24'(mul_product[3] >>> 17);
-      kt[2] <= 24'(mul_product[4] >>> 17);
-    end
+  always_ff @(posedge cycle5_clk) begin
+    kt[0] <= 24'(mul_product[2] >>> 17);
+    kt[1] <= 24'(mul_product[3] >>> 17);
+    kt[2] <= 24'(mul_product[4] >>> 17);
   end
 
   assign gs[0] = 18'(gn_copy[4][0] >>> 6);
@@ -721,25 +780,28 @@ module fit_engine
   assign theta_wide[1] = shift_wide(mul_product[2], theta_shift[4]);
   assign theta_wide[2] = shift_wide(mul_product[3], theta_shift[4]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (at[2]) begin
       for (int entry = 0; entry < 5; entry++) begin
         p_step[entry] <= 30'(clip(p_wide[entry], 30));
       end
-      step_saturated_early <= !fits(p_wide[0], 30) || !fits(p_wide[1], 30) || !fits(p_wide[2], 30)
-                              || !fits(p_wide[3], 30) || !fits(p_wide[4], 30);
+    end
+    if (at[3]) begin
+      p_step[5] <= 30'(clip(p22_wide, 30));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      p_step[5]     <= 30'(clip(p22_wide, 30));
-      theta_step[0] <= 34'(clip(theta_wide[0], 34));
-      theta_step[1] <= 34'(clip(theta_wide[1], 34));
-      theta_step[2] <= 34'(clip(theta_wide[2], 34));
-      step_saturated <= step_saturated_early || !fits(p22_wide, 30) || !fits(theta_wide[0], 34)
-                        || !fits(theta_wide[1], 34) || !fits(theta_wide[2], 34);
-    end
+  always_ff @(posedge cycle2_clk) begin
+    step_saturated_early <= !fits(p_wide[0], 30) || !fits(p_wide[1], 30) || !fits(p_wide[2], 30)
+                            || !fits(p_wide[3], 30) || !fits(p_wide[4], 30);
+  end
+
+  always_ff @(posedge cycle3_clk) begin
+    theta_step[0] <= 34'(clip(theta_wide[0], 34));
+    theta_step[1] <= 34'(clip(theta_wide[1], 34));
+    theta_step[2] <= 34'(clip(theta_wide[2], 34));
+    step_saturated <= step_saturated_early || !fits(p22_wide, 30) || !fits(theta_wide[0], 34)
+                      || !fits(theta_wide[1], 34) || !fits(theta_wide[2], 34);
   end
 
   // ==========================================================================
@@ -767,8 +829,10 @@ module fit_engine
     assign theta_sum[entry] = 35'(theta_old[entry]) + 35'(theta_step[entry]);
   end
 
+  typedef logic signed [31:0] theta_word_t;
+
   logic signed [27:0] p_new      [6];
-  logic signed [31:0] theta_new  [3];
+  theta_word_t [2:0]  theta_new;
   context_t           carried;
   logic               new_update;
   logic        [8:0]  sum_overflow;
@@ -777,28 +841,26 @@ module fit_engine
   // The range checks of the nine sums are registered apart from the state
   // and joined to its saturation bit at t47. The sums, their checks and the
   // OR into the bit do not fit in one cycle at the slow corner.
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      for (int entry = 0; entry < 6; entry++) begin
-        p_new[entry]        <= late_update ? 28'(clip(73'(p_sum[entry]), 28)) : 28'(p_old[entry]);
-        sum_overflow[entry] <= !fits(73'(p_sum[entry]), 28);
-      end
-      for (int entry = 0; entry < 3; entry++) begin
-        theta_new[entry]        <= late_update ? 32'(clip(73'(theta_sum[entry]), 32)) : theta_old[entry];
-        sum_overflow[6 + entry] <= !fits(73'(theta_sum[entry]), 32);
-      end
-      step_overflow <= saturated_copy[5] | step_saturated;
-      carried       <= late;
-      new_update    <= late_update;
-      carried.made  <= late.made + 10'(late_update);
-      carried.y2    <= late.y1;
-      carried.v2    <= late.v1;
-      carried.y1    <= valid_carry[YDEPTH - 1] ? phase_carry[YDEPTH - 1] : 16'sd0;
-      carried.v1    <= valid_carry[YDEPTH - 1];
-      if (valid_carry[YDEPTH - 1] && !late.v0) begin
-        carried.y0 <= phase_carry[YDEPTH - 1];
-        carried.v0 <= 1'b1;
-      end
+  always_ff @(posedge cycle4_clk) begin
+    for (int entry = 0; entry < 6; entry++) begin
+      p_new[entry]        <= late_update ? 28'(clip(73'(p_sum[entry]), 28)) : 28'(p_old[entry]);
+      sum_overflow[entry] <= !fits(73'(p_sum[entry]), 28);
+    end
+    for (int entry = 0; entry < 3; entry++) begin
+      theta_new[entry]        <= late_update ? 32'(clip(73'(theta_sum[entry]), 32)) : theta_old[entry];
+      sum_overflow[6 + entry] <= !fits(73'(theta_sum[entry]), 32);
+    end
+    step_overflow <= saturated_copy[5] | step_saturated;
+    carried       <= late;
+    new_update    <= late_update;
+    carried.made  <= late.made + 10'(late_update);
+    carried.y2    <= late.y1;
+    carried.v2    <= late.v1;
+    carried.y1    <= valid_carry[YDEPTH - 1] ? phase_carry[YDEPTH - 1] : 16'sd0;
+    carried.v1    <= valid_carry[YDEPTH - 1];
+    if (valid_carry[YDEPTH - 1] && !late.v0) begin
+      carried.y0 <= phase_carry[YDEPTH - 1];
+      carried.v0 <= 1'b1;
     end
   end
 
@@ -831,28 +893,26 @@ module fit_engine
     return 24'(wide);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (at[5]) begin
-      final_state           <= carried;
-      final_state.saturated <= carried.saturated | update_saturated;
-      final_state.p00       <= rescale(p_new[0], p_scale);
-      final_state.p01       <= rescale(p_new[1], p_scale);
-      final_state.p02       <= rescale(p_new[2], p_scale);
-      final_state.p11       <= rescale(p_new[3], p_scale);
-      final_state.p12       <= rescale(p_new[4], p_scale);
-      final_state.p22       <= rescale(p_new[5], p_scale);
-      final_state.a1        <= theta_new[0];
-      final_state.a2        <= theta_new[1];
-      final_state.c         <= theta_new[2];
-      if (x_sum < 0) begin
-        final_state.x         <= 7'd0;
-        final_state.saturated <= 1'b1;
-      end else if (x_sum > 8'sd127) begin
-        final_state.x         <= 7'd127;
-        final_state.saturated <= 1'b1;
-      end else begin
-        final_state.x <= 7'(x_sum);
-      end
+  always_ff @(posedge cycle5_clk) begin
+    final_state           <= carried;
+    final_state.saturated <= carried.saturated | update_saturated;
+    final_state.p00       <= rescale(p_new[0], p_scale);
+    final_state.p01       <= rescale(p_new[1], p_scale);
+    final_state.p02       <= rescale(p_new[2], p_scale);
+    final_state.p11       <= rescale(p_new[3], p_scale);
+    final_state.p12       <= rescale(p_new[4], p_scale);
+    final_state.p22       <= rescale(p_new[5], p_scale);
+    final_state.a1        <= theta_new[0];
+    final_state.a2        <= theta_new[1];
+    final_state.c         <= theta_new[2];
+    if (x_sum < 0) begin
+      final_state.x         <= 7'd0;
+      final_state.saturated <= 1'b1;
+    end else if (x_sum > 8'sd127) begin
+      final_state.x         <= 7'd127;
+      final_state.saturated <= 1'b1;
+    end else begin
+      final_state.x <= 7'(x_sum);
     end
   end
 
@@ -896,30 +956,26 @@ module fit_engine
   logic [23:0]        c_high_late;
   logic [24:0]        real_part_late;
 
-  always_ff @(posedge clk) begin
-    if (at[5]) begin
-      den_late       <= den;
-      z_late         <= z_clamped;
-      z_range_late   <= z_range_error;
-      t1             <= 17'd8192 + 17'((26'(z_clamped) * 26'd5) >> 16);
-      minus_a2       <= -33'(theta_new[1]);
-      c_high_late    <= theta_new[2][31:8];
-      real_part_late <= 25'(theta_new[0] >>> 7);
-    end
+  always_ff @(posedge cycle5_clk) begin
+    den_late       <= den;
+    z_late         <= z_clamped;
+    z_range_late   <= z_range_error;
+    t1             <= 17'd8192 + 17'((26'(z_clamped) * 26'd5) >> 16);
+    minus_a2       <= -33'(theta_new[1]);
+    c_high_late    <= theta_new[2][31:8];
+    real_part_late <= 25'(theta_new[0] >>> 7);
   end
 
   // Equilibrium divisor, t48
   logic [5:0]  den_length     [4];
-  logic        no_equilibrium [4];
+  logic [3:0]  no_equilibrium;
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      {den_length[0], den_divisor} <= normalise17(48'(den_late), length_unsigned(48'(den_late)));
-      no_equilibrium[0]            <= den_late <= 0;
-      for (int depth = 1; depth < 4; depth++) begin
-        den_length[depth]     <= den_length[depth - 1];
-        no_equilibrium[depth] <= no_equilibrium[depth - 1];
-      end
+  always_ff @(posedge cycle0_clk) begin
+    {den_length[0], den_divisor} <= normalise17(48'(den_late), length_unsigned(48'(den_late)));
+    no_equilibrium[0]            <= den_late <= 0;
+    for (int depth = 1; depth < 4; depth++) begin
+      den_length[depth]     <= den_length[depth - 1];
+      no_equilibrium[depth] <= no_equilibrium[depth - 1];
     end
   end
 
@@ -930,26 +986,20 @@ module fit_engine
   logic        [47:0] disc_late;
   logic               no_oscillation;
 
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      a1_square <= (64'(mul_product[3]) <<< 28) + (64'(mul_product[4]) <<< 15);
-    end
+  always_ff @(posedge cycle1_clk) begin
+    a1_square <= (64'(mul_product[3]) <<< 28) + (64'(mul_product[4]) <<< 15);
   end
 
   assign disc = (51'(minus_a2) <<< 16) - 51'(a1_square >>> 14);
 
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      disc_full <= disc;
-    end
+  always_ff @(posedge cycle2_clk) begin
+    disc_full <= disc;
   end
 
   assign disc_late = disc_full[47:0];
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      no_oscillation <= disc_full <= 0;
-    end
+  always_ff @(posedge cycle3_clk) begin
+    no_oscillation <= disc_full <= 0;
   end
 
   // ==========================================================================
@@ -974,40 +1024,32 @@ module fit_engine
   assign mu_rel  = no_equilibrium[3] ? 18'sd0 : 18'(clip(mu_wide, 18));
   assign mu_sum  = 19'(mu_rel_late) + 19'($signed(lane[11].first_phase));
 
-  always_ff @(posedge clk) begin
-    if (at[4]) begin
-      t2                  <= 17'd16384 + 17'(mul_product[0] >>> 26);
-      mu_rel_late         <= mu_rel;
-      no_equilibrium_late <= no_equilibrium[3];
-      if ((mul_product[2] >>> 23) > 42'sd65535) begin
-        damping       <= 16'hFFFF;
-        damping_range <= 1'b1;
-      end else begin
-        damping       <= 16'(mul_product[2] >>> 23);
-        damping_range <= 1'b0;
-      end
+  always_ff @(posedge cycle4_clk) begin
+    t2                  <= 17'd16384 + 17'(mul_product[0] >>> 26);
+    mu_rel_late         <= mu_rel;
+    no_equilibrium_late <= no_equilibrium[3];
+    if ((mul_product[2] >>> 23) > 42'sd65535) begin
+      damping       <= 16'hFFFF;
+      damping_range <= 1'b1;
+    end else begin
+      damping       <= 16'(mul_product[2] >>> 23);
+      damping_range <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      rm_close <= reciprocal_out;
-    end
+  always_ff @(posedge cycle0_clk) begin
+    rm_close <= reciprocal_out;
   end
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      t3 <= 17'd65536 + 17'(mul_product[4] >>> 26);
-    end
+  always_ff @(posedge cycle3_clk) begin
+    t3 <= 17'd65536 + 17'(mul_product[4] >>> 26);
   end
 
-  always_ff @(posedge clk) begin
-    if (at[5]) begin
-      offset           <= 16'(clip(-73'(mu_rel_late), 16));
-      mu               <= 16'(clip(73'(mu_sum), 16));
-      close_saturated  <= !fits(-73'(mu_rel_late), 16) || !fits(73'(mu_sum), 16);
-      no_equilibrium_c <= no_equilibrium_late;
-    end
+  always_ff @(posedge cycle5_clk) begin
+    offset           <= 16'(clip(-73'(mu_rel_late), 16));
+    mu               <= 16'(clip(73'(mu_sum), 16));
+    close_saturated  <= !fits(-73'(mu_rel_late), 16) || !fits(73'(mu_sum), 16);
+    no_equilibrium_c <= no_equilibrium_late;
   end
 
   // ==========================================================================
@@ -1032,15 +1074,13 @@ module fit_engine
     .angle          (angle)
   );
 
-  always_ff @(posedge clk) begin
-    if (at[3]) begin
-      if (lane[16].no_oscillation || angle < 0) begin
-        tune <= '0;
-      end else if ((angle >>> 2) > 27'sd16777215) begin
-        tune <= 24'hFFFFFF;
-      end else begin
-        tune <= 24'(angle >>> 2);
-      end
+  always_ff @(posedge cycle3_clk) begin
+    if (lane[16].no_oscillation || angle < 0) begin
+      tune <= '0;
+    end else if ((angle >>> 2) > 27'sd16777215) begin
+      tune <= 24'hFFFFFF;
+    end else begin
+      tune <= 24'(angle >>> 2);
     end
   end
 
@@ -1129,38 +1169,36 @@ module fit_engine
   // ==========================================================================
   // Lane tags, shifted at t1 of every frame
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (at[1]) begin
-      lane[0]            <= '0;
-      lane[0].index      <= query_index;
-      lane[0].slot       <= query_slot;
-      lane[0].reinjected <= query_reinjected;
-      for (int stage = 1; stage < LANES; stage++) begin
-        lane[stage] <= lane[stage - 1];
-      end
-
-      // Results join the tag as the lane passes
-      lane[8].shift       <= final_state.shift;
-      lane[8].made        <= final_state.made;
-      lane[8].saturated   <= final_state.saturated;
-      lane[8].first_phase <= final_state.y0;
-      lane[8].range_error <= z_range_late;
-      lane[8].z           <= z_late;
-      lane[8].c_high      <= c_high_late;
-      lane[8].real_part   <= real_part_late;
-
-      lane[9].no_oscillation <= no_oscillation;
-
-      lane[11].damping     <= damping;
-      lane[11].range_error <= lane[10].range_error | damping_range;
-
-      lane[12].offset         <= offset;
-      lane[12].mu             <= mu;
-      lane[12].saturated      <= lane[11].saturated | close_saturated;
-      lane[12].no_equilibrium <= no_equilibrium_c;
-
-      lane[17].tune <= tune;
+  always_ff @(posedge cycle1_clk) begin
+    lane[0]            <= '0;
+    lane[0].index      <= query_index;
+    lane[0].slot       <= query_slot;
+    lane[0].reinjected <= query_reinjected;
+    for (int stage = 1; stage < LANES; stage++) begin
+      lane[stage] <= lane[stage - 1];
     end
+
+    // Results join the tag as the lane passes
+    lane[8].shift       <= final_state.shift;
+    lane[8].made        <= final_state.made;
+    lane[8].saturated   <= final_state.saturated;
+    lane[8].first_phase <= final_state.y0;
+    lane[8].range_error <= z_range_late;
+    lane[8].z           <= z_late;
+    lane[8].c_high      <= c_high_late;
+    lane[8].real_part   <= real_part_late;
+
+    lane[9].no_oscillation <= no_oscillation;
+
+    lane[11].damping     <= damping;
+    lane[11].range_error <= lane[10].range_error | damping_range;
+
+    lane[12].offset         <= offset;
+    lane[12].mu             <= mu;
+    lane[12].saturated      <= lane[11].saturated | close_saturated;
+    lane[12].no_equilibrium <= no_equilibrium_c;
+
+    lane[17].tune <= tune;
   end
 
   // ==========================================================================

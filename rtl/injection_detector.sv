@@ -8,6 +8,7 @@ module injection_detector
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [SLOT_BITS-1:0]         slot_now,
   input  logic [1:0]                   turn_now,
@@ -98,19 +99,37 @@ module injection_detector
 
   logic [SLOT_BITS-1:0] sweep_slot;
   logic                 pass_enable;
+  logic                 sweep_enable;
+  logic                 sweep_clk;
+
+  // The sweep's clock runs from reset to the last slot. It also runs in
+  // reset, so that a reset held from power-up starts the sweep even where a
+  // simulator sees no reset edge.
+  assign sweep_enable = sweep_busy | ~rst_n;
+
+  ipm_clock_gate u_sweep_gate (
+    .clk       (clk),
+    .enable    (sweep_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_busy <= 1'b1;
+      sweep_slot <= '0;
+    end else begin
+      sweep_slot <= sweep_slot + SLOT_BITS'(1);
+      if (sweep_slot == SLOT_BITS'(SLOTS - 1)) begin
+        sweep_busy <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_busy  <= 1'b1;
-      sweep_slot  <= '0;
       pass_enable <= 1'b0;
     end else begin
-      if (sweep_busy) begin
-        sweep_slot <= sweep_slot + SLOT_BITS'(1);
-        if (sweep_slot == SLOT_BITS'(SLOTS - 1)) begin
-          sweep_busy <= 1'b0;
-        end
-      end
       pass_enable <= !sweep_busy && turn_locked;
     end
   end
@@ -179,12 +198,20 @@ module injection_detector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_accept) begin
-      serve_write  <= fill_req_write;
-      serve_data   <= fill_req_wdata;
-      serve_strobe <= fill_req_wstrb;
-    end
+  // Accepted request
+  logic serve_clk;
+
+  ipm_clock_gate u_serve_gate (
+    .clk       (clk),
+    .enable    (fill_accept),
+    .scan_en   (scan_en),
+    .gated_clk (serve_clk)
+  );
+
+  always_ff @(posedge serve_clk) begin
+    serve_write  <= fill_req_write;
+    serve_data   <= fill_req_wdata;
+    serve_strobe <= fill_req_wstrb;
   end
 
   // ==========================================================================
@@ -240,17 +267,38 @@ module injection_detector
   assign det_query_index    = word_context;
 
   // Trigger window
+  // The window's clock also runs in reset, so that a reset held from
+  // power-up reaches it even where a simulator sees no reset edge. The
+  // countdown keeps its own condition, because in test mode the reset port
+  // can be released at a clock edge that the reset term alone has let
+  // through.
+  logic window_enable;
+  logic window_clk;
+
+  assign window_enable = trigger_q | (trigger_window != '0) | ~rst_n;
+
+  ipm_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trigger_q      <= 1'b0;
-      trigger_window <= '0;
+      trigger_q <= 1'b0;
     end else begin
       trigger_q <= injection_trigger;
-      if (trigger_q) begin
-        trigger_window <= SLOT_BITS'(SLOTS);
-      end else if (trigger_window != '0) begin
-        trigger_window <= trigger_window - SLOT_BITS'(1);
-      end
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_window <= '0;
+    end else if (trigger_q) begin
+      trigger_window <= SLOT_BITS'(SLOTS);
+    end else if (trigger_window != '0) begin
+      trigger_window <= trigger_window - SLOT_BITS'(1);
     end
   end
 
@@ -392,9 +440,23 @@ module injection_detector
       port_a_data    <= {detector_fields, serve_data};
       port_a_mask    <= {16'hFFFF, host_mask};
     end
-    if (decide_valid && decide_serve) begin
-      fill_rsp_rdata <= decide_word;
-    end
+  end
+
+  // Fill access response
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = decide_valid && decide_serve;
+
+  ipm_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (response_enable),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    fill_rsp_rdata <= decide_word;
   end
 
   // The two ports hold different slots in every cycle: the write-back trails

@@ -281,6 +281,7 @@ module ipm
     .adc_rst_n                 (adc_rst_sync_n),
     .bclk                      (bclk_root),
     .bclk_rst_n                (bclk_rst_sync_n),
+    .scan_en                   (scan_en),
     .sample_data               (sample_data),
     .sample_valid              (sample_valid),
     .sample_marker             (sample_marker),
@@ -295,6 +296,7 @@ module ipm
   slot_estimator u_slot_estimator (
     .clk                   (bclk_root),
     .rst_n                 (bclk_rst_sync_n),
+    .scan_en               (scan_en),
     .fifo_valid            (fifo_valid),
     .fifo_data             (fifo_data),
     .fifo_sample_valid     (fifo_sample_valid),
@@ -319,6 +321,7 @@ module ipm
   injection_detector u_injection_detector (
     .clk                   (bclk_root),
     .rst_n                 (bclk_rst_sync_n),
+    .scan_en               (scan_en),
     .slot_now              (slot_now),
     .turn_now              (turn_now),
     .turn_locked           (turn_locked),
@@ -373,6 +376,7 @@ module ipm
   ) u_context_table (
     .clk                  (bclk_root),
     .rst_n                (bclk_rst_sync_n),
+    .scan_en              (scan_en),
     .det_query_index      (det_query_index),
     .det_query_state      (det_query_state),
     .det_query_slot       (det_query_slot),
@@ -433,6 +437,7 @@ module ipm
   ) u_fit_engine (
     .clk                  (bclk_root),
     .rst_n                (bclk_rst_sync_n),
+    .scan_en              (scan_en),
     .pb_slot              (pb_slot),
     .pb_turn              (pb_turn),
     .pb_read_enable       (pb_read_enable),
@@ -469,6 +474,7 @@ module ipm
     .dclk             (dclk_root),
     .dclk_rst_n       (dclk_rst_sync_n),
     .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .res_write_valid  (res_write_valid),
     .res_write_first  (res_write_first),
     .res_write_data   (res_write_data),
@@ -483,6 +489,7 @@ module ipm
   readout u_readout (
     .clk           (dclk_root),
     .rst_n         (readout_rst_n),
+    .scan_en       (scan_en),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_first     (out_first),

@@ -10,6 +10,7 @@ module result_fifo
   input  logic        dclk,
   input  logic        dclk_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        res_write_valid,
   input  logic        res_write_first,
@@ -142,16 +143,39 @@ module result_fifo
   // restarts at the commit pointer, which discards any unfinished record.
   always_ff @(posedge bclk or negedge write_unit_rst_n) begin
     if (!write_unit_rst_n) begin
-      write_pointer    <= '0;
-      commit_pointer   <= '0;
       commit_gray      <= '0;
-      in_record        <= 1'b0;
-      word_index       <= 2'd0;
       res_record_space <= 1'b0;
     end else begin
-      write_pointer    <= write_pointer_next;
       commit_gray      <= to_gray(commit_pointer);
       res_record_space <= space_next;
+    end
+  end
+
+  // Record pointers
+  // The clock also runs in reset, so that a reset held from power-up
+  // reaches the pointers even where a simulator sees no reset edge. The load
+  // conditions stay in the block, because in test mode the reset port can be
+  // released at a clock edge that the reset term alone has let through.
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = res_write_valid | ~write_unit_rst_n;
+
+  ipm_clock_gate u_write_gate (
+    .clk       (bclk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge write_unit_rst_n) begin
+    if (!write_unit_rst_n) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      in_record      <= 1'b0;
+      word_index     <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer_next;
 
       if (res_write_valid & res_write_first) begin
         in_record  <= res_record_space;
@@ -219,7 +243,6 @@ module result_fifo
   logic        pop;
   logic        read_pending;
   logic        read_returned;
-  logic [31:0] buffer [BUFFER];
 
   ipm_sync #(
     .WIDTH (PTR_BITS)
@@ -244,10 +267,6 @@ module result_fifo
 
   always_ff @(posedge dclk or negedge read_unit_rst_n) begin
     if (!read_unit_rst_n) begin
-      issue_pointer   <= '0;
-      read_pointer    <= '0;
-      pop_pointer     <= '0;
-      read_gray       <= '0;
       mem_read_enable <= 1'b0;
       read_pending    <= 1'b0;
       read_returned   <= 1'b0;
@@ -255,26 +274,96 @@ module result_fifo
       mem_read_enable <= issue;
       read_pending    <= mem_read_enable;
       read_returned   <= read_pending;
-
-      if (issue) begin
-        issue_pointer <= issue_pointer + 1'b1;
-      end
-
-      if (read_returned) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= to_gray(read_pointer + 1'b1);
-      end
-
-      if (pop) begin
-        pop_pointer <= pop_pointer + 1'b1;
-      end
     end
   end
 
   always_ff @(posedge dclk) begin
     mem_read_address <= issue_pointer[7:0];
-    if (read_returned) begin
-      buffer[read_pointer[1:0]] <= mem_read_data;
+  end
+
+  // Read pointer clock gates
+  // Each gate also runs in reset, and each pointer keeps its load condition,
+  // as on the write side. The issue and pop gates open on register compares
+  // alone, which keeps the readout_ready port and the occupancy arithmetic
+  // off their enables.
+  logic issue_enable;
+  logic issue_clk;
+  logic return_enable;
+  logic return_clk;
+  logic pop_enable;
+  logic pop_clk;
+
+  assign issue_enable  = word_available | ~read_unit_rst_n;
+  assign return_enable = read_returned | ~read_unit_rst_n;
+  assign pop_enable    = out_valid | ~read_unit_rst_n;
+
+  ipm_clock_gate u_issue_gate (
+    .clk       (dclk),
+    .enable    (issue_enable),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  ipm_clock_gate u_return_gate (
+    .clk       (dclk),
+    .enable    (return_enable),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  ipm_clock_gate u_pop_gate (
+    .clk       (dclk),
+    .enable    (pop_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pop_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge read_unit_rst_n) begin
+    if (!read_unit_rst_n) begin
+      issue_pointer <= '0;
+    end else if (issue) begin
+      issue_pointer <= issue_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge return_clk or negedge read_unit_rst_n) begin
+    if (!read_unit_rst_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (read_returned) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray    <= to_gray(read_pointer + 1'b1);
+    end
+  end
+
+  always_ff @(posedge pop_clk or negedge read_unit_rst_n) begin
+    if (!read_unit_rst_n) begin
+      pop_pointer <= '0;
+    end else if (pop) begin
+      pop_pointer <= pop_pointer + 1'b1;
+    end
+  end
+
+  // Buffer entries, one clock gate each
+  // The buffer is packed, because synthesis cannot map an unpacked array as
+  // one memory with a write clock per entry.
+  logic [BUFFER-1:0][31:0] buffer;
+
+  for (genvar e = 0; e < BUFFER; e++) begin : g_buffer
+    logic buffer_enable;
+    logic buffer_clk;
+
+    assign buffer_enable = read_returned && read_pointer[1:0] == 2'(e);
+
+    ipm_clock_gate u_buffer_gate (
+      .clk       (dclk),
+      .enable    (buffer_enable),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer[e] <= mem_read_data;
     end
   end
 

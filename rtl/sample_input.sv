@@ -9,6 +9,7 @@ module sample_input
   input  logic                          adc_rst_n,
   input  logic                          bclk,
   input  logic                          bclk_rst_n,
+  input  logic                          scan_en,
   input  logic [SAMPLES*SAMPLE_BITS-1:0] sample_data,
   input  logic                          sample_valid,
   input  logic                          sample_marker,
@@ -28,17 +29,21 @@ module sample_input
   // Write side, adc_clk
   // ==========================================================================
 
-  logic [DATA_BITS-1:0] port_data;
-  logic                 port_valid;
-  logic                 port_marker;
-  logic                 port_loaded;
-  logic                 reader_running;
-  logic [2:0]           write_binary;
-  logic [2:0]           write_gray;
-  logic                 write_enable;
-  logic [WORD_BITS-1:0] entry_word [DEPTH];
-  logic [DEPTH-1:0]     entry_written;
-  logic [DEPTH-1:0]     write_select;
+  logic [DATA_BITS-1:0]            port_data;
+  logic                            port_valid;
+  logic                            port_marker;
+  logic                            port_loaded;
+  logic                            reader_running;
+  logic [2:0]                      write_binary;
+  logic [2:0]                      write_gray;
+  logic                            write_enable;
+
+  // The entries form one packed array, because each entry loads on its own
+  // gated clock, and synthesis infers an unpacked array as one memory whose
+  // eight write clocks it cannot map.
+  logic [DEPTH-1:0][WORD_BITS-1:0] entry_word;
+  logic [DEPTH-1:0]                entry_written;
+  logic [DEPTH-1:0]                write_select;
 
   // Port registers
   always_ff @(posedge adc_clk) begin
@@ -90,13 +95,24 @@ module sample_input
     end
   end
 
-  // Entry enables come straight from the one-hot select register, which
-  // drives over 80 flip-flops per entry.
-  always_ff @(posedge adc_clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (write_enable && write_select[e]) begin
-        entry_word[e] <= {port_marker, port_valid, port_data};
-      end
+  // Entry clock gates
+  // Each entry loads once in eight cycles, so each has its own gate. The
+  // enables come straight from the one-hot select register.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = write_enable && write_select[e];
+
+    ipm_clock_gate u_entry_gate (
+      .clk       (adc_clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word[e] <= {port_marker, port_valid, port_data};
     end
   end
 

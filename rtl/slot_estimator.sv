@@ -8,6 +8,7 @@ module slot_estimator
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           fifo_valid,
   input  logic [SAMPLES*SAMPLE_BITS-1:0] fifo_data,
   input  logic                           fifo_sample_valid,
@@ -83,11 +84,14 @@ module slot_estimator
   logic [1:0]                 write_index;
   logic [1:0]                 read_index;
 
-  logic [ENTRIES-1:0]         entry_valid;
-  logic [SLOT_BITS-1:0]       entry_slot            [ENTRIES];
-  logic [ENTRIES-1:0]         entry_sample_valid;
-  logic signed [SUM_BITS-1:0] entry_charge          [ENTRIES];
-  logic signed [SUM_BITS-1:0] entry_derivative      [ENTRIES];
+  // The entries are packed, because each is written on its own gated clock,
+  // and synthesis cannot map an unpacked array as one memory with four write
+  // clocks.
+  logic [ENTRIES-1:0]                entry_valid;
+  logic [ENTRIES-1:0][SLOT_BITS-1:0] entry_slot;
+  logic [ENTRIES-1:0]                entry_sample_valid;
+  logic [ENTRIES-1:0][SUM_BITS-1:0]  entry_charge;
+  logic [ENTRIES-1:0][SUM_BITS-1:0]  entry_derivative;
 
   assign sum_charge     = SUM_BITS'(pair_charge[0]) + SUM_BITS'(pair_charge[1]) +
                           SUM_BITS'(pair_charge[2]) + SUM_BITS'(pair_charge[3]);
@@ -96,12 +100,25 @@ module slot_estimator
   assign write_index    = stage1_slot[1:0];
   assign read_index     = lookup_slot[1:0];
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      entry_slot[write_index]         <= stage1_slot;
-      entry_sample_valid[write_index] <= stage1_sample_valid;
-      entry_charge[write_index]       <= sum_charge;
-      entry_derivative[write_index]   <= sum_derivative;
+  // One clock gate per entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = stage1_valid && write_index == 2'(e);
+
+    ipm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_slot[e]         <= stage1_slot;
+      entry_sample_valid[e] <= stage1_sample_valid;
+      entry_charge[e]       <= sum_charge;
+      entry_derivative[e]   <= sum_derivative;
     end
   end
 

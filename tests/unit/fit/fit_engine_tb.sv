@@ -119,6 +119,7 @@ module fit_engine_tb;
     .cfg_fit_config       (vectors[1][7:0]),
     .res_write_valid      (res_write_valid),
     .res_write_first      (res_write_first),
+    .scan_en              (1'b0),
     .res_write_data       (res_write_data),
     .res_record_space     (res_record_space),
     .record_written_pulse (record_written_pulse),

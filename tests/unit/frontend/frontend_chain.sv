@@ -109,6 +109,7 @@ module frontend_chain
     .adc_rst_n                 (adc_rst_n),
     .bclk                      (bclk),
     .bclk_rst_n                (bclk_rst_n),
+    .scan_en                   (1'b0),
     .sample_data               (sample_data),
     .sample_valid              (sample_valid),
     .sample_marker             (sample_marker),
@@ -123,6 +124,7 @@ module frontend_chain
   slot_estimator u_slot_estimator (
     .clk                   (bclk),
     .rst_n                 (bclk_rst_n),
+    .scan_en               (1'b0),
     .fifo_valid            (fifo_valid),
     .fifo_data             (fifo_data),
     .fifo_sample_valid     (fifo_sample_valid),
@@ -147,6 +149,7 @@ module frontend_chain
   injection_detector u_injection_detector (
     .clk                   (bclk),
     .rst_n                 (bclk_rst_n),
+    .scan_en               (1'b0),
     .slot_now              (slot_now),
     .turn_now              (turn_now),
     .turn_locked           (turn_locked),
@@ -198,6 +201,7 @@ module frontend_chain
   ) u_context_table (
     .clk                  (bclk),
     .rst_n                (bclk_rst_n),
+    .scan_en              (1'b0),
     .det_query_index      (det_query_index),
     .det_query_state      (det_query_state),
     .det_query_slot       (det_query_slot),

@@ -36,6 +36,7 @@ module tb_arithmetic;
   slot_estimator u_slot_estimator (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .fifo_valid            (fifo_valid),
     .fifo_data             (fifo_data),
     .fifo_sample_valid     (1'b1),

@@ -28,6 +28,7 @@ module tb_sample_input;
     .adc_rst_n                 (adc_rst_n),
     .bclk                      (bclk),
     .bclk_rst_n                (bclk_rst_n),
+    .scan_en                   (1'b0),
     .sample_data               (sample_data),
     .sample_valid              (sample_valid),
     .sample_marker             (sample_marker),

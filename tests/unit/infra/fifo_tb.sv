@@ -56,6 +56,7 @@ module fifo_tb;
     .dclk             (dclk),
     .dclk_rst_n       (dclk_rst_n),
     .test_mode        (1'b0),
+    .scan_en          (1'b0),
     .res_write_valid  (res_write_valid),
     .res_write_first  (res_write_first),
     .res_write_data   (res_write_data),
@@ -70,6 +71,7 @@ module fifo_tb;
   readout u_readout (
     .clk           (dclk),
     .rst_n         (read_unit_rst_n),
+    .scan_en       (1'b0),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_first     (out_first),
