@@ -193,11 +193,11 @@ injections load LAST_INJECTION.
 
 Release 2.0 adds clock gating (*Specification*, section 8). Its request was
 reviewed before it was filed, which gave P1 to P5. The gating plan and the
-gated RTL are under review by one reviewer who had no part in them, who
-works failing cases through them; its findings will be added here as G1
-onwards, each with its test or run. The rows below give where each finding
-of the request is covered; none of those runs has been made on a layout of
-release 2.0 yet.
+gated RTL were then reviewed by one reviewer who had no part in them, who
+worked failing cases through them and through the first trial through the
+tree (run r26), which gave G1 to G12. All G rows are open: their fixes are
+not made yet. None of the covering runs has been made on a routed layout of
+release 2.0.
 
 ==== ========================================= ========== ======================================== ============================
 ID   Failing case                              Severity   Fix or reason                            Covered by
@@ -218,4 +218,38 @@ P4   Release 1.2 cannot be signed off from     low        Rebuilt in a worktree 
 P5   A four-state run on the final netlist     low        The four-state and scan shift            Four-state and scan shift
      in Icarus reads new values behind a                  simulations stay on release 1.2's views  simulations in release
      deep clock tree                                                                               2.0's record
+G1   Mean flip-flop arrival misses 0.2 ns      high       Enter each copy at the depth of its      Clock-tree script at the
+     of release 1.2's in every domain in run              tap's own ungated tree; no forced        tree stage and on the final
+     r26 (aclk 2.19 against 1.19 ns at the                levels in small domains; balance shift   database, both modes, three
+     tree stage); gates force three levels                trees toward release 1.2's means         corners
+G2   Copies cut by count only: 108 of 153      high       Cut by tap region and a span limit,      Copy span report at
+     copies have a register over 200 um                   then by 64; report each copy's span      placement; skew per domain
+     away; aclk skew 0.74 ns in run r26
+G3   Port registers now gated (AXI address,    high       Leave port-path registers ungated, with  ``signoff run --only
+     data, read data, readout data) land up               the reason written, and keep gated       clocks,slack`` in both modes
+     to 0.47 ns off the mean                              registers off the chain ends
+G4   Power goal set from the estimate with     high       Count each copy's root buffer and the    Power check on a trial
+     no allowance; copies' root buffers and               gate's open share; take the goal from    database after the tree
+     the step gate's open share left out                  a post-tree power check
+     (about 0.7 mW)
+G5   ``gate_enables.tcl`` at synthesis drops   medium     Keep the reported arrival and replace    Script figures against
+     launch edge, input delay and source                  only high-fanout stages; budget per      ``report_checks`` for the
+     latency for cross-domain enables                     pair of clocks                           four gates named
+G6   Six 32-bit counters stay ungated only     low        Gate them on pulse, clear or reset, or   Activity table, bench runs,
+     because they are written count + pulse               give a reason                            equivalence
+G7   Section 8.3's copy figures differ from    low        Correct from ``place_gates.txt``         Document
+     the placed netlist (1,501 registers in
+     24 copies for frame cycle 1)
+G8   Trial runs shared one build folder and    low        Trials in own folders, recorded          Run r26's record
+     were not recorded
+G9   Function unchanged rests on the twelve    low        Equivalence per unit between release     Per-unit equivalence runs
+     bench runs alone                                     1.2's RTL and the gated RTL
+G10  Capture mode: a reset released near a     low        State the rule for capture in *Resets*   Document
+     scan_clk edge can clip a gated clock                 and the integration notes
+G11  The bclk reset synchronizer output also   medium     Read the gating slack of every gate      ``gate_enables.tcl`` at
+     feeds about 40 gate enables, unbuffered              with a reset term at placement and       placement and after the
+     at synthesis                                         after the tree                           tree
+G12  No hold-cell figure for the gated         medium     Measure after G1 and G2                  Hold-cell area per corner
+     design; hold WNS -1.06 ns before repair                                                       and mode
 ==== ========================================= ========== ======================================== ============================
+

@@ -20,9 +20,8 @@ set start [clock seconds]
 # ----------------------------------------------------------------------------
 # Early pins off the tree
 # ----------------------------------------------------------------------------
-# The SRAM clock pins must land ahead of the flip-flops, and a clock gate
-# and its gated tree take two stages more than a flip-flop. They leave the
-# tree here and get trunk lines of their own below, timed to land earlier.
+# The SRAM clock pins must land ahead of the flip-flops. They leave the tree
+# here and get trunk lines of their own below, timed to land earlier.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -36,15 +35,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set gate_clocks {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm CLK]
-    lappend gate_clocks [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-puts "cts: [llength $sram_clocks] SRAM clock pins and [llength $gate_clocks] clock gates held off the tree"
+puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
 # Floorplan geometry
@@ -337,10 +328,11 @@ proc tap_point {loads} {
 # clock_tree_synthesis puts H-tree buffers only on branches longer than its
 # buffer distance. Over a region of 2,020 sinks on run r13's placement that
 # left nets of fanout 16, and with regions cut to 250 sinks its root drove
-# all 32 clusters. The tree below a tap is therefore built here: the sinks
-# are cut at the median along the longer side of their box into at most 8
-# parts, each part gets a buffer at the middle of its box, and so on down
-# to 8 sinks, which keeps every net within Liberty's fanout of 8.
+# all 32 clusters. The tree below a tap is therefore built here, from the
+# registers up: each level cuts its nodes at the median along the longer
+# side of their box into groups of at most 8, and gives each group a buffer
+# at the middle of its box, until at most 8 nodes are left for the tap.
+# This keeps every net within Liberty's fanout of 8.
 proc split_loads {loads count} {
   if {$count <= 1} {
     return [list $loads]
@@ -355,31 +347,57 @@ proc split_loads {loads count} {
   return [concat [split_loads $lower $first] [split_loads $upper [expr {$count - $first}]]]
 }
 
+# A clock gate enters at the level three stages above the registers, as
+# the gate, the buffer beside it and its leaves are three stages to its own
+# registers.
+set gate_level 3
+
 proc build_tree {net loads name} {
-  if {[llength $loads] <= 8} {
-    foreach iterm $loads {
-      $iterm connect $net
+  set nodes {}
+  set gates {}
+  foreach iterm $loads {
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend nodes $iterm
     }
-    return
   }
-  set count [expr {min(8, int(ceil([llength $loads] / 8.0)))}]
-  set index 0
-  foreach part [split_loads $loads $count] {
-    set master sg13g2_buf_16
-    if {[llength $part] <= 8} {
+  set level 0
+  while {1} {
+    if {$level == $::gate_level} {
+      set nodes [concat $nodes $gates]
+      set gates {}
+    }
+    if {[llength $nodes] <= 8 && ![llength $gates]} {
+      break
+    }
+    set next {}
+    set index 0
+    foreach part [split_loads $nodes [expr {int(ceil([llength $nodes] / 8.0))}]] {
+      if {![llength $part]} {
+        continue
+      }
+      set master sg13g2_buf_16
       lassign [sink_box $part] x0 y0 x1 y1
-      if {$x1 - $x0 + $y1 - $y0 <= $::leaf_span} {
+      if {$level == 0 && $x1 - $x0 + $y1 - $y0 <= $::leaf_span} {
         set master sg13g2_buf_8
       }
+      set branch ${name}_l${level}_$index
+      set buffer [new_buffer $branch $master {*}[tap_point $part]]
+      set branch_net [new_clock_net $branch]
+      [$buffer findITerm X] connect $branch_net
+      foreach iterm $part {
+        $iterm connect $branch_net
+      }
+      lappend next [$buffer findITerm A]
+      incr ::tree_buffers
+      incr index
     }
-    set branch ${name}_b$index
-    set buffer [new_buffer $branch $master {*}[tap_point $part]]
-    [$buffer findITerm A] connect $net
-    set branch_net [new_clock_net $branch]
-    [$buffer findITerm X] connect $branch_net
-    incr ::tree_buffers
-    build_tree $branch_net $part $branch
-    incr index
+    set nodes $next
+    incr level
+  }
+  foreach iterm $nodes {
+    $iterm connect $net
   }
 }
 set tree_buffers 0
@@ -403,6 +421,54 @@ proc add_taps {domain regions sources} {
     lappend ::taps [list $domain $name [$hub getName] [llength $loads]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Gated trees
+# ----------------------------------------------------------------------------
+# Each clock gate drives one sg13g2_buf_16 beside it, and that buffer drives
+# the leaves of the gate's registers, at most 8 of them for 64 registers.
+# A gate with eight registers or fewer still gets one leaf, so that every
+# gated register is three stages below its gate.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set loads {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  set name [string map {. _} [$gate getName]]
+  set buffer [new_buffer ${name}_root sg13g2_buf_16 {*}[location $gate]]
+  [$buffer findITerm A] connect $gated
+  set root [new_clock_net ${name}_root]
+  [$buffer findITerm X] connect $root
+  set index 0
+  foreach part [split_loads $loads [expr {int(ceil([llength $loads] / 8.0))}]] {
+    set master sg13g2_buf_16
+    lassign [sink_box $part] x0 y0 x1 y1
+    if {$x1 - $x0 + $y1 - $y0 <= $leaf_span} {
+      set master sg13g2_buf_8
+    }
+    set leaf [new_buffer ${name}_leaf$index $master {*}[tap_point $part]]
+    [$leaf findITerm A] connect $root
+    set leaf_net [new_clock_net ${name}_leaf$index]
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $part {
+      $iterm connect $leaf_net
+    }
+    incr tree_buffers
+    incr index
+  }
+  incr tree_buffers
+}
+puts "cts: [llength $gates] clock gates with gated trees"
 
 # ----------------------------------------------------------------------------
 # bclk trunk
@@ -551,10 +617,9 @@ foreach {domain mux} {aclk u_aclk_mux.root_mux adc_clk u_adc_clk_mux.root_mux dc
 # Early lines
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin gets a line from the nearest hub of its domain, ending
-# in a buffer beside the pin. A clock gate gets a line from the root buffer,
-# because the gate and its gated tree take two stages more than a tap. The
-# lines are built before the taps are balanced, so that their load is on the
-# trunk then, and are landed with delay cells afterwards.
+# in a buffer beside the pin. The lines are built before the taps are
+# balanced, so that their load is on the trunk then, and are landed with
+# delay cells afterwards.
 set early {}
 foreach entry $sram_clocks {
   lassign $entry iterm root
@@ -573,38 +638,6 @@ foreach entry $sram_clocks {
   lassign [feed_from $domain_sources $to] net path
   $iterm connect [trunk_line $net $path $name]
   lappend early [list $name $iterm sram $domain]
-}
-foreach entry $gate_clocks {
-  lassign $entry iterm root
-  set gate [$iterm getInst]
-  set domain [regsub {_root$} $root ""]
-  set name ${domain}_gate_[lindex [split [$gate getName] .] end-1]
-  lassign [feed_from $line(${domain}_trunk_root) [location $gate]] net path
-  $iterm connect [trunk_line $net $path $name]
-  lappend early [list $name $iterm gate $domain]
-}
-
-# ----------------------------------------------------------------------------
-# Gated trees
-# ----------------------------------------------------------------------------
-# The gate drives one buffer at the middle of its registers, because the
-# small gate cell alone put its tree 0.9 ns behind the taps.
-foreach entry $gate_clocks {
-  lassign $entry iterm root
-  set gated [[[$iterm getInst] findITerm GCLK] getNet]
-  set loads {}
-  foreach load [$gated getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads $load
-      $load disconnect
-    }
-  }
-  set name [string map {. _} [$gated getName]]
-  set buffer [new_buffer ${name}_root sg13g2_buf_16 {*}[tap_point $loads]]
-  [$buffer findITerm A] connect $gated
-  set root [new_clock_net ${name}_root]
-  [$buffer findITerm X] connect $root
-  build_tree $root $loads $name
 }
 puts "cts: [llength $trunk_buffers] trunk buffers, $tree_buffers tree buffers, [llength $taps] taps"
 
@@ -758,27 +791,17 @@ foreach domain {bclk aclk adc_clk dclk} {
 # ----------------------------------------------------------------------------
 # Early landing
 # ----------------------------------------------------------------------------
-# A clock gate's registers land at the mean of the domain's taps. An SRAM
-# clock pin lands sram_offset ahead of the mean clock arrival at the
-# flip-flops that feed the port.
+# An SRAM clock pin lands sram_offset ahead of the mean clock arrival at
+# the flip-flops that feed the port.
 set sram_offset 0.30
 
 proc sram_target {pins} {
   return [expr {[register_mean $pins] - $::sram_offset}]
 }
 
-proc gate_target {domain} {
-  return $::domain_mean($domain)
-}
-
 set landing {}
 foreach entry $early {
   lassign $entry name iterm kind domain
-  if {$kind eq "gate"} {
-    set registers [lindex [tree_walk [[[$iterm getInst] findITerm GCLK] getNet]] 1]
-    lappend landing [list $name $domain [list gate_target $domain] [list register_mean $registers]]
-    continue
-  }
   set macro [$iterm getInst]
   set port [string index [[$iterm getMTerm] getName] 0]
   set data_pins {}

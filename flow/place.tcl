@@ -101,6 +101,88 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# The RTL has one gate for each enable, and one enable can load a few
+# thousand registers spread over the fit engine. The registers of a gate are
+# cut by place into parts of at most gate_registers, and each part gets its
+# own copy of the gate at the middle of its registers, on the gate's clock,
+# enable and scan enable. The tree step then hangs each copy where its
+# gated tree lands with the ungated registers.
+set gate_registers 64
+
+proc cut_by_place {loads count} {
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * $first / double($count)))}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}]
+  set upper [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]
+  return [concat [cut_by_place $lower $first] [cut_by_place $upper [expr {$count - $first}]]]
+}
+
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set copies 0
+set gate_table {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set parts [cut_by_place $loads [expr {int(ceil([llength $loads] / double($gate_registers)))}]]
+  set index 0
+  foreach part $parts {
+    set copy $gate
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gate getName]_copy${index}_gclk]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]
+    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $copy setPlacementStatus PLACED
+    lappend gate_table [list [$copy getName] [llength $part]]
+    incr index
+  }
+}
+set file [open $out/place_gates.txt w]
+foreach entry $gate_table {
+  puts $file [format "%-64s %4d" {*}$entry]
+}
+close $file
+puts "place: [llength $gates] clock gates, $copies copies added, at most $gate_registers registers each"
+
+# ----------------------------------------------------------------------------
 # SRAM pins and crossings
 # ----------------------------------------------------------------------------
 source flow/macro_pins.tcl
@@ -113,6 +195,21 @@ buffer_macro_crossings
 # ports met a flip-flop or a gate directly. Clock ports are left to the root
 # muxes.
 buffer_ports -inputs -outputs
+
+# Root mux selects
+# buffer_ports leaves test_mode alone, since both modes hold it by case
+# analysis, and in release 1.1 its one long net reached the four root muxes'
+# select pins with 0.87 to 1.09 ns of transition at the slow corner, which
+# widened each tree's early-to-late spread by about 10 ps. Each select pin
+# gets a buffer of its own beside its mux.
+foreach mux {u_bclk_mux.root_mux u_aclk_mux.root_mux u_adc_clk_mux.root_mux u_dclk_mux.root_mux} {
+  set inst [[ord::get_db_block] findInst $mux]
+  set box [$inst getBBox]
+  set name [string map {. _} $mux]_select
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $mux/S] \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name $name -net_name ${name}_net
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -144,7 +241,11 @@ repair_timing -setup -setup_margin $setup_margin_second -repair_tns 100 -skip_bu
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
-detailed_placement
+# With the default window of 500 sites and 100 rows one fit-engine
+# flip-flop found no site in a trial of release 2.0, after setup repair had
+# filled its neighbourhood. The legalizer takes the first free site it
+# finds, so a wider window changes only cells that would otherwise fail.
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

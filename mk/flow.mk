@@ -10,7 +10,10 @@ FLOW_TCL    := flow/settings.tcl
 OPENROAD    := openroad -threads $(THREADS) -no_init -no_splash -exit
 
 # Cell area that sizes the outline. Empty means the synthesized netlist's own.
-FLOORPLAN_CELL_AREA ?=
+# From release 2.0 the clock gates make the netlist smaller, while the block
+# keeps release 1.2's outline and pins, so the outline is sized from the area
+# of the RTL frozen for release 1.1 (Specification, section 7.1).
+FLOORPLAN_CELL_AREA ?= 1233381
 
 # ----------------------------------------------------------------------------
 # Stage keys

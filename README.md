@@ -49,14 +49,23 @@ table gives the measured size of each unit.
 
 Release 2.0, in work, re-implements the block from RTL with clock gating
 for lower power and a smaller cell area, keeping release 1.2's function,
-outline, pins and port timing. Its first step is in: ECO 1's changes are
-now part of the RTL, the testbench and the model, the bench has its twelve
-runs (all in `tests/cases`, written by `make vectors` with the same
-stimulus and results as before), the ECO's stage, scripts and sign-off
-level `ipm_eco1` have left the main line (release 1.2 is rebuilt from
-its own commit, *Releases*, section 3.1), and open items are listed in
-`tb/pending`. Release 2.0 is not signed off yet; the figures below are
-release 1.1's and 1.2's.
+outline, pins and port timing. ECO 1's changes are now part of the RTL,
+the testbench and the model, and the bench has its twelve runs (all in
+`tests/cases`, written by `make vectors` with the same stimulus and results
+as before). The ECO's stage, scripts and sign-off level `ipm_eco1` have
+left the main line (release 1.2 is rebuilt from its own commit,
+*Releases*, section 3.1), and open items are listed in `tb/pending`.
+
+The gating plan is *Specification*, section 8: 79 gates in the RTL over
+6,836 flip-flops, copied by place at most 64 registers a copy, each copy
+entering its tree three stages above its registers. Its estimate is
+126.3 mW on the workload against release 1.2's 159.82 mW, which sets the
+power goal, and release 1.2's 1,762,270 um2 is the cell-area goal; both are
+in `signoff/ipm.toml`. The gated RTL passes `signoff run --only
+lock,design,bench,mutants,coverage` and synthesizes to 76,932 cells and
+1,146,522 um2 (release 1.2's RTL: 86,668 and 1,239,449). **Release 2.0 is
+not signed off yet:** no layout of it has been through routing or
+sign-off, and the figures in the table below are release 1.1's and 1.2's.
 
 Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
 and LAST_INJECTION at 0x064 (*ECO 1*, and *Interface*, sections
@@ -187,7 +196,8 @@ about 12 minutes on 8 threads in a clean clone, and 20 minutes on a
 machine busy with a route.
 
 Other targets: `make lint`, `make bench` (the testbench without signoff),
-`make vectors` (the model's expected results), `make unit-frontend`,
+`make vectors` (the model's expected results), `make register-activity`
+(each register group's load share on the workload run), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
 `finish`, `eco`, `handoff`, `make select-slew` (the root muxes' select
