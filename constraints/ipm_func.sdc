@@ -184,8 +184,12 @@ set_false_path -hold -from [get_clocks bclk] -to $reader_reset_sync
 # ----------------------------------------------------------------------------
 # Result FIFO, bclk and dclk
 # ----------------------------------------------------------------------------
-# Gray pointers and reset states into two-flop synchronizers, bounded to the
-# shorter of the two periods. The words cross inside the SRAM.
+# Pointers and reset states into two-flop synchronizers, bounded to the
+# shorter of the two periods. The words cross inside the SRAM. The commit
+# pointer steps by a record of four words, so two of its Gray bits change at
+# once and a capture that takes one an edge late reads the old or the new value
+# plus 3. The read side issues at most one word a cycle on an inequality
+# compare, so a value torn for one cycle releases no uncommitted word.
 set commit_pointer_sync [get_cells u_result_fifo.u_commit_pointer_sync.capture*]
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks bclk] -to $commit_pointer_sync
 set_false_path -hold -from [get_clocks bclk] -to $commit_pointer_sync

@@ -516,15 +516,16 @@ the old words, so no value of an earlier owner survives. A context in state
 FITTING consumes the phase and ADVANCE is issued.
 
 The window length ``W`` is ``cfg_window_turns`` limited to 16 to 512, and it is
-evaluated in every frame. The phase whose index (``count + 1``) reaches the
+evaluated in cycle 1 of every frame, at the phase buffer read. The phase whose index (``count + 1``) reaches the
 value in force is the last, and CLOSE follows in the next cycle. A reduction
 below the current count therefore closes the window at the next phase, and an
 increase lengthens the running window.
 
 A record is written only if ``res_record_space`` is high in the cycle of word
 0. Otherwise the whole record is dropped and ``record_dropped_pulse`` is
-asserted. RELEASE is issued two cycles after word 3 (or after the dropped word
-0 slot), so a context is never free while its record is unfinished.
+asserted. RELEASE is issued in cycle 108, the cycle after word 3, whether the
+record was written or dropped, so a context is never free while its record is
+unfinished.
 
 ``update_due_pulse`` is asserted for every phase of a FITTING context from the
 third of the window on, and ``update_made_pulse`` for every update made. Their
@@ -542,7 +543,11 @@ enough for the fit engine.
 ================
 
 The fields of ``cfg_fit_config`` are given in the following table. Both are
-taken at START and hold for the whole window (``k`` is kept in the state).
+taken from the shadow in cycle 46 of the frame that issues START, when the slot
+counter reads ``6c + 73`` (modulo 330), and hold for the whole window (``k`` is
+kept in the state). With ``CONTEXTS`` above 43, contexts 43 and above
+therefore take the shadow loaded at ``E(1)`` of the turn after their frame's
+read (*Interface*, section 5.3).
 
 .. list-table::
    :header-rows: 1
@@ -566,14 +571,16 @@ columns of ``P`` under the shared exponent.
 10. Accuracy
 ============
 
-The accuracy of the fixed-point fit was measured on 300 generated windows of
-512 turns, each a damped oscillation with offset 0.05 to 0.2 (either sign),
+The accuracy of the fixed-point fit was measured on 10,000 generated windows
+of 512 turns, each a damped oscillation with offset 0.05 to 0.2 (either sign),
 tune 0.005 to 0.05, damping 0.0005 to 0.005 per turn, equilibrium -0.5 to 0.5
 and white phase noise of 0.0001 to 0.0005, quantised to the 16-bit phase word.
-The command is ``python3 model/fit_float.py --windows 300``. Windows with a
-record flag set (16 of 300) are left out. All of them have a tune below 0.014,
-and the floating-point fit of the same data fails as well (no oscillation or a
-damping above 0.06 per turn). The absolute errors are given in the following table.
+The command is ``python3 model/fit_float.py --windows 10000`` (seed 1), and
+seeds 2 to 4 move no figure by more than 10%. Windows with a record flag set
+(377 of 10,000) are left out. Four in five of them have a tune below 0.01 and
+none above 0.024, and the floating-point fit of the same data fails as well,
+with no oscillation or a damping above 0.03 per turn. The absolute errors are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -587,22 +594,22 @@ damping above 0.06 per turn). The absolute errors are given in the following tab
      - Fixed against truth, median
    * - Offset
      - LSB 2^-12
-     - 0.62
-     - 1.67
-     - 0.21
-     - 0.76
+     - 0.61
+     - 3.0
+     - 0.16
+     - 0.66
    * - Tune
      - revolution
-     - 4.5e-6
-     - 3.3e-5
-     - 3.2e-5
-     - 3.2e-5
+     - 5.0e-6
+     - 4.9e-5
+     - 3.5e-5
+     - 3.6e-5
    * - Damping
      - per turn
-     - 3.0e-5
-     - 3.9e-4
-     - 1.9e-3
-     - 1.9e-3
+     - 3.5e-5
+     - 6.8e-4
+     - 2.0e-3
+     - 2.0e-3
 
 The fixed-point fit follows the floating-point RLS closely, and the error
 against the generated truth is that of the method. Phase noise biases the AR(2)

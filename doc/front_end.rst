@@ -194,8 +194,8 @@ stage carries the late outcome alone, so that CTRL.VETO_MASK can drop the
 veto of new bunches and running veto turns and keep that of late decisions,
 and CTRL.VETO_FORCE sets the output register's input high once the sweep has
 ended (*Interface*, section 5.6). Neither bit changes the table above or the
-veto turns left written back to the fill pattern. It follows a missing or unaligned sample stream and a
-sample word that arrives outside its interval. A present estimate with
+veto turns left written back to the fill pattern. It follows a missing or unaligned sample stream and can
+follow a sample word that arrives outside its interval. A present estimate with
 ``sample_valid`` low is neither late nor a new bunch.
 
 Trigger gate
@@ -262,8 +262,10 @@ A fit engine command in any other state is ignored. A command takes effect at
 the edge that ends the cycle in which ``ctx_cmd_valid`` is high. The detector
 gives the lowest free context. The allocation index is a register that
 excludes the context being allocated in the same cycle, so new bunches in
-neighbouring slots get different contexts. A context released in cycle
-``k`` can be allocated from cycle ``k+2``.
+neighbouring slots get different contexts. A context freed at E\ :sub:`n`
+is allocated at E\ :sub:`n+2` at the earliest, so to a new bunch in slot
+``n - 7`` or later. Context ``c`` is freed at E\ :sub:`6c+136` (modulo 330),
+and slot ``6c + 129`` is the first that can take it.
 
 Ownership and release
 ---------------------
@@ -387,14 +389,15 @@ the sweep
 ================== ===========================================================
 
 A write takes effect from the next pass of its slot. The pass that serves it
-still decides with the old host fields. An access waits at most 334 cycles
-from its request to its response. After a response a new request is taken only when
+still decides with the old host fields. Once the passes run, an access waits
+at most 334 cycles from its request to its response. After a response a new request is taken only when
 ``fill_req_valid`` has been low for at least one cycle. Port A is written only
 by the write-back and the sweep, and port A and port B never hold one address
 in one cycle, because the write-back trails the read by four slots.
 
-A reload of all 330 words in ascending slot order takes one turn per word. In
-an order that steps by 16 slots it takes about 16 turns.
+A reload of all 330 words in ascending slot order takes one turn per word.
+Faster orders and the master timing they need are given in *Interface*,
+section 5.1.
 
 Sweep after reset
 =================

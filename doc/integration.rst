@@ -283,11 +283,13 @@ that *Interface*, section 2.1 defines. Any adc_clk phase inside the window
 is allowed, and the veto keeps its fixed latency of 10 bclk edges from the
 crossing. The chip must set the offset between ``turn_marker`` and the
 front-end's ``sample_marker`` so that the window holds at every corner and
-over the whole phase drift of adc_clk. A word outside its window cannot be
-corrected in the block. Its slot is then decided late, which sets
-DECISION_LATE and asserts the veto for that slot. This holds with
-CTRL.VETO_MASK set too, since the mask removes only the veto of detected
-injections (*Interface*, section 5.6).
+over the whole phase drift of adc_clk. A word outside its window is
+forbidden, and the block does not reliably detect it. A word is used if it
+reaches the slot buffer, tagged with the slot that ``sample_marker`` numbers
+it, before that slot's decision edge. A slot whose estimate is not there at
+its decision edge is decided late, which sets DECISION_LATE and asserts the
+veto for that slot. This holds with CTRL.VETO_MASK set too, since the mask
+removes only the veto of detected injections (*Interface*, section 5.6).
 
 5. Power
 ========

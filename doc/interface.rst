@@ -192,8 +192,11 @@ STATUS     6     SAMPLE_MARKER    RW1C   ``sample_marker`` was high at a count o
 STATUS     7     SAMPLE_GAP       RW1C   The sample FIFO was empty in a cycle after its start
 ========== ===== ================ ====== ======================================================
 
-A STATUS bit is cleared by writing 1 to it with ``s_axi_wstrb[0]`` high. An
-event in the cycle of the clear sets the bit again. TURN_EARLY and
+A STATUS bit is cleared by writing 1 to it with ``s_axi_wstrb[0]`` high. A
+STATUS write whose handshake is at bclk edge ``W`` clears at ``W+3`` and
+``W+4``, as CTRL.CLEAR does (section 3.5). An event that sets the bit at
+``W+4`` or later keeps it set, and one that sets it at ``W+3`` or earlier is
+cleared. TURN_EARLY and
 TURN_MISSING are raised only after the first ``turn_marker`` since reset.
 
 Each template holds eight 3-bit two's-complement coefficients, coefficient
@@ -301,7 +304,8 @@ Word   Bits   Field                Function
 1      31:16  Offset               Injection phase offset (first phase minus equilibrium),
                                    signed, phase units
 1      15:0   Equilibrium          Equilibrium phase, signed, phase units
-2      31     No equilibrium       The fit has no equilibrium, offset and equilibrium are 0
+2      31     No equilibrium       The fit has no equilibrium, offset is 0 and equilibrium is the
+                                   first phase
 2      30     No oscillation       The fit has no complex root, tune is 0
 2      29     Out of range         The damping result was clipped
 2      28:24  Zero                 0
@@ -334,11 +338,17 @@ effect from the next pass of the slot.
 An access that reaches the detector after the read of its slot has been
 issued, while that pass is between its read and its write-back, is served in
 the next pass of the slot. The wait from the request reaching the detector to
-its response is therefore at most 334 bclk cycles, whatever the veto traffic
-on port A, and the aclk handshake adds a few aclk cycles. A write waiting
-together with a read is sent to the detector first. Because one access is in
-progress at a time, a reload of all 330 words in ascending slot order takes
-one turn per word, and an order that steps by 16 slots takes about 16 turns.
+its response is therefore at most 334 bclk cycles once the passes run,
+whatever the veto traffic on port A, and the aclk handshake adds a few aclk
+cycles. An access made before the first ``turn_marker`` after a bclk reset
+waits for that marker, and its AXI channel takes no other transfer meanwhile.
+A write waiting together with a read is sent to the detector first. Because
+one access is in progress at a time, a reload of all 330 words in ascending
+slot order takes one turn per word. An order that steps by 17 slots takes about 17 turns when
+each write is valid at the first aclk edge after the handshake of the previous
+response, and one that steps by 19 slots takes about 19 turns when the write
+comes one aclk cycle later. With a shorter step a write can miss its slot and
+wait a turn.
 
 Passes start after the sweep and the first ``turn_marker`` that follow a bclk
 reset, and then run in every turn, with ENABLE low and when later markers are
@@ -389,7 +399,11 @@ set, write them within one turn, or clear ENABLE for the turn of the change.
 
 After a bclk reset alone the shadow holds the reset values (ENABLE, TRIGGER_GATE
 and FIT_ENABLE low) until its first load, which then takes the aclk registers
-as they stand.
+as they stand. The first load comes at the first count of 0 that the slot
+counter reaches by wrapping, up to a turn after the first ``turn_marker``,
+because the marker that re-aligns the count skips 0 (section 5.5). Until then
+ENABLE is low in bclk, so the detector detects nothing and vetoes no slot,
+late slots included, and VETO_FORCE acts as section 5.6 states.
 
 5.4 Contexts
 ------------

@@ -62,8 +62,11 @@ and is aligned again by the next ``turn_marker``, every context is freed, the
 fit engine stops, and the counters, slot statistics and STATUS bits 7:1 are
 cleared. The
 configuration shadow returns to its reset values, with ENABLE, TRIGGER_GATE
-and FIT_ENABLE low, and takes the aclk registers at the first slot 0 after
-release.
+and FIT_ENABLE low, and takes the aclk registers at the first count of 0 that
+the slot counter reaches by wrapping, up to a turn after the first
+``turn_marker``. Until then ENABLE is low in bclk, so the detector detects
+nothing and vetoes no slot, late slots included, and VETO_FORCE acts as
+*Interface*, section 5.6 states.
 
 ``injection_veto`` is low from the fifth bclk edge after ``bclk_rst_n`` is
 sampled low, during the reset, and during the sweep that follows
@@ -221,8 +224,12 @@ Port           Recovery after release
 ============== ===================================================================
 ``bclk_rst_n`` 5 bclk cycles of the release synchronizer and 330 cycles of the sweep,
                after which AXI transfers are accepted. The detector's passes start
-               at the first ``turn_marker`` after the sweep, and ENABLE takes effect
-               at the first slot 0 after release
+               at the first read after the sweep has ended and a ``turn_marker`` has
+               been seen since the release, a marker during the sweep included, and
+               the first pass is that of whichever slot is read next. ENABLE takes
+               effect at the first count of 0 that the slot counter reaches by
+               wrapping, up to a turn after that first marker, and until then no slot
+               is detected or vetoed other than by VETO_FORCE
 ``aclk_rst_n`` 2 aclk cycles of the release synchronizer, after which the slave
                answers a valid address with ready in the next cycle
 ``adc_rst_n``  2 adc_clk cycles, then the first words are written. Slots are estimated

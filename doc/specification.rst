@@ -46,8 +46,8 @@ context_table         bclk             State, slot and phase count of every cont
                                        flip-flops
 fit_engine            bclk             RLS update every 6 cycles, window-close arithmetic,
                                        record assembly
-result_fifo           bclk, dclk       256-word SRAM FIFO, Gray pointers, whole-record
-                                       flush
+result_fifo           bclk, dclk       256-word SRAM FIFO, record commit pointer
+                                       (section 2.1), whole-record flush
 readout               dclk             32-bit valid/ready stream with record framing
 axi_registers         aclk, bclk       AXI4-Lite slave, configuration, counters and
                                        status, fill-pattern access path into bclk
@@ -117,14 +117,22 @@ the address, data and mask when it accepts the request.
 
 Every other crossing uses one of the schemes below.
 
-==================== ====================== ==========================================
+==================== ====================== ===================================================
 Crossing             Direction              Scheme
-==================== ====================== ==========================================
+==================== ====================== ===================================================
 Sample FIFO          adc_clk to bclk        Gray pointers, two-flop synchronizers
-Result FIFO          bclk to dclk and back  Gray pointers, two-flop synchronizers
+Result FIFO          bclk to dclk           Commit pointer by records, two-flop synchronizers
+Result FIFO          dclk to bclk           Gray read pointer, two-flop synchronizers
 FIFO side resets     each side to the other Two-flop synchronizer of the reset level
 Port resets          port to own clock      Reset synchronizer with test bypass
-==================== ====================== ==========================================
+==================== ====================== ===================================================
+
+The result FIFO's commit pointer steps by one record of four words, so its
+Gray code changes two bits at every record, and a capture that takes one bit
+an edge late reads the old or the new value plus 3. The crossing is safe
+because the read side issues at most one word a cycle and compares the
+synchronized pointer for inequality alone, so a value seen torn for one cycle
+releases no word that the new commit does not cover.
 
 No configuration is needed by adc_clk or dclk logic.
 
@@ -598,7 +606,11 @@ The result FIFO has 256 words. A record is 4 words, so the worst case of all
 54 contexts closing in one turn (a whole train injected at once) is 216 words.
 It fits with 40 words (10 records) to spare, and with ``readout_ready`` high
 the 216 words leave in 2.16 us at 100 MHz, which is 0.82 of a turn. Under
-back-pressure a record that does not fit is dropped whole and counted.
+back-pressure a record is dropped whole and counted when fewer than four words
+are free at its first word. The read side reads up to four words ahead of the
+readout into its own buffer, and their places in the memory are then free, so
+64 or 65 records wait before one is dropped, 65 once the read-ahead holds the
+head record.
 
 7.6 Size by unit
 ----------------

@@ -168,7 +168,7 @@ reason = "adc_clk reset state, seen by the read half of the sample FIFO"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_result_fifo.commit_gray", "u_result_fifo.read_gray"]
-reason = "result FIFO pointers in Gray code, bclk to dclk and back"
+reason = "result FIFO read pointer in Gray code, dclk to bclk, and commit pointer by records of four words, bclk to dclk, whose value torn for one cycle releases no uncommitted word because the read side issues one word a cycle on an inequality compare"
 
 [[crossing]]
 scheme = "synchroniser"
