@@ -509,7 +509,10 @@ limit is met with about 0.67 turns left for the FIFO crossing and readout.
 ===================
 
 The context table is queried in cycle 0 of frame ``c`` with
-``ctx_query_index = c``, and the answer is registered. A context in state
+``ctx_query_index = c``, and the answer is registered. In the cycle of a
+record's word 0 the index is the record's context instead, and word 0 takes
+its reinjected flag from that answer, so every re-injection decided before
+word 0 is written is reported. A context in state
 PRIMED whose frame reads bank ``first_bank`` starts its window: the engine
 issues START, consumes the phase and writes the whole state without reading
 the old words, so no value of an earlier owner survives. A context in state

@@ -160,6 +160,7 @@ class Context:
     first_bank: int = 0
     count: int = 0
     reinjected: bool = False
+    reinjected_at: object = None
 
 
 @dataclass
@@ -286,7 +287,10 @@ def detector_slot_step(word, estimate_in, config, table, slot, turn, gate_open=T
     reinjected = False
     context_valid, context = (True, fill.context) if owned else (False, 0)
     if new_bunch and owned:
-        table.entries[fill.context].reinjected = True
+        entry = table.entries[fill.context]
+        entry.reinjected = True
+        if entry.reinjected_at is None:
+            entry.reinjected_at = turn * SLOTS + slot + DECISION_OFFSET
         reinjected = True
     elif new_bunch and fill.fit_enable and config.fit_enable:
         allocated = table.allocate(slot)

@@ -64,6 +64,23 @@ SHADOW_FIRST_SLOT = frontend.SLOTS - frontend.DECISION_OFFSET + 2
 # LAST_INJECTION and CNT_INJECTIONS are loaded at E(s+9)
 LANDING_OFFSET = frontend.WRITEBACK_OFFSET
 
+# Word 0 of context c's record is written at E(6c+131) of the turn of its
+# closing frame. A slot decided six or more edges later finds the context
+# free, which this model, releasing contexts at the end of the next turn, does
+# not follow.
+WORD0_OFFSET = frontend.PB_WRITE_OFFSET + 105
+RELEASE_SEEN = 6
+
+
+def word0_crossing(close_turn, context, slot):
+    """Crossing at which word 0 of a context's record is written.
+
+    Frame c reads the bank of its own turn when the slot is at most 6c, else
+    the bank of the turn before, so the closing frame comes one turn later.
+    """
+    frame_turn = close_turn if slot <= 6 * context else close_turn + 1
+    return frame_turn * frontend.SLOTS + 6 * context + WORD0_OFFSET
+
 
 def fill_word(reference, fit_enable, armed):
     return (reference & 0x3FFF) | int(fit_enable) << 14 | int(armed) << 15
@@ -255,6 +272,13 @@ def simulate(scenario, extra_turns=3):
             if (turn, slot) in unsure and (missing.word, missing.injection) != (outcome.word, outcome.injection):
                 raise ValueError(f"{scenario.name}: slot {slot} of turn {turn} decides apart with and "
                                  f"without an estimate")
+            if outcome.reinjected:
+                decision = turn * frontend.SLOTS + slot + frontend.DECISION_OFFSET
+                for close_turn, index in closing:
+                    if (index == fill[slot] >> 17 & 0x3F
+                            and decision >= word0_crossing(close_turn, index, slot) + RELEASE_SEEN):
+                        raise ValueError(f"{scenario.name}: re-injection in turn {turn} slot {slot} "
+                                         f"meets the release of context {index}")
             fill[slot] = outcome.word
             if outcome.veto:
                 result.veto.setdefault(slot, []).append(turn)
@@ -296,8 +320,10 @@ def simulate(scenario, extra_turns=3):
         for close_turn, index in [item for item in closing if item[0] == turn - 1]:
             window = windows.pop(index)
             entry = contexts.entries[index]
+            word0 = word0_crossing(close_turn, index, window["slot"])
+            reinjected = entry.reinjected_at is not None and entry.reinjected_at < word0
             fitted = fit.fit_window(window["words"], window["fit_config"], window["window"], index,
-                                    window["slot"], int(entry.reinjected))
+                                    window["slot"], int(reinjected))
             counters["updates"] += fitted["made"]
             counters["due"] += fitted["due"]
             result.records.append({"close": close_turn, "context": index, "slot": window["slot"],

@@ -245,9 +245,6 @@ module fit_engine
   logic [8:0] query_slot;
   logic [1:0] query_first_bank;
   logic [9:0] query_count;
-  logic       query_reinjected;
-
-  assign ctx_query_index = frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -263,7 +260,6 @@ module fit_engine
     query_slot       <= ctx_query_slot;
     query_first_bank <= ctx_query_first_bank;
     query_count      <= ctx_query_count;
-    query_reinjected <= ctx_query_reinjected;
   end
 
   // ==========================================================================
@@ -275,7 +271,6 @@ module fit_engine
   typedef struct packed {
     logic [5:0]  index;
     logic [8:0]  slot;
-    logic        reinjected;
     logic [3:0]  shift;
     logic [9:0]  made;
     logic        saturated;
@@ -1170,10 +1165,9 @@ module fit_engine
   // Lane tags, shifted at t1 of every frame
   // ==========================================================================
   always_ff @(posedge cycle1_clk) begin
-    lane[0]            <= '0;
-    lane[0].index      <= query_index;
-    lane[0].slot       <= query_slot;
-    lane[0].reinjected <= query_reinjected;
+    lane[0]       <= '0;
+    lane[0].index <= query_index;
+    lane[0].slot  <= query_slot;
     for (int stage = 1; stage < LANES; stage++) begin
       lane[stage] <= lane[stage - 1];
     end
@@ -1210,7 +1204,12 @@ module fit_engine
 
   assign record = lane[LANES - 1];
 
-  assign record_words[0] = {RECORD_TAG, record.index, record.slot, record.made, record.reinjected,
+  // The table is queried for the frame's context at t0 and for the record's
+  // at word 0, so that a re-injection up to the edge before word 0 is
+  // reported.
+  assign ctx_query_index = at[2] ? record.index : frame;
+
+  assign record_words[0] = {RECORD_TAG, record.index, record.slot, record.made, ctx_query_reinjected,
                             record.saturated, 1'b0};
   assign record_words[1] = {record.offset, record.mu};
   assign record_words[2] = {record.no_equilibrium, record.no_oscillation, record.range_error,
