@@ -130,7 +130,8 @@ foreach {chains outside} [list {0 1 2 3 4} $bclk_outside {5} $aclk_outside {6} $
 # Reset inputs
 # ----------------------------------------------------------------------------
 # Each reset port is asynchronous and reaches only the reset synchronizer of
-# its own domain, so it is bounded to one period of that domain with no hold
+# its own domain, except aclk_rst_n, which also clears the two AXI response
+# valids. Each port is bounded to one period of its domain with no hold
 # check. The zero input delay only gives the path a launching clock, because
 # OpenSTA leaves a path from an unclocked port unconstrained at a data pin.
 set_input_delay -clock bclk    0.0 [get_ports bclk_rst_n]

@@ -484,8 +484,8 @@ Ports                  Direction Edge        Layer  First (um) Last (um) Pins
 
 Each clock domain has its own active-low reset port, released through a
 reset synchronizer on its own clock, as *Resets*, section 1 describes. The
-constraints treat every reset port as asynchronous and bound its path to
-the synchronizer, with no hold check. The chip must meet the minimum
+constraints treat every reset port as asynchronous and bound its paths,
+with no hold check. The chip must meet the minimum
 lengths of *Resets*, section 3.2, with every clock that the reset reaches
 running, and must hold every reset port high during shift.
 

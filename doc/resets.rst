@@ -93,6 +93,9 @@ first word of the next record written.
 
 An aclk reset returns every AXI register to its reset value (*Interface*,
 section 3.1) and ends any AXI transaction in progress without a response.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are cleared by ``aclk_rst_n`` itself,
+so they are low from the aclk edge after the first one that samples the port
+low, one edge ahead of the internal reset.
 A fill-pattern request that the detector has not yet taken is withdrawn. One
 that the detector has taken is completed in bclk, and its response is not
 given. The bclk shadow keeps its contents until the next slot 0, when it

@@ -22,7 +22,8 @@ RTL_FILES     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 # no RTL register reads. The fit engine's packed state and function
 # variables carry bits that no stage reads. A FIFO side's internal reset is
 # also sampled by the other side's synchroniser, because each FIFO is reset
-# as a unit. At 32 contexts a six-bit context number indexes 32 entries, and
+# as a unit. The aclk reset port also clears the two AXI response valids
+# directly. At 32 contexts a six-bit context number indexes 32 entries, and
 # every such access is guarded by a range check. An array whose entries each
 # load on a gated clock of their own is driven from several clocking blocks,
 # which only slows the simulation.
@@ -37,6 +38,7 @@ $(BUILD)/infra/lint.vlt: mk/rtl.mk
 	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/ipm.sv" -match "*scan_in*"' \
 	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/fit_*.sv" -match "Bits of *"' \
 	  'lint_off -rule SYNCASYNCNET -file "*rtl/ipm.sv" -match "*_rst_sync_n*"' \
+	  'lint_off -rule SYNCASYNCNET -file "*rtl/ipm.sv" -match "* ?aclk_rst_n?"' \
 	  'lint_off -rule WIDTHTRUNC -file "*rtl/context_table.sv" -match "Bit extraction of *"' \
 	  'lint_off -rule MULTIDRIVEN -file "*rtl/context_table.sv"' \
 	  'lint_off -rule MULTIDRIVEN -file "*rtl/slot_estimator.sv"' \

@@ -9,6 +9,7 @@ module axi_registers
 ) (
   input  logic        aclk,
   input  logic        aclk_rst_n,
+  input  logic        aclk_rst_port_n,
   input  logic        bclk,
   input  logic        bclk_rst_n,
   input  logic        bclk_rst_early_n,
@@ -229,7 +230,6 @@ module axi_registers
     if (!aclk_rst_n) begin
       write_state   <= WRITE_IDLE;
       write_ready   <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
       ctrl          <= 3'd0;
       veto_force    <= 1'b0;
@@ -252,9 +252,8 @@ module axi_registers
           if (write_target == TARGET_FILL) begin
             write_state <= WRITE_FILL;
           end else begin
-            write_state  <= WRITE_RESP;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp  <= (write_target == TARGET_NONE) ? RESP_SLVERR : RESP_OKAY;
+            write_state <= WRITE_RESP;
+            s_axi_bresp <= (write_target == TARGET_NONE) ? RESP_SLVERR : RESP_OKAY;
           end
 
           case (write_address)
@@ -274,16 +273,14 @@ module axi_registers
 
         WRITE_FILL: begin
           if (fill_finish & fill_req_write) begin
-            write_state  <= WRITE_RESP;
-            s_axi_bvalid <= 1'b1;
-            s_axi_bresp  <= RESP_OKAY;
+            write_state <= WRITE_RESP;
+            s_axi_bresp <= RESP_OKAY;
           end
         end
 
         WRITE_RESP: begin
           if (s_axi_bready) begin
-            write_state  <= WRITE_IDLE;
-            s_axi_bvalid <= 1'b0;
+            write_state <= WRITE_IDLE;
           end
         end
 
@@ -291,6 +288,22 @@ module axi_registers
           write_state <= WRITE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Write response valid
+  // BVALID is cleared by the reset port itself, so that it is low from the
+  // edge after the first one that samples aclk_rst_n low, as AXI4 asks. It is
+  // released while the synchronized reset still holds the channel idle, and
+  // no bclk register samples it.
+  always_ff @(posedge aclk or negedge aclk_rst_port_n) begin
+    if (!aclk_rst_port_n) begin
+      s_axi_bvalid <= 1'b0;
+    end else if (write_state == WRITE_RESP) begin
+      s_axi_bvalid <= ~s_axi_bready;
+    end else begin
+      s_axi_bvalid <= ((write_state == WRITE_DECODE) & (write_target != TARGET_FILL))
+                    | (fill_want_write & fill_finish & fill_req_write);
     end
   end
 
@@ -486,9 +499,8 @@ module axi_registers
 
   always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
-      read_state   <= READ_IDLE;
-      read_ready   <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      read_state <= READ_IDLE;
+      read_ready <= 1'b0;
     end else begin
       read_ready <= (read_state == READ_IDLE) & s_axi_arvalid & ~read_handshake;
 
@@ -503,22 +515,19 @@ module axi_registers
           if (read_target == TARGET_FILL) begin
             read_state <= READ_FILL;
           end else begin
-            read_state   <= READ_RESP;
-            s_axi_rvalid <= 1'b1;
+            read_state <= READ_RESP;
           end
         end
 
         READ_FILL: begin
           if (read_fill_done) begin
-            read_state   <= READ_RESP;
-            s_axi_rvalid <= 1'b1;
+            read_state <= READ_RESP;
           end
         end
 
         READ_RESP: begin
           if (s_axi_rready) begin
-            read_state   <= READ_IDLE;
-            s_axi_rvalid <= 1'b0;
+            read_state <= READ_IDLE;
           end
         end
 
@@ -526,6 +535,17 @@ module axi_registers
           read_state <= READ_IDLE;
         end
       endcase
+    end
+  end
+
+  // Read response valid, cleared by the reset port as BVALID is
+  always_ff @(posedge aclk or negedge aclk_rst_port_n) begin
+    if (!aclk_rst_port_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else if (read_state == READ_RESP) begin
+      s_axi_rvalid <= ~s_axi_rready;
+    end else begin
+      s_axi_rvalid <= (read_decode & (read_target != TARGET_FILL)) | read_fill_done;
     end
   end
 

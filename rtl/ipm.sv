@@ -509,6 +509,7 @@ module ipm
   ) u_axi_registers (
     .aclk                      (aclk_root),
     .aclk_rst_n                (aclk_rst_sync_n),
+    .aclk_rst_port_n           (aclk_rst_n),
     .bclk                      (bclk_root),
     .bclk_rst_n                (bclk_rst_sync_n),
     .bclk_rst_early_n          (bclk_rst_early_n),

@@ -135,6 +135,16 @@ modes  = ["shift"]
 from   = ["bclk_rst_n", "aclk_rst_n", "adc_rst_n", "dclk_rst_n"]
 reason = "in shift mode the reset ports bypass their synchronizers and are held inactive by the tester"
 
+# AXI4 wants BVALID and RVALID low from the edge after the first one that
+# samples the reset low, which the synchronized aclk reset reaches one edge
+# late.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["aclk_rst_n"]
+to     = ["s_axi_bvalid", "s_axi_rvalid"]
+reason = "the AXI response valids are cleared by the port itself and released while the synchronized aclk reset still holds both channels idle, so they hold 0 through the release; no bclk register samples them"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]

@@ -90,6 +90,7 @@ module axi_tb;
   ) dut (
     .aclk                      (aclk),
     .aclk_rst_n                (aclk_rst_n),
+    .aclk_rst_port_n           (aclk_port_n),
     .bclk                      (bclk),
     .bclk_rst_n                (bclk_rst_n),
     .bclk_rst_early_n          (bclk_rst_early_n),
@@ -210,6 +211,17 @@ module axi_tb;
         $fatal(1, "AXI ready high while in reset or sweep");
       end
     end
+  end
+
+  // BVALID and RVALID are low from the edge after the first one that
+  // samples the reset port low
+  logic aclk_port_sampled = 1'b1;
+
+  always @(posedge aclk) begin
+    if (!aclk_port_sampled && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      $fatal(1, "response valid high at the edge after the aclk reset was sampled");
+    end
+    aclk_port_sampled = aclk_port_n;
   end
 
   // ==========================================================================
@@ -477,6 +489,42 @@ module axi_tb;
         end
       join
     end
+
+    // aclk reset shortly before an edge, with a write response held by
+    // BREADY and a read response held by RREADY
+    fork
+      begin
+        @(negedge aclk);
+        s_axi_awaddr  = REG_THRESHOLD;
+        s_axi_wdata   = 32'h0000_0321;
+        s_axi_wstrb   = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+        do @(posedge aclk); while (!(s_axi_awready && s_axi_wready));
+        @(negedge aclk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      begin
+        @(negedge aclk);
+        s_axi_araddr  = REG_ID;
+        s_axi_arvalid = 1'b1;
+        do @(posedge aclk); while (!s_axi_arready);
+        @(negedge aclk);
+        s_axi_arvalid = 1'b0;
+      end
+    join
+    wait (s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1);
+    @(posedge aclk);
+    #15.0;
+    if (!(s_axi_bvalid && s_axi_rvalid)) begin
+      $fatal(1, "responses not pending at the aclk reset");
+    end
+    aclk_port_n = 1'b0;
+    repeat (2) @(negedge aclk);
+    aclk_port_n = 1'b1;
+    wait (aclk_rst_n === 1'b1);
+    expect_read(REG_THRESHOLD, 32'(THRESHOLD_RESET));
 
     // aclk reset alone, then an access in its first cycle
     @(negedge aclk);
