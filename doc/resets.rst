@@ -48,8 +48,9 @@ synchronized.
 Each FIFO is reset as a unit. The reset of either side reaches the other side
 through a two-flop synchronizer, and that side then empties its half and drops
 its valid and ready. The one exception is the read side of the result FIFO,
-which a bclk reset clears at once and releases through its own synchronizer. No port accepts a transfer while the logic behind it is
-in reset.
+which a bclk reset clears at once and releases through its own synchronizer.
+The readout behind it is reset by ``dclk_rst_n`` alone. No port accepts a
+transfer while the logic behind it is in reset.
 
 2. Reset of one domain alone
 ============================
@@ -83,10 +84,13 @@ after the sweep, as *Interface*, section 5.2 states.
 
 The read side of the sample FIFO is reset, and the write side in adc_clk sees
 the reset through its synchronizer and empties its half. The write side of the
-result FIFO and the readout in dclk are reset together with the read side.
-Words that were in the result FIFO are lost, a record that the readout was
-sending is cut short without ``readout_last``, and the stream restarts at the
-first word of the next record written.
+result FIFO is reset together with the read side, and no new word is offered
+to the readout until both have left reset. The readout itself is not reset,
+so a word on the stream stays there with ``readout_data`` and ``readout_last``
+unchanged until ``readout_ready`` takes it. Words that were in the result FIFO
+are lost, a record that the readout was sending is cut short without
+``readout_last``, and the stream restarts at the first word of the next record
+written.
 
 2.2 aclk
 --------
@@ -176,10 +180,9 @@ Reset                  Slowest requirement                              Internal
                        3 bclk cycles, and the flush is immediate
 ====================== ================================================ ==============
 
-The result FIFO read side and the readout are reset at once by the bclk
-internal reset, so dclk sets no requirement on ``bclk_rst_n``. The AXI ready
-outputs are gated by the bclk internal reset over a timed path, which needs no
-extra cycle.
+The result FIFO read side is reset at once by the bclk internal reset, so
+dclk sets no requirement on ``bclk_rst_n``. The AXI ready outputs are gated by
+the bclk internal reset over a timed path, which needs no extra cycle.
 
 3.2 Minimum port lengths
 ------------------------

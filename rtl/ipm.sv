@@ -256,7 +256,6 @@ module ipm
   logic [31:0]                    out_data;
   logic                           out_first;
   logic                           out_ready;
-  logic                           readout_rst_n;
 
   // ==========================================================================
   // Front end
@@ -482,13 +481,14 @@ module ipm
     .out_valid        (out_valid),
     .out_data         (out_data),
     .out_first        (out_first),
-    .out_ready        (out_ready),
-    .read_unit_rst_n  (readout_rst_n)
+    .out_ready        (out_ready)
   );
 
+  // The readout is reset by dclk alone, so that a word on the stream stays
+  // there through a bclk reset until it is taken.
   readout u_readout (
     .clk           (dclk_root),
-    .rst_n         (readout_rst_n),
+    .rst_n         (dclk_rst_sync_n),
     .scan_en       (scan_en),
     .out_valid     (out_valid),
     .out_data      (out_data),

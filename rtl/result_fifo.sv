@@ -20,8 +20,7 @@ module result_fifo
   output logic        out_valid,
   output logic [31:0] out_data,
   output logic        out_first,
-  input  logic        out_ready,
-  output logic        read_unit_rst_n
+  input  logic        out_ready
 );
 
   localparam int DEPTH     = 256;
@@ -55,6 +54,7 @@ module result_fifo
   // by a bclk reset, and the write half waits until the read half has left
   // its reset, so the pointers always restart together.
   logic write_unit_rst_n;
+  logic read_unit_rst_n;
   logic read_side_up;
   logic read_reset_done;
 

@@ -64,13 +64,14 @@ module fifo_tb;
     .out_valid        (out_valid),
     .out_data         (out_data),
     .out_first        (out_first),
-    .out_ready        (out_ready),
-    .read_unit_rst_n  (read_unit_rst_n)
+    .out_ready        (out_ready)
   );
+
+  assign read_unit_rst_n = dut.read_unit_rst_n;
 
   readout u_readout (
     .clk           (dclk),
-    .rst_n         (read_unit_rst_n),
+    .rst_n         (dclk_rst_n),
     .scan_en       (1'b0),
     .out_valid     (out_valid),
     .out_data      (out_data),
@@ -169,19 +170,42 @@ module fifo_tb;
   int  transfer_count = 0;
   bit  received [int];
   bit  was_stalled = 1'b0;
+  bit  read_reset_before = 1'b0;
+  bit  cut = 1'b0;
+  bit  offered_after_cut = 1'b0;
   logic [31:0] stalled_data;
   logic        stalled_last;
 
+  // The readout is reset by dclk alone. A reset of the read side alone (a
+  // bclk reset) keeps a stalled word on the stream, offers no new word while
+  // it lasts, and cuts the record short, so the next record may start at any
+  // position. cut marks such a reset since the last record start was offered.
   always @(posedge dclk) begin
-    if (!read_unit_rst_n) begin
+    if (!dclk_rst_n) begin
       position    = 0;
       was_stalled = 1'b0;
       if (readout_valid && checks_on) begin
-        $fatal(1, "readout_valid high while the read side is in reset");
+        $fatal(1, "readout_valid high while the readout is in reset");
       end
     end else begin
       if (was_stalled && !(readout_valid && readout_data == stalled_data && readout_last == stalled_last)) begin
         $fatal(1, "stream changed while stalled");
+      end
+      if (readout_valid && !was_stalled) begin
+        if (read_reset_before && checks_on) begin
+          $fatal(1, "new word offered while the read side is in reset");
+        end
+        offered_after_cut = cut;
+        if (readout_data[31:28] == 4'hA) begin
+          cut = 1'b0;
+        end
+      end
+
+      if (readout_valid && readout_ready && position != 0 && readout_data[31:28] == 4'hA) begin
+        if (!offered_after_cut) begin
+          $fatal(1, "record %0d cut short at word %0d without a reset", record_sequence, position);
+        end
+        position = 0;
       end
 
       if (readout_valid && readout_ready) begin
@@ -212,6 +236,10 @@ module fifo_tb;
       stalled_data = readout_data;
       stalled_last = readout_last;
     end
+    if (!read_unit_rst_n && dclk_rst_n) begin
+      cut = 1'b1;
+    end
+    read_reset_before = !read_unit_rst_n;
     readout_ready <= $urandom_range(99) < ready_percent;
   end
 
@@ -388,6 +416,27 @@ module fifo_tb;
     slow_words = 0;
     drain();
     check_all_received("slow records");
+
+    // bclk reset alone with a word stalled on the stream, at several phases
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [31:0] held;
+      ready_percent = 0;
+      writer_gap    = 10;
+      writer_on     = 1'b1;
+      wait_bclk(60 + 3 * trial);
+      writer_on = 1'b0;
+      wait (readout_valid === 1'b1);
+      @(posedge dclk);
+      held = readout_data;
+      reset_pulse(1'b1, 1'b0);
+      if (readout_valid !== 1'b1 || readout_data !== held) begin
+        $fatal(1, "stalled word withdrawn by a bclk reset");
+      end
+      ready_percent = 100;
+      wait_bclk(100);
+    end
+    drain();
+    check_all_received("stalled through a bclk reset");
 
     // Resets alone and together, in mid-record and mid-stream
     for (int trial = 0; trial < 48; trial++) begin
