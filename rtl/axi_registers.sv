@@ -179,7 +179,7 @@ module axi_registers
   logic [8:0]  slots_this_turn;
   logic [8:0]  slots_last;
   logic [8:0]  slots_min;
-  logic        turn_seen;
+  logic [1:0]  turns_seen;
   logic [7:1]  status_sticky;
   logic        last_valid;
   logic [8:0]  last_slot;
@@ -784,7 +784,9 @@ module axi_registers
   end
 
   // Slot statistics
-  // The turn before the first turn start is incomplete and is not reported.
+  // A counted turn holds slots 322 to 329 of the turn before. The first turn
+  // after a bclk reset can begin at the first slot 0 of the sample stream, so
+  // the statistics start one turn start later than after a clear.
   logic slot_statistics_enable;
   logic slot_statistics_clk;
 
@@ -801,18 +803,17 @@ module axi_registers
     if (!bclk_rst_n) begin
       slots_last <= 9'd0;
       slots_min  <= '1;
-      turn_seen  <= 1'b0;
+      turns_seen <= 2'd0;
     end else if (counter_clear) begin
       slots_last <= 9'd0;
       slots_min  <= '1;
-      turn_seen  <= 1'b0;
+      turns_seen <= 2'(turns_seen != 2'd0);
+    end else if (turns_seen != 2'd2) begin
+      turns_seen <= turns_seen + 2'd1;
     end else begin
-      turn_seen <= 1'b1;
-      if (turn_seen) begin
-        slots_last <= slots_this_turn;
-        if (slots_this_turn < slots_min) begin
-          slots_min <= slots_this_turn;
-        end
+      slots_last <= slots_this_turn;
+      if (slots_this_turn < slots_min) begin
+        slots_min <= slots_this_turn;
       end
     end
   end

@@ -490,6 +490,27 @@ module axi_tb;
       join
     end
 
+    // Slot statistics after a bclk reset start with the second turn, also
+    // when a clear follows the reset
+    for (int trial = 0; trial < 2; trial++) begin
+      @(negedge bclk);
+      bclk_port_n = 1'b0;
+      repeat (4) @(negedge bclk);
+      bclk_port_n = 1'b1;
+      wait (bclk_rst_n === 1'b0);
+      wait_sweep();
+      if (trial == 1) begin
+        axi_write(REG_CTRL, 32'h0000_000F, 4'h1, 2'b00);
+      end
+      turn_start();
+      pulse(7, 25);
+      turn_start();
+      pulse(7, 40);
+      turn_start();
+      expect_read(REG_SLOTS_LAST, 32'd40);
+      expect_read(REG_SLOTS_MIN,  32'd40);
+    end
+
     // aclk reset shortly before an edge, with a write response held by
     // BREADY and a read response held by RREADY
     fork
