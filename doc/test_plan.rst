@@ -142,8 +142,13 @@ divider and detector of ``model/frontend.py`` slot by slot and the fits of
 shadow load that follows it, from slot 324 of the turn of the write, and a
 host fill write from the turn after it. A context is freed in its close turn
 or one of the two after, depending on its frame and the close arithmetic, so
-the model refuses a run with an allocation in that span. ``model/vectors.py`` defines the runs
-and writes one case file for each into ``tests/cases`` (``make vectors``).
+the model refuses a run with an allocation in that span. A record carries the
+reinjected flag when a re-injection of its slot was decided before word 0 was
+written, which is at about ``E(6c + 131)`` of the turn in which frame ``c``
+reads the window's last phase. The model refuses a re-injection decided
+within two edges of that write, and one decided later that could take a new
+context. ``model/vectors.py`` defines the runs and writes one case file for
+each into ``tests/cases`` (``make vectors``).
 A case file holds the beam, the set-up writes, the events of the run with
 their turn and slot, and the expected results below.
 
@@ -186,10 +191,15 @@ workload       518     Sustained operation: ``sample_valid`` high, 200 stored bu
                        (every sixth armed), all 32 contexts allocated in turns 1 to 3,
                        one bunch with clipped samples, a full 512-turn window and
                        ``readout_ready`` high. Gives every figure and the power activity
-train          22      A train of 36 bunches injected in one turn. 32 contexts close in
+train          24      A train of 36 bunches injected in one turn. 32 contexts close in
                        one turn, 4 injections find no free context. The context view of
                        all 32 contexts while they fit, and CTRL.CLEAR while the windows
-                       run, so the counters hold only what came after it
+                       run, so the counters hold only what came after it. The veto of
+                       17 turns runs out in the turn in which the records are written,
+                       so every slot is injected again while its context closes, from
+                       118 edges before word 0 of its record to 27 after it in steps of
+                       5. Word 0 carries the reinjected flag exactly when the
+                       re-injection was decided before it was written
 slot_edges     24      Context 0 on slot 329 and context 31 on slot 0, with the fits of
                        both checked against the model. The context view of contexts 0,
                        1 and 31 in three turns of the window, phase count included
@@ -342,8 +352,9 @@ The runs do not cover the items below.
   RTL simulation resolves every synchronizer at once.
 * The order of records from contexts that close in one turn is not checked.
 * No run allocates a context in the close turn of another or the two turns
-  after it, because the model does not follow the close sequencer cycle by
-  cycle.
+  after it, and no re-injection is decided within two edges of the write of
+  its record's word 0, because the model does not follow the close sequencer
+  cycle by cycle.
 * Scan shift is not run by the testbench. The capture run holds
   ``scan_en`` low.
 * The bank chosen by the fit engine for contexts 51 to 53 is not reached,
@@ -428,9 +439,9 @@ Release 1.2 adds CTRL.VETO_FORCE, CTRL.VETO_MASK and LAST_INJECTION
 ``veto_controls`` and ``last_injection``. Release 1.2 built its testbench
 and model as patched copies beside release 1.1's. From release 2.0 they are
 the testbench and model of the design: the bench has its twelve runs, every
-case file is in ``tests/cases``, and ``make vectors`` writes all twelve. The
-ten runs of section 4 read the same stimulus and expect the same results as
-in release 1.2.
+case file is in ``tests/cases``, and ``make vectors`` writes all twelve.
+Apart from the additions to train, the ten runs of section 4 read the same
+stimulus and expect the same results as in release 1.2.
 
 9.1 Testbench additions
 -----------------------

@@ -64,6 +64,11 @@ SHADOW_FIRST_SLOT = frontend.SLOTS - frontend.DECISION_OFFSET + 2
 # LAST_INJECTION and CNT_INJECTIONS are loaded at E(s+9)
 LANDING_OFFSET = frontend.WRITEBACK_OFFSET
 
+# Word 0 of a record is written in cycle 104 of its context's frame, at about
+# E(6c + 131) of the turn in which frame c reads the window's last phase.
+WORD0_OFFSET = 131
+FRAME_CYCLES = 6
+
 
 def fill_word(reference, fit_enable, armed):
     return (reference & 0x3FFF) | int(fit_enable) << 14 | int(armed) << 15
@@ -137,6 +142,16 @@ class Result:
         self.late = {}
         self.passes = {}
         self.history = []
+
+
+def word0_crossing(close_turn, context, slot):
+    """Crossing of the edge that writes word 0 of a record.
+
+    Frame c reads the phase buffer's bank of its own turn when the slot is at
+    most 6c, else the bank of the turn before (*Fit Engine*, section 7.3).
+    """
+    frame_turn = close_turn if slot <= FRAME_CYCLES * context else close_turn + 1
+    return frame_turn * frontend.SLOTS + FRAME_CYCLES * context + WORD0_OFFSET
 
 
 def shadow(registers):
@@ -256,6 +271,11 @@ def simulate(scenario, extra_turns=3):
                 raise ValueError(f"{scenario.name}: slot {slot} of turn {turn} decides apart with and "
                                  f"without an estimate")
             fill[slot] = outcome.word
+            if outcome.reinjected:
+                before = frontend.FillWord.unpack(result.passes[(turn, slot)])
+                could_allocate = before.fit_enable and settings["config"].fit_enable
+                windows[before.context]["reinjections"].append(
+                    (turn * frontend.SLOTS + slot + frontend.DECISION_OFFSET, could_allocate))
             if outcome.veto:
                 result.veto.setdefault(slot, []).append(turn)
             if outcome.late:
@@ -274,7 +294,7 @@ def simulate(scenario, extra_turns=3):
                     if close_turn <= turn <= close_turn + 2:
                         raise ValueError(f"{scenario.name}: allocation in turn {turn} slot {slot} "
                                          f"meets a release after the close in turn {close_turn}")
-                windows[outcome.allocated] = {"slot": slot, "turn": turn, "words": [],
+                windows[outcome.allocated] = {"slot": slot, "turn": turn, "words": [], "reinjections": [],
                                               "window": settings["window"],
                                               "fit_config": settings["fit_config"]}
             if outcome.phase_write is not None:
@@ -292,12 +312,24 @@ def simulate(scenario, extra_turns=3):
 
         ring.turn += 1
 
-        # Records of the windows that closed in the turn before
+        # Records of the windows that closed in the turn before. A record
+        # carries the reinjected flag for a re-injection decided before its
+        # word 0 was written (*Interface*, section 5.4). The model does not
+        # follow the close cycle by cycle, so it refuses a decision within two
+        # edges of that write, a word 0 written after this turn, and a later
+        # re-injection that could take a new context once this one is free.
         for close_turn, index in [item for item in closing if item[0] == turn - 1]:
             window = windows.pop(index)
-            entry = contexts.entries[index]
+            word0 = word0_crossing(close_turn, index, window["slot"])
+            if word0 >= (turn + 1) * frontend.SLOTS:
+                raise ValueError(f"{scenario.name}: word 0 of context {index} comes after turn {turn}")
+            for decision, could_allocate in window["reinjections"]:
+                if word0 - 2 <= decision <= word0 + 1 or (decision > word0 + 2 and could_allocate):
+                    raise ValueError(f"{scenario.name}: re-injection of slot {window['slot']} decided "
+                                     f"{decision - word0} edges from word 0 of its record")
+            reinjected = any(decision < word0 for decision, _ in window["reinjections"])
             fitted = fit.fit_window(window["words"], window["fit_config"], window["window"], index,
-                                    window["slot"], int(entry.reinjected))
+                                    window["slot"], int(reinjected))
             counters["updates"] += fitted["made"]
             counters["due"] += fitted["due"]
             result.records.append({"close": close_turn, "context": index, "slot": window["slot"],

@@ -185,7 +185,7 @@ def workload():
 def train():
     generator = random.Random(12)
     scenario = Scenario("train", 0x5EED0002, 22, CONTEXTS)
-    configure(scenario, 16, veto_turns=40)
+    configure(scenario, 16, veto_turns=17)
     store(scenario, generator, range(20, 110), armed=range(20, 110, 4))
     inject(scenario, generator, 2, range(150, 150 + CONTEXTS + 4))
     table = charges(scenario)
@@ -198,6 +198,21 @@ def train():
 
     # Counters cleared while the windows run
     scenario.event(10, 150, "write", model.REG_CTRL, ENABLE | FIT_ENABLE | 1 << model.CTRL_CLEAR)
+
+    # The veto runs out in turn 19, in which contexts 0 to 29 write their
+    # records, so every slot of the train is detected again while its context
+    # closes. Slot 150 + c is decided at E(158 + c) and word 0 of context c is
+    # written at about E(6c + 131), so the re-injections sweep from 118 edges
+    # before word 0 to 27 after it in steps of 5. Contexts 30 and 31 wrote
+    # their records in turn 18. Fit enable is cleared where the context may
+    # already be free and in the slots with no context, so that no
+    # re-injection takes a new context.
+    for slot in list(range(150, 156)) + list(range(180, 150 + CONTEXTS + 4)):
+        scenario.event(11, 100, "fill", slot, model.fill_word(0, False, True))
+
+    # Two turns more, with the references of the first 22, so that ENABLE is
+    # still set in turn 19
+    scenario.turns += 2
     return scenario
 
 
