@@ -380,8 +380,8 @@ injection_detector       ``fill_req_valid`` falls, which needs an aclk reset bet
 8. Reset and scan simulations
 =============================
 
-Two short simulations outside the testbench cover the power-up state and the
-scan chains.
+Three short simulations outside the testbench cover the power-up state, the
+scan chains and the AXI responses in an aclk reset.
 
 8.1 Four-state reset
 --------------------
@@ -430,6 +430,22 @@ Every chain takes random bits from ``scan_in`` for twice its length. From cycle
 driven ``L`` cycles before, so each chain is checked for its length, its order
 and every flip-flop on it, and a reset synchronizer that resets its domain in
 mid-shift fails the run (finding R5). The run passes on the line ``SCAN PASS``.
+
+8.3 AXI responses in an aclk reset
+----------------------------------
+
+The testbench does not judge the response valids while ``aclk_rst_n`` is
+low, so ``tests/unit/infra/axi_reset_tb.sv`` drives ``ipm`` at its ports for
+this case alone. After all four resets and the sweep, it writes THRESHOLD with
+``s_axi_bready`` low and reads it with ``s_axi_rready`` low. The handshake is
+sampled at aclk edge A0 and the response must be waiting at A3. ``aclk_rst_n``
+falls 1 ns before A3 or before A6 and is held for two aclk cycles. The
+response valid must be low at every edge from the one after the first edge
+that samples the port low until four edges after the release, and a register
+read after the reset returns the reset value. Outputs are sampled and inputs
+driven 1 ns before each aclk edge. ``make unit-infra`` builds it with the other
+infrastructure tests and runs it from three random start states, and it
+passes on the line ``UNIT PASS axi_reset``.
 
 9. Release 1.2 runs
 ===================

@@ -2,15 +2,17 @@
 # ci.mk : checks run on every landing
 # ============================================================================
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-unit ci-flow ci-early ci-floorplan
 
 CI_DIR := $(BUILD)/ci
 
-ci: ci-signoff ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-unit ci-flow ci-early ci-floorplan
 	@echo "CI PASS"
 
 ci-signoff:
 	signoff run signoff/ipm.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff -j $(THREADS)
+
+ci-unit: unit-infra
 
 # The placement stage stops on an unconstrained endpoint or a constraint that
 # matches nothing, the floorplan on an illegal macro, and the grid on an

@@ -64,6 +64,9 @@ UNIT_FIFO_FILES  := rtl/ipm_pkg.sv rtl/ipm_sync.sv rtl/ipm_reset_sync.sv \
 UNIT_AXI_FILES   := rtl/ipm_pkg.sv rtl/ipm_reset_sync.sv rtl/ipm_clock_gate.sv rtl/axi_registers.sv \
                     tests/models/sg13g2_slgcp_1.v tests/unit/infra/axi_tb.sv
 
+# The aclk reset test drives the block at its ports, so it needs every file.
+UNIT_RESET_FILES  = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tests/unit/infra/axi_reset_tb.sv
+
 # Every run starts from random flip-flop and memory contents.
 UNIT_INFRA_SEEDS := 1 2 3
 
@@ -71,9 +74,12 @@ unit-infra:
 	mkdir -p $(BUILD)/infra
 	verilator $(UNIT_INFRA_FLAGS) --top-module fifo_tb -Mdir $(BUILD)/infra/fifo $(UNIT_FIFO_FILES)
 	verilator $(UNIT_INFRA_FLAGS) --top-module axi_tb -Mdir $(BUILD)/infra/axi $(UNIT_AXI_FILES)
+	verilator $(UNIT_INFRA_FLAGS) --top-module axi_reset_tb -Mdir $(BUILD)/infra/axi_reset $(UNIT_RESET_FILES)
 	for seed in $(UNIT_INFRA_SEEDS); do \
 	  $(BUILD)/infra/fifo/Vfifo_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/infra/fifo_$$seed.log 2>&1; \
 	  grep '^UNIT PASS result_fifo' $(BUILD)/infra/fifo_$$seed.log || { tail -n 5 $(BUILD)/infra/fifo_$$seed.log; exit 1; }; \
 	  $(BUILD)/infra/axi/Vaxi_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/infra/axi_$$seed.log 2>&1; \
 	  grep '^UNIT PASS axi_registers' $(BUILD)/infra/axi_$$seed.log || { tail -n 5 $(BUILD)/infra/axi_$$seed.log; exit 1; }; \
+	  $(BUILD)/infra/axi_reset/Vaxi_reset_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/infra/axi_reset_$$seed.log 2>&1; \
+	  grep '^UNIT PASS axi_reset' $(BUILD)/infra/axi_reset_$$seed.log || { grep 'UNIT FAIL' $(BUILD)/infra/axi_reset_$$seed.log; exit 1; }; \
 	done

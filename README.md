@@ -188,7 +188,9 @@ OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module
     make ci
 
 `.ci/run` installs what it uses and runs it. It runs `signoff run
-signoff/ipm.toml --only lock,design,bench,mutants,coverage`, the flow through
+signoff/ipm.toml --only lock,design,bench,mutants,coverage`, `make
+unit-infra` (the result FIFO, the AXI registers and the AXI responses in an
+aclk reset), the flow through
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`. It took
