@@ -220,7 +220,9 @@ resets         92      dclk reset alone on each word of a record, aclk reset alo
                        all four together, and bclk reset alone twice more at crossings
                        four apart, with no late decision after each. Every reset at its
                        minimum length, with a register read in the first aclk cycle
-                       after it ends. Fits of the last wave are exact
+                       after it ends. Fits of the last wave are exact. bclk reset alone
+                       while a record word waits with ``readout_ready`` low, with the word
+                       held until ready takes it, then a dclk reset
 adc_phase      46      adc_clk phase swept by 2 ps a cycle from 15 ps after a bclk edge
                        to 15 ps before the next and back, with two adc_clk resets and
                        injections spread over the sweep. The veto is compared in every
@@ -274,9 +276,9 @@ Every run checks the rules below as well.
   of the own clock).
 * A response holds until it is taken, and no response comes without a
   request.
-* ``readout_valid`` is low in a dclk reset, a waiting word does not change,
-  word 0 of every record carries the tag 0xA, and ``readout_last`` is high on
-  word 3 only.
+* ``readout_valid`` is low in a dclk reset, a waiting word does not change
+  (also through a bclk reset alone), word 0 of every record carries the tag
+  0xA, and ``readout_last`` is high on word 3 only.
 * ``injection_veto`` is low from the first bclk edge after the internal reset
   asserts until 330 cycles after the release.
 * A configuration write that ends after the turn it was planned in, or AXI
@@ -456,8 +458,8 @@ Release 1.2 adds CTRL.VETO_FORCE, CTRL.VETO_MASK and LAST_INJECTION
 and model as patched copies beside release 1.1's. From release 2.0 they are
 the testbench and model of the design: the bench has its twelve runs, every
 case file is in ``tests/cases``, and ``make vectors`` writes all twelve.
-Apart from the additions to train, the ten runs of section 4 read the same
-stimulus and expect the same results as in release 1.2.
+Apart from the additions to train and resets, the ten runs of section 4 read
+the same stimulus and expect the same results as in release 1.2.
 
 9.1 Testbench additions
 -----------------------

@@ -275,6 +275,13 @@ def resets():
         inject(scenario, generator, 1 + group, range(10 + 20 * group, 30 + 20 * group, 5))
     inject(scenario, generator, 24, range(100, 140, 5))
     inject(scenario, generator, 52, range(150, 190, 5))
+
+    # The host arms the readout wave after the reloads, which keep their words
+    readout_wave = [0, 90, 140, 200, 240]
+    inject(scenario, generator, 55, readout_wave)
+    for slot in readout_wave:
+        scenario.event(50, 100, "fill", slot, scenario.fill.pop(slot))
+
     table = charges(scenario)
     arm_stored(scenario, table)
 
@@ -313,6 +320,14 @@ def resets():
     scenario.event(38, 100, "reload")
     scenario.refill = refill_words(scenario, table, 33)
 
+    # bclk alone while a record word of the readout wave waits for
+    # readout_ready. The word stays offered through the reset and is taken
+    # once ready returns, and a dclk reset then restarts the stream's framing.
+    scenario.event(70, 0, "ready", 1, 0)
+    scenario.event(72, 250, "reset", BCLK, 2500, 0)
+    scenario.event(73, 200, "ready", 0, 0)
+    scenario.event(73, 300, "reset", DCLK, 1500, 1)
+
     # bclk alone twice more after the last wave, at crossings four apart
     # modulo the depth of the sample FIFO, so that a writer that missed the
     # reset would leave the reader late after one of them
@@ -320,7 +335,7 @@ def resets():
         scenario.event(turn, 77, "reset", BCLK, 2500, 1)
         scenario.event(turn + 4, 100, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
 
-    scenario.skips = [(28, 31), (32, 36), (37, 42), (74, 75), (80, 81)]
+    scenario.skips = [(28, 31), (32, 36), (37, 42), (72, 73), (74, 75), (80, 81)]
     scenario.optional_turns = [(17, 20)]
     scenario.loose_turns = [(28, 42)]
     scenario.status_mask = (1 << model.ST_ALLOC_FAIL) | (1 << model.ST_RECORD_DROPPED)
