@@ -211,7 +211,7 @@ fill_access    58      Every slot armed with a bunch and no reference, so that e
                        and a reload of all 330 words in mid-traffic. A read returns the
                        host fields last written, every access is answered within 400
                        bclk cycles, and veto and records are unchanged
-resets         92      dclk reset alone on each word of a record, aclk reset alone in
+resets         256     dclk reset alone on each word of a record, aclk reset alone in
                        each of six aclk cycles of a fill write with the set-up written
                        again, and once just after a register write with every register
                        read back at its reset value. Fill words read back, adc_clk reset
@@ -222,7 +222,11 @@ resets         92      dclk reset alone on each word of a record, aclk reset alo
                        minimum length, with a register read in the first aclk cycle
                        after it ends. Fits of the last wave are exact. bclk reset alone
                        while a record word waits with ``readout_ready`` low, with the word
-                       held until ready takes it, then a dclk reset
+                       held until ready takes it, then a dclk reset. bclk reset alone 41
+                       times, 325 to 365 edges before a ``turn_marker`` (343 is the first
+                       wrap of the restarted counter). Two turns after the marker
+                       SLOTS_LAST and SLOTS_MIN read 330 and DECISION_LATE is clear, and
+                       the veto stays low after each reset
 adc_phase      46      adc_clk phase swept by 2 ps a cycle from 15 ps after a bclk edge
                        to 15 ps before the next and back, with two adc_clk resets and
                        injections spread over the sweep. The veto is compared in every

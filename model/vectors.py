@@ -266,6 +266,10 @@ def fill_access():
     return scenario
 
 
+# Edges from the fall of bclk_rst_n to a turn_marker after it
+MARKER_DISTANCES = range(325, 366)
+
+
 def resets():
     generator = random.Random(15)
     scenario = Scenario("resets", 0x5EED0005, 92, CONTEXTS)
@@ -334,6 +338,20 @@ def resets():
     for turn in (74, 80):
         scenario.event(turn, 77, "reset", BCLK, 2500, 1)
         scenario.event(turn + 4, 100, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
+
+    # bclk alone 325 to 365 edges before a turn_marker, in turns added after
+    # the first 92, whose references stay. At 343 the marker meets the first
+    # wrap of the counter restarted by the release. Every slot is estimated in
+    # every whole turn after the marker, and no slot is decided late or
+    # vetoed after the reset.
+    scenario.turns += 4 * len(MARKER_DISTANCES)
+    for index, distance in enumerate(MARKER_DISTANCES):
+        marker = 88 + 4 * index
+        start = marker * frontend.SLOTS - distance
+        scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "reset", BCLK, 2500, 0)
+        scenario.event(marker + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
+        scenario.event(marker + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
+        scenario.event(marker + 2, 62, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
 
     scenario.skips = [(28, 31), (32, 36), (37, 42), (72, 73), (74, 75), (80, 81)]
     scenario.optional_turns = [(17, 20)]
