@@ -142,8 +142,13 @@ divider and detector of ``model/frontend.py`` slot by slot and the fits of
 shadow load that follows it, from slot 324 of the turn of the write, and a
 host fill write from the turn after it. A context is freed in its close turn
 or one of the two after, depending on its frame and the close arithmetic, so
-the model refuses a run with an allocation in that span. ``model/vectors.py`` defines the runs
-and writes one case file for each into ``tests/cases`` (``make vectors``).
+the model refuses a run with an allocation in that span. A record carries the
+reinjected flag when a re-injection of its slot was decided before word 0 was
+written, which is at about ``E(6c + 131)`` of the turn in which frame ``c``
+reads the window's last phase. The model refuses a re-injection decided
+within two edges of that write, and one decided later that could take a new
+context. ``model/vectors.py`` defines the runs and writes one case file for
+each into ``tests/cases`` (``make vectors``).
 A case file holds the beam, the set-up writes, the events of the run with
 their turn and slot, and the expected results below.
 
@@ -186,10 +191,15 @@ workload       518     Sustained operation: ``sample_valid`` high, 200 stored bu
                        (every sixth armed), all 32 contexts allocated in turns 1 to 3,
                        one bunch with clipped samples, a full 512-turn window and
                        ``readout_ready`` high. Gives every figure and the power activity
-train          22      A train of 36 bunches injected in one turn. 32 contexts close in
+train          24      A train of 36 bunches injected in one turn. 32 contexts close in
                        one turn, 4 injections find no free context. The context view of
                        all 32 contexts while they fit, and CTRL.CLEAR while the windows
-                       run, so the counters hold only what came after it
+                       run, so the counters hold only what came after it. The veto of
+                       17 turns runs out in the turn in which the records are written,
+                       so every slot is injected again while its context closes, from
+                       118 edges before word 0 of its record to 27 after it in steps of
+                       5. Word 0 carries the reinjected flag exactly when the
+                       re-injection was decided before it was written
 slot_edges     24      Context 0 on slot 329 and context 31 on slot 0, with the fits of
                        both checked against the model. The context view of contexts 0,
                        1 and 31 in three turns of the window, phase count included
@@ -201,7 +211,7 @@ fill_access    58      Every slot armed with a bunch and no reference, so that e
                        and a reload of all 330 words in mid-traffic. A read returns the
                        host fields last written, every access is answered within 400
                        bclk cycles, and veto and records are unchanged
-resets         92      dclk reset alone on each word of a record, aclk reset alone in
+resets         256     dclk reset alone on each word of a record, aclk reset alone in
                        each of six aclk cycles of a fill write with the set-up written
                        again, and once just after a register write with every register
                        read back at its reset value. Fill words read back, adc_clk reset
@@ -210,7 +220,13 @@ resets         92      dclk reset alone on each word of a record, aclk reset alo
                        all four together, and bclk reset alone twice more at crossings
                        four apart, with no late decision after each. Every reset at its
                        minimum length, with a register read in the first aclk cycle
-                       after it ends. Fits of the last wave are exact
+                       after it ends. Fits of the last wave are exact. bclk reset alone
+                       while a record word waits with ``readout_ready`` low, with the word
+                       held until ready takes it, then a dclk reset. bclk reset alone 41
+                       times, 325 to 365 edges before a ``turn_marker`` (343 is the first
+                       wrap of the restarted counter). Two turns after the marker
+                       SLOTS_LAST and SLOTS_MIN read 330 and DECISION_LATE is clear, and
+                       the veto stays low after each reset
 adc_phase      46      adc_clk phase swept by 2 ps a cycle from 15 ps after a bclk edge
                        to 15 ps before the next and back, with two adc_clk resets and
                        injections spread over the sweep. The veto is compared in every
@@ -264,9 +280,9 @@ Every run checks the rules below as well.
   of the own clock).
 * A response holds until it is taken, and no response comes without a
   request.
-* ``readout_valid`` is low in a dclk reset, a waiting word does not change,
-  word 0 of every record carries the tag 0xA, and ``readout_last`` is high on
-  word 3 only.
+* ``readout_valid`` is low in a dclk reset, a waiting word does not change
+  (also through a bclk reset alone), word 0 of every record carries the tag
+  0xA, and ``readout_last`` is high on word 3 only.
 * ``injection_veto`` is low from the first bclk edge after the internal reset
   asserts until 330 cycles after the release.
 * A configuration write that ends after the turn it was planned in, or AXI
@@ -342,8 +358,9 @@ The runs do not cover the items below.
   RTL simulation resolves every synchronizer at once.
 * The order of records from contexts that close in one turn is not checked.
 * No run allocates a context in the close turn of another or the two turns
-  after it, because the model does not follow the close sequencer cycle by
-  cycle.
+  after it, and no re-injection is decided within two edges of the write of
+  its record's word 0, because the model does not follow the close sequencer
+  cycle by cycle.
 * Scan shift is not run by the testbench. The capture run holds
   ``scan_en`` low.
 * The bank chosen by the fit engine for contexts 51 to 53 is not reached,
@@ -369,8 +386,8 @@ injection_detector       ``fill_req_valid`` falls, which needs an aclk reset bet
 8. Reset and scan simulations
 =============================
 
-Two short simulations outside the testbench cover the power-up state and the
-scan chains.
+Three short simulations outside the testbench cover the power-up state, the
+scan chains and the AXI responses in an aclk reset.
 
 8.1 Four-state reset
 --------------------
@@ -420,6 +437,22 @@ driven ``L`` cycles before, so each chain is checked for its length, its order
 and every flip-flop on it, and a reset synchronizer that resets its domain in
 mid-shift fails the run (finding R5). The run passes on the line ``SCAN PASS``.
 
+8.3 AXI responses in an aclk reset
+----------------------------------
+
+The testbench does not judge the response valids while ``aclk_rst_n`` is
+low, so ``tests/unit/infra/axi_reset_tb.sv`` drives ``ipm`` at its ports for
+this case alone. After all four resets and the sweep, it writes THRESHOLD with
+``s_axi_bready`` low and reads it with ``s_axi_rready`` low. The handshake is
+sampled at aclk edge A0 and the response must be waiting at A3. ``aclk_rst_n``
+falls 1 ns before A3 or before A6 and is held for two aclk cycles. The
+response valid must be low at every edge from the one after the first edge
+that samples the port low until four edges after the release, and a register
+read after the reset returns the reset value. Outputs are sampled and inputs
+driven 1 ns before each aclk edge. ``make unit-infra`` builds it with the other
+infrastructure tests and runs it from three random start states, and it
+passes on the line ``UNIT PASS axi_reset``.
+
 9. Release 1.2 runs
 ===================
 
@@ -428,9 +461,9 @@ Release 1.2 adds CTRL.VETO_FORCE, CTRL.VETO_MASK and LAST_INJECTION
 ``veto_controls`` and ``last_injection``. Release 1.2 built its testbench
 and model as patched copies beside release 1.1's. From release 2.0 they are
 the testbench and model of the design: the bench has its twelve runs, every
-case file is in ``tests/cases``, and ``make vectors`` writes all twelve. The
-ten runs of section 4 read the same stimulus and expect the same results as
-in release 1.2.
+case file is in ``tests/cases``, and ``make vectors`` writes all twelve.
+Apart from the additions to train and resets, the ten runs of section 4 read
+the same stimulus and expect the same results as in release 1.2.
 
 9.1 Testbench additions
 -----------------------

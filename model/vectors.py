@@ -185,7 +185,7 @@ def workload():
 def train():
     generator = random.Random(12)
     scenario = Scenario("train", 0x5EED0002, 22, CONTEXTS)
-    configure(scenario, 16, veto_turns=40)
+    configure(scenario, 16, veto_turns=17)
     store(scenario, generator, range(20, 110), armed=range(20, 110, 4))
     inject(scenario, generator, 2, range(150, 150 + CONTEXTS + 4))
     table = charges(scenario)
@@ -198,6 +198,21 @@ def train():
 
     # Counters cleared while the windows run
     scenario.event(10, 150, "write", model.REG_CTRL, ENABLE | FIT_ENABLE | 1 << model.CTRL_CLEAR)
+
+    # The veto runs out in turn 19, in which contexts 0 to 29 write their
+    # records, so every slot of the train is detected again while its context
+    # closes. Slot 150 + c is decided at E(158 + c) and word 0 of context c is
+    # written at about E(6c + 131), so the re-injections sweep from 118 edges
+    # before word 0 to 27 after it in steps of 5. Contexts 30 and 31 wrote
+    # their records in turn 18. Fit enable is cleared where the context may
+    # already be free and in the slots with no context, so that no
+    # re-injection takes a new context.
+    for slot in list(range(150, 156)) + list(range(180, 150 + CONTEXTS + 4)):
+        scenario.event(11, 100, "fill", slot, model.fill_word(0, False, True))
+
+    # Two turns more, with the references of the first 22, so that ENABLE is
+    # still set in turn 19
+    scenario.turns += 2
     return scenario
 
 
@@ -251,6 +266,10 @@ def fill_access():
     return scenario
 
 
+# Edges from the fall of bclk_rst_n to a turn_marker after it
+MARKER_DISTANCES = range(325, 366)
+
+
 def resets():
     generator = random.Random(15)
     scenario = Scenario("resets", 0x5EED0005, 92, CONTEXTS)
@@ -260,6 +279,13 @@ def resets():
         inject(scenario, generator, 1 + group, range(10 + 20 * group, 30 + 20 * group, 5))
     inject(scenario, generator, 24, range(100, 140, 5))
     inject(scenario, generator, 52, range(150, 190, 5))
+
+    # The host arms the readout wave after the reloads, which keep their words
+    readout_wave = [0, 90, 140, 200, 240]
+    inject(scenario, generator, 55, readout_wave)
+    for slot in readout_wave:
+        scenario.event(50, 100, "fill", slot, scenario.fill.pop(slot))
+
     table = charges(scenario)
     arm_stored(scenario, table)
 
@@ -298,6 +324,14 @@ def resets():
     scenario.event(38, 100, "reload")
     scenario.refill = refill_words(scenario, table, 33)
 
+    # bclk alone while a record word of the readout wave waits for
+    # readout_ready. The word stays offered through the reset and is taken
+    # once ready returns, and a dclk reset then restarts the stream's framing.
+    scenario.event(70, 0, "ready", 1, 0)
+    scenario.event(72, 250, "reset", BCLK, 2500, 0)
+    scenario.event(73, 200, "ready", 0, 0)
+    scenario.event(73, 300, "reset", DCLK, 1500, 1)
+
     # bclk alone twice more after the last wave, at crossings four apart
     # modulo the depth of the sample FIFO, so that a writer that missed the
     # reset would leave the reader late after one of them
@@ -305,7 +339,21 @@ def resets():
         scenario.event(turn, 77, "reset", BCLK, 2500, 1)
         scenario.event(turn + 4, 100, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
 
-    scenario.skips = [(28, 31), (32, 36), (37, 42), (74, 75), (80, 81)]
+    # bclk alone 325 to 365 edges before a turn_marker, in turns added after
+    # the first 92, whose references stay. At 343 the marker meets the first
+    # wrap of the counter restarted by the release. Every slot is estimated in
+    # every whole turn after the marker, and no slot is decided late or
+    # vetoed after the reset.
+    scenario.turns += 4 * len(MARKER_DISTANCES)
+    for index, distance in enumerate(MARKER_DISTANCES):
+        marker = 88 + 4 * index
+        start = marker * frontend.SLOTS - distance
+        scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "reset", BCLK, 2500, 0)
+        scenario.event(marker + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
+        scenario.event(marker + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
+        scenario.event(marker + 2, 62, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
+
+    scenario.skips = [(28, 31), (32, 36), (37, 42), (72, 73), (74, 75), (80, 81)]
     scenario.optional_turns = [(17, 20)]
     scenario.loose_turns = [(28, 42)]
     scenario.status_mask = (1 << model.ST_ALLOC_FAIL) | (1 << model.ST_RECORD_DROPPED)
