@@ -404,8 +404,8 @@ Sweep after reset
 
 After every bclk reset the detector writes 0 to every fill-pattern word, one
 slot per cycle, for 330 cycles. During the sweep ``sweep_busy`` is high, the
-veto is low, and no fill access is taken. The first pass starts after the
-sweep and after the first ``turn_marker``, so no slot is decided with slot
+veto is low, and no fill access is taken. The first pass, that of slot 0, starts
+after the sweep and after the first ``turn_marker``, so no slot is decided with slot
 numbers that the sample stream does not share. Every host field is 0 after
 the sweep, so no slot is armed until the host writes it.
 

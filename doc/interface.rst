@@ -160,12 +160,10 @@ Configuration registers live in aclk and keep their values through a bclk
 reset. The counters, SLOTS_LAST, SLOTS_MIN, LAST_INJECTION and STATUS bits
 7:1 are bclk registers read directly over a timed path. A bclk reset clears
 them all, CTRL.CLEAR clears all but STATUS, and an aclk reset clears none. The counters are 32 bits and
-wrap. The slot statistics count the estimates made from one slot 0 of the
-counter to the next, which are those of slots 322 to 329 of the turn before
-and 0 to 321 of the turn. They start with the first such turn that begins
-after a clear, but not before the second that begins after a bclk reset,
-because the first can open at the first slot 0 of the sample stream.
-SLOTS_MIN reads 0x1FF until then.
+wrap. The slot statistics count the estimates of slots 0 to 329 of one turn,
+from the estimate of slot 0 at E\ :sub:`8` to the next. They start with the
+first whole turn after a reset or a clear, and SLOTS_MIN reads 0x1FF until
+then.
 
 3.2 Fields
 ----------

@@ -230,12 +230,12 @@ Port           Recovery after release
 ============== ===================================================================
 ``bclk_rst_n`` 5 bclk cycles of the release synchronizer and 330 cycles of the sweep,
                after which AXI transfers are accepted. The detector's passes start
-               at the first read after the sweep has ended and a ``turn_marker`` has
-               been seen since the release, a marker during the sweep included, and
-               the first pass is that of whichever slot is read next. ENABLE takes
-               effect at the first count of 0 that the slot counter reaches by
-               wrapping, up to a turn after that first marker, and until then no slot
-               is detected or vetoed other than by VETO_FORCE
+               with the first read of slot 0 after the sweep has ended and a
+               ``turn_marker`` has been seen since the release, a marker during the
+               sweep included. ENABLE takes effect at the first count of 0 that the
+               slot counter reaches by wrapping, up to a turn after that first
+               marker, and until then no slot is detected or vetoed other than by
+               VETO_FORCE
 ``aclk_rst_n`` 2 aclk cycles of the release synchronizer, after which the slave
                answers a valid address with ready in the next cycle
 ``adc_rst_n``  2 adc_clk cycles, then the first words are written. Slots are estimated

@@ -63,7 +63,7 @@ UNIT_FIFO_FILES  := rtl/ipm_pkg.sv rtl/ipm_sync.sv rtl/ipm_reset_sync.sv \
                     $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                     tests/unit/infra/fifo_tb.sv
 
-UNIT_AXI_FILES   := rtl/ipm_pkg.sv rtl/ipm_reset_sync.sv rtl/ipm_clock_gate.sv rtl/axi_registers.sv \
+UNIT_AXI_FILES   := rtl/ipm_pkg.sv rtl/fe_pkg.sv rtl/ipm_reset_sync.sv rtl/ipm_clock_gate.sv rtl/axi_registers.sv \
                     tests/models/sg13g2_slgcp_1.v tests/unit/infra/axi_tb.sv
 
 # The aclk reset test drives the block at its ports, so it needs every file.

@@ -4,6 +4,7 @@
 
 module axi_registers
   import ipm_pkg::*;
+  import fe_pkg::DECISION_OFFSET;
 #(
   parameter int CONTEXTS = 48
 ) (
@@ -179,7 +180,7 @@ module axi_registers
   logic [8:0]  slots_this_turn;
   logic [8:0]  slots_last;
   logic [8:0]  slots_min;
-  logic [1:0]  turns_seen;
+  logic        turn_seen;
   logic [7:1]  status_sticky;
   logic        last_valid;
   logic [8:0]  last_slot;
@@ -771,12 +772,27 @@ module axi_registers
   end
 
   // Slots per turn
+  // The estimate of slot s is counted at E(s+8), so a turn of estimates runs
+  // from eight edges after one turn start to eight edges after the next.
+  logic [DECISION_OFFSET-1:0] turn_start_delay;
+  logic                       estimate_turn_start;
+
+  always_ff @(posedge bclk or negedge bclk_rst_n) begin
+    if (!bclk_rst_n) begin
+      turn_start_delay <= '0;
+    end else begin
+      turn_start_delay <= {turn_start_delay[DECISION_OFFSET-2:0], turn_start_pulse};
+    end
+  end
+
+  assign estimate_turn_start = turn_start_delay[DECISION_OFFSET-1];
+
   always_ff @(posedge bclk or negedge bclk_rst_n) begin
     if (!bclk_rst_n) begin
       slots_this_turn <= 9'd0;
     end else if (counter_clear) begin
       slots_this_turn <= 9'd0;
-    end else if (turn_start_pulse) begin
+    end else if (estimate_turn_start) begin
       slots_this_turn <= 9'(slot_estimated_pulse);
     end else begin
       slots_this_turn <= slots_this_turn + 9'(slot_estimated_pulse);
@@ -784,13 +800,11 @@ module axi_registers
   end
 
   // Slot statistics
-  // A counted turn holds slots 322 to 329 of the turn before. The first turn
-  // after a bclk reset can begin at the first slot 0 of the sample stream, so
-  // the statistics start one turn start later than after a clear.
+  // The turn before the first turn start is incomplete and is not reported.
   logic slot_statistics_enable;
   logic slot_statistics_clk;
 
-  assign slot_statistics_enable = turn_start_pulse | counter_clear | ~bclk_rst_n;
+  assign slot_statistics_enable = estimate_turn_start | counter_clear | ~bclk_rst_n;
 
   ipm_clock_gate u_slot_statistics_gate (
     .clk       (bclk),
@@ -803,17 +817,18 @@ module axi_registers
     if (!bclk_rst_n) begin
       slots_last <= 9'd0;
       slots_min  <= '1;
-      turns_seen <= 2'd0;
+      turn_seen  <= 1'b0;
     end else if (counter_clear) begin
       slots_last <= 9'd0;
       slots_min  <= '1;
-      turns_seen <= 2'(turns_seen != 2'd0);
-    end else if (turns_seen != 2'd2) begin
-      turns_seen <= turns_seen + 2'd1;
+      turn_seen  <= 1'b0;
     end else begin
-      slots_last <= slots_this_turn;
-      if (slots_this_turn < slots_min) begin
-        slots_min <= slots_this_turn;
+      turn_seen <= 1'b1;
+      if (turn_seen) begin
+        slots_last <= slots_this_turn;
+        if (slots_this_turn < slots_min) begin
+          slots_min <= slots_this_turn;
+        end
       end
     end
   end

@@ -96,6 +96,8 @@ module injection_detector
 
   // Passes wait for the first turn marker as well, because slot numbers
   // before it are not those of the sample stream and every lookup would miss.
+  // They start with the read of slot 0, since the slots that trail the count
+  // at the marker can lie before the sample stream's first slot.
 
   logic [SLOT_BITS-1:0] sweep_slot;
   logic                 pass_enable;
@@ -130,7 +132,7 @@ module injection_detector
     if (!rst_n) begin
       pass_enable <= 1'b0;
     end else begin
-      pass_enable <= !sweep_busy && turn_locked;
+      pass_enable <= !sweep_busy && turn_locked && (pass_enable || slot_now == SLOT_BITS'(READ_OFFSET - 2));
     end
   end
 

@@ -291,11 +291,14 @@ module axi_tb;
     end
   endtask
 
+  // The first estimate of a turn, that of slot 0, comes eight edges after
+  // its turn start.
   task automatic turn_start;
     @(negedge bclk);
     turn_start_pulse = 1'b1;
     @(negedge bclk);
     turn_start_pulse = 1'b0;
+    repeat (8) @(negedge bclk);
   endtask
 
   task automatic wait_sweep;
@@ -490,8 +493,8 @@ module axi_tb;
       join
     end
 
-    // Slot statistics after a bclk reset start with the second turn, also
-    // when a clear follows the reset
+    // Slot statistics after a bclk reset start with the first whole turn,
+    // also when a clear follows the reset
     for (int trial = 0; trial < 2; trial++) begin
       @(negedge bclk);
       bclk_port_n = 1'b0;
@@ -508,7 +511,7 @@ module axi_tb;
       pulse(7, 40);
       turn_start();
       expect_read(REG_SLOTS_LAST, 32'd40);
-      expect_read(REG_SLOTS_MIN,  32'd40);
+      expect_read(REG_SLOTS_MIN,  32'd25);
     end
 
     // aclk reset shortly before an edge, with a write response held by
