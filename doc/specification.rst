@@ -754,8 +754,8 @@ phase buffer output
 All                   all       11,892     6,789      6,629       0.504
 ===================== ========= ========== ========== =========== ==========
 
-Every group of 8 or more flip-flops that loads in fewer than half of the
-cycles has a gate, in every domain, except the two below. The gates of the
+Every bclk and adc_clk group of 8 or more flip-flops that loads in fewer
+than half of the cycles has a gate, except the two below. The gates of the
 RTL are listed below by unit, with the flip-flops under them and their
 enable's share on the workload run (``make register-activity`` on the gated
 RTL, where a gated register's load condition is its gate's enable).
@@ -770,20 +770,22 @@ fit_engine            bclk      8      4,565       0.167      The frame-cycle re
 context_table         bclk      32     800         0.003      One per context: allocation, priming, command,
                                                               reinjection or reset
 sample_input          adc_clk   8      656         0.125      One per FIFO entry: write and entry select
-axi_registers         aclk      10     201         under      Write and read handshakes, read data, the six
-                                                   0.002      configuration registers' decoded writes, the
-                                                              fill request
 axi_registers         bclk      4      167         under      Shadow bank (turn start or reset), fill read
                                                    0.004      data, last injection, slot statistics
-result_fifo           dclk      7      164         under      Four buffer entries, issue, return and pop
-                                                   0.002      pointers
 result_fifo           bclk      1      21          0.001      Record write or reset
 slot_estimator        bclk      4      160         0.25       One per estimate entry
 injection_detector    bclk      4      70          under      Fill access served, fill response, sweep,
                                                    0.003      trigger window
-readout               dclk      1      32          0.001      Record word taken
-All                             79     6,836
+All                             61     6,439
 ===================== ========= ====== =========== ========== ================================================
+
+The aclk and dclk registers stay ungated (397 flip-flops that load in
+under 1% of the cycles). Their trees are two levels deep, and a gate with
+the buffer beside it and its leaves puts its registers a stage and about
+0.17 ns later than two levels of buffers, so the mean arrival of these
+mostly gated domains moved by 0.20 ns (aclk) and 0.24 ns (dclk) in run r27's
+trial tree, against the 0.2 ns of section 8.4. Their saving was estimated
+at 1.4 mW.
 
 Two groups of the fit engine stay ungated: ``clip_amount`` (28 flip-flops)
 and ``h_late`` (25) are delay lines whose entries (7 and 5 flip-flops) each
@@ -815,11 +817,14 @@ reset keeps its clock in reset. A register with an asynchronous reset resets
 without a clock. The SRAM clocks stay ungated, because their chip enables
 already stop them and their clock pins keep release 1.2's early arrival.
 
-The placement stage cuts the registers of each gate by place into parts of
-at most 64 and gives each part its own copy of the gate at the middle of its
-registers, on the gate's clock, enable and scan enable. The largest gate,
-the fit engine's frame cycle 1 with the lanes and their flags (1,205
-flip-flops), thus becomes 19 copies. The copies are listed in
+The placement stage cuts the registers of each gate by place and gives each
+part its own copy of the gate, on the gate's clock, enable and scan enable,
+beside the register nearest the middle of the part. A part is cut first at
+the middle of every context_state strip that it reaches across, as the bclk
+tap regions are, then halved at the middle of its longer side until its
+registers' box is at most 400 um wide plus high, so that no register is
+more than about 200 um from its copy, and last cut into parts of at most 64
+registers. The copies are listed with their register count and span in
 ``place_gates.txt`` of the flow folder.
 
 8.4 Gates in the clock trees
@@ -827,13 +832,15 @@ flip-flops), thus becomes 19 copies. The copies are listed in
 
 Each copy drives one sg13g2_buf_16 beside it, which drives the leaves of its
 registers (at most 8 leaves of at most 8 registers). A gated register is thus
-three stages below its copy: the copy, the buffer and the leaf. The tree
-below each tap is built from the registers up, and a copy enters it at the
-level three stages above the registers, beside the buffers whose own trees
-are three stages deep. Gated and ungated registers therefore have the same
-number of stages from the tap, and the copy's delay stands in for the delay
-of the buffer it replaces. The taps are balanced as before, over gated and
-ungated registers together.
+three stages below its copy: the copy, the buffer and the leaf. At the slow
+corner these three put it about as late as three levels of buffers, and
+about 0.17 ns later than two (run r27's trial tree). The tree below each tap
+is built from the registers up, and a copy enters it three levels above the
+registers where the tap's ungated registers need three levels or more, and
+two levels above them elsewhere, so a tap with few ungated registers gives
+them a second level. The taps are balanced as before, over gated and
+ungated registers together, and a domain whose latest tap is earlier than
+release 1.2's mean arrival at the same stage is raised to it.
 
 A copy fed from a leaf would put its registers about 0.8 ns after the
 others at the slow corner (the gate, two sg13g2_buf_16 and a sg13g2_buf_8 at
@@ -884,8 +891,7 @@ The delay below a copy is taken from release 1.2's shadow-bank tree at the
 slow corner (gate 0.25 ns driving one sg13g2_buf_16, a sg13g2_buf_16 at a
 fanout of 8 0.18 to 0.24 ns, a leaf 0.13 ns). The budget includes the
 enable's own fanout to its copies, at most about 40 for the largest gate,
-which the placement stage buffers. aclk (16.01 ns) and dclk (10 ns) leave
-more. ``scripts/gate_enables.tcl`` reports each gate's enable at synthesis
+which the placement stage buffers. ``scripts/gate_enables.tcl`` reports each gate's enable at synthesis
 against the budget, and the gating check's slack at placement (target -0.40
 ns, as every path) and after the tree. Sign-off's slack check includes the
 gating checks in both modes at every corner.

@@ -309,28 +309,22 @@ module axi_registers
   end
 
   // Write address and data
-  logic write_handshake_clk;
-
-  ipm_clock_gate u_write_handshake_gate (
-    .clk       (aclk),
-    .enable    (write_handshake),
-    .scan_en   (scan_en),
-    .gated_clk (write_handshake_clk)
-  );
-
-  always_ff @(posedge write_handshake_clk) begin
-    write_address <= s_axi_awaddr;
-    write_data    <= s_axi_wdata[23:0];
-    write_strobe  <= s_axi_wstrb[2:0];
+  always_ff @(posedge aclk) begin
+    if (write_handshake) begin
+      write_address <= s_axi_awaddr;
+      write_data    <= s_axi_wdata[23:0];
+      write_strobe  <= s_axi_wstrb[2:0];
+    end
   end
 
   // ==========================================================================
   // Configuration registers, aclk
   // ==========================================================================
 
-  // Each register has a gate of its own, opened in the decode cycle of a
-  // write to its address. The gates also open in reset, so that a reset held
-  // from power-up reaches the registers where a simulator sees no reset edge.
+  // The aclk registers are not clock gated. A gate and its buffer put them
+  // a stage later than the rest of aclk's two-level tree, and the domain's
+  // mean clock arrival, from which the port budgets count, would move by
+  // about 0.25 ns.
   logic write_decode;
   logic threshold_enable;
   logic veto_turns_enable;
@@ -338,109 +332,63 @@ module axi_registers
   logic template_q_enable;
   logic template_d_enable;
   logic fit_config_enable;
-  logic threshold_clk;
-  logic veto_turns_clk;
-  logic window_turns_clk;
-  logic template_q_clk;
-  logic template_d_clk;
-  logic fit_config_clk;
 
   assign write_decode        = write_state == WRITE_DECODE;
-  assign threshold_enable    = (write_decode & (write_address == REG_THRESHOLD)) | ~aclk_rst_n;
-  assign veto_turns_enable   = (write_decode & (write_address == REG_VETO_TURNS)) | ~aclk_rst_n;
-  assign window_turns_enable = (write_decode & (write_address == REG_WINDOW_TURNS)) | ~aclk_rst_n;
-  assign template_q_enable   = (write_decode & (write_address == REG_TEMPLATE_Q)) | ~aclk_rst_n;
-  assign template_d_enable   = (write_decode & (write_address == REG_TEMPLATE_D)) | ~aclk_rst_n;
-  assign fit_config_enable   = (write_decode & (write_address == REG_FIT_CONFIG)) | ~aclk_rst_n;
+  assign threshold_enable    = write_decode & (write_address == REG_THRESHOLD);
+  assign veto_turns_enable   = write_decode & (write_address == REG_VETO_TURNS);
+  assign window_turns_enable = write_decode & (write_address == REG_WINDOW_TURNS);
+  assign template_q_enable   = write_decode & (write_address == REG_TEMPLATE_Q);
+  assign template_d_enable   = write_decode & (write_address == REG_TEMPLATE_D);
+  assign fit_config_enable   = write_decode & (write_address == REG_FIT_CONFIG);
 
-  ipm_clock_gate u_threshold_gate (
-    .clk       (aclk),
-    .enable    (threshold_enable),
-    .scan_en   (scan_en),
-    .gated_clk (threshold_clk)
-  );
-
-  ipm_clock_gate u_veto_turns_gate (
-    .clk       (aclk),
-    .enable    (veto_turns_enable),
-    .scan_en   (scan_en),
-    .gated_clk (veto_turns_clk)
-  );
-
-  ipm_clock_gate u_window_turns_gate (
-    .clk       (aclk),
-    .enable    (window_turns_enable),
-    .scan_en   (scan_en),
-    .gated_clk (window_turns_clk)
-  );
-
-  ipm_clock_gate u_template_q_gate (
-    .clk       (aclk),
-    .enable    (template_q_enable),
-    .scan_en   (scan_en),
-    .gated_clk (template_q_clk)
-  );
-
-  ipm_clock_gate u_template_d_gate (
-    .clk       (aclk),
-    .enable    (template_d_enable),
-    .scan_en   (scan_en),
-    .gated_clk (template_d_clk)
-  );
-
-  ipm_clock_gate u_fit_config_gate (
-    .clk       (aclk),
-    .enable    (fit_config_enable),
-    .scan_en   (scan_en),
-    .gated_clk (fit_config_clk)
-  );
-
-  always_ff @(posedge threshold_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       threshold <= THRESHOLD_RESET;
-    end else begin
+    end else if (threshold_enable) begin
       threshold <= write_merged[13:0];
     end
   end
 
-  always_ff @(posedge veto_turns_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       veto_turns <= VETO_TURNS_RESET;
-    end else begin
+    end else if (veto_turns_enable) begin
       veto_turns <= write_merged[8:0];
     end
   end
 
-  always_ff @(posedge window_turns_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       window_turns <= WINDOW_TURNS_RESET;
-    end else if (write_merged[9:0] < WINDOW_TURNS_MIN) begin
-      window_turns <= WINDOW_TURNS_MIN;
-    end else begin
-      window_turns <= write_merged[9:0];
+    end else if (window_turns_enable) begin
+      if (write_merged[9:0] < WINDOW_TURNS_MIN) begin
+        window_turns <= WINDOW_TURNS_MIN;
+      end else begin
+        window_turns <= write_merged[9:0];
+      end
     end
   end
 
-  always_ff @(posedge template_q_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       template_q <= TEMPLATE_Q_RESET;
-    end else begin
+    end else if (template_q_enable) begin
       template_q <= write_merged[23:0];
     end
   end
 
-  always_ff @(posedge template_d_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       template_d <= TEMPLATE_D_RESET;
-    end else begin
+    end else if (template_d_enable) begin
       template_d <= write_merged[23:0];
     end
   end
 
-  always_ff @(posedge fit_config_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       fit_config <= FIT_CONFIG_RESET;
-    end else begin
+    end else if (fit_config_enable) begin
       fit_config <= write_merged[7:0];
     end
   end
@@ -551,43 +499,24 @@ module axi_registers
   end
 
   // Read data and response
-  logic read_data_enable;
-  logic read_data_clk;
-
-  assign read_data_enable = read_decode | read_fill_done | ~aclk_rst_n;
-
-  ipm_clock_gate u_read_data_gate (
-    .clk       (aclk),
-    .enable    (read_data_enable),
-    .scan_en   (scan_en),
-    .gated_clk (read_data_clk)
-  );
-
-  always_ff @(posedge read_data_clk or negedge aclk_rst_n) begin
+  always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= 32'd0;
     end else if (read_decode) begin
       s_axi_rresp <= (read_target == TARGET_NONE) ? RESP_SLVERR : RESP_OKAY;
       s_axi_rdata <= (read_target == TARGET_NONE) ? 32'd0 : read_value;
-    end else begin
+    end else if (read_fill_done) begin
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= fill_read_data;
     end
   end
 
   // Read address
-  logic read_handshake_clk;
-
-  ipm_clock_gate u_read_handshake_gate (
-    .clk       (aclk),
-    .enable    (read_handshake),
-    .scan_en   (scan_en),
-    .gated_clk (read_handshake_clk)
-  );
-
-  always_ff @(posedge read_handshake_clk) begin
-    read_address <= s_axi_araddr;
+  always_ff @(posedge aclk) begin
+    if (read_handshake) begin
+      read_address <= s_axi_araddr;
+    end
   end
 
   // The veto controls act on the veto register without the shadow.
@@ -623,23 +552,16 @@ module axi_registers
   end
 
   // Request slot and data
-  logic fill_start_clk;
-
-  ipm_clock_gate u_fill_start_gate (
-    .clk       (aclk),
-    .enable    (fill_start),
-    .scan_en   (scan_en),
-    .gated_clk (fill_start_clk)
-  );
-
-  always_ff @(posedge fill_start_clk) begin
-    if (fill_want_write) begin
-      fill_req_slot <= 9'((write_address - REG_FILL_BASE) >> 2);
-    end else begin
-      fill_req_slot <= 9'((read_address - REG_FILL_BASE) >> 2);
+  always_ff @(posedge aclk) begin
+    if (fill_start) begin
+      if (fill_want_write) begin
+        fill_req_slot <= 9'((write_address - REG_FILL_BASE) >> 2);
+      end else begin
+        fill_req_slot <= 9'((read_address - REG_FILL_BASE) >> 2);
+      end
+      fill_req_wdata <= write_data[15:0];
+      fill_req_wstrb <= write_strobe[1:0];
     end
-    fill_req_wdata <= write_data[15:0];
-    fill_req_wstrb <= write_strobe[1:0];
   end
 
   // ==========================================================================

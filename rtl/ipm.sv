@@ -489,7 +489,6 @@ module ipm
   readout u_readout (
     .clk           (dclk_root),
     .rst_n         (dclk_rst_sync_n),
-    .scan_en       (scan_en),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_first     (out_first),

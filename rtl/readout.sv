@@ -5,7 +5,6 @@
 module readout (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        out_valid,
   input  logic [31:0] out_data,
@@ -43,17 +42,10 @@ module readout (
   end
 
   // Output data
-  logic data_clk;
-
-  ipm_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (take),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    readout_data <= out_data;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      readout_data <= out_data;
+    end
   end
 
 endmodule

@@ -282,43 +282,11 @@ module result_fifo
   end
 
   // Read pointer clock gates
-  // Each gate also runs in reset, and each pointer keeps its load condition,
-  // as on the write side. The issue and pop gates open on register compares
-  // alone, which keeps the readout_ready port and the occupancy arithmetic
-  // off their enables.
-  logic issue_enable;
-  logic issue_clk;
-  logic return_enable;
-  logic return_clk;
-  logic pop_enable;
-  logic pop_clk;
-
-  assign issue_enable  = word_available | ~read_unit_rst_n;
-  assign return_enable = read_returned | ~read_unit_rst_n;
-  assign pop_enable    = out_valid | ~read_unit_rst_n;
-
-  ipm_clock_gate u_issue_gate (
-    .clk       (dclk),
-    .enable    (issue_enable),
-    .scan_en   (scan_en),
-    .gated_clk (issue_clk)
-  );
-
-  ipm_clock_gate u_return_gate (
-    .clk       (dclk),
-    .enable    (return_enable),
-    .scan_en   (scan_en),
-    .gated_clk (return_clk)
-  );
-
-  ipm_clock_gate u_pop_gate (
-    .clk       (dclk),
-    .enable    (pop_enable),
-    .scan_en   (scan_en),
-    .gated_clk (pop_clk)
-  );
-
-  always_ff @(posedge issue_clk or negedge read_unit_rst_n) begin
+  // The dclk registers are not clock gated. A gate and its buffer put them
+  // a stage later than the rest of dclk's two-level tree, and the domain's
+  // mean clock arrival, from which the port budgets count, would move by
+  // about 0.25 ns.
+  always_ff @(posedge dclk or negedge read_unit_rst_n) begin
     if (!read_unit_rst_n) begin
       issue_pointer <= '0;
     end else if (issue) begin
@@ -326,7 +294,7 @@ module result_fifo
     end
   end
 
-  always_ff @(posedge return_clk or negedge read_unit_rst_n) begin
+  always_ff @(posedge dclk or negedge read_unit_rst_n) begin
     if (!read_unit_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
@@ -336,7 +304,7 @@ module result_fifo
     end
   end
 
-  always_ff @(posedge pop_clk or negedge read_unit_rst_n) begin
+  always_ff @(posedge dclk or negedge read_unit_rst_n) begin
     if (!read_unit_rst_n) begin
       pop_pointer <= '0;
     end else if (pop) begin
@@ -344,26 +312,12 @@ module result_fifo
     end
   end
 
-  // Buffer entries, one clock gate each
-  // The buffer is packed, because synthesis cannot map an unpacked array as
-  // one memory with a write clock per entry.
+  // Buffer entries
   logic [BUFFER-1:0][31:0] buffer;
 
-  for (genvar e = 0; e < BUFFER; e++) begin : g_buffer
-    logic buffer_enable;
-    logic buffer_clk;
-
-    assign buffer_enable = read_returned && read_pointer[1:0] == 2'(e);
-
-    ipm_clock_gate u_buffer_gate (
-      .clk       (dclk),
-      .enable    (buffer_enable),
-      .scan_en   (scan_en),
-      .gated_clk (buffer_clk)
-    );
-
-    always_ff @(posedge buffer_clk) begin
-      buffer[e] <= mem_read_data;
+  always_ff @(posedge dclk) begin
+    if (read_returned) begin
+      buffer[read_pointer[1:0]] <= mem_read_data;
     end
   end
 

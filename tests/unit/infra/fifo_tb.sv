@@ -72,7 +72,6 @@ module fifo_tb;
   readout u_readout (
     .clk           (dclk),
     .rst_n         (dclk_rst_n),
-    .scan_en       (1'b0),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_first     (out_first),
