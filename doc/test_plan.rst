@@ -223,7 +223,10 @@ markers        60      ``sample_valid`` low for 20 slots of fitted bunches, ``tu
                        Sticky status bits, TURN_EARLY cleared by the host near the end,
                        and exact records before and after the faults. Single invalid words on each of the four slot-buffer entries,
                        counted in SLOTS_LAST. A threshold of 10 at the end, with empty
-                       armed slots whose charge is often below zero
+                       armed slots whose charge is often below zero. A second
+                       ``turn_marker`` four edges after a regular one, and a missing one
+                       followed by one four edges late, while slots 325 to 329 are
+                       written back in every pass (section 10)
 config         54      Trigger gate, threshold raised and lowered in mid-turn, both
                        templates written in mid-turn (every code from -4 to 3 in use),
                        two injections with no free context that take
@@ -346,8 +349,11 @@ The runs do not cover the items below.
   cycle.
 * Scan shift is not run by the testbench. The capture run holds
   ``scan_en`` low.
-* The bank chosen by the fit engine for contexts 51 to 53 is not reached,
-  since the build has 32 contexts and the testbench overrides no parameter.
+* The bank chosen by the fit engine for contexts 51 to 53 is reached only
+  by the 54-context runs of section 10, which are not among the twelve,
+  since the testbench overrides no parameter.
+* The passes and decisions of the slots around a re-alignment and the
+  record of a window that runs across one are not compared (section 10).
 
 Two mutants of the RTL survive the runs, and no test at the ports can reach
 either of them. They are listed below.
@@ -428,9 +434,10 @@ Release 1.2 adds CTRL.VETO_FORCE, CTRL.VETO_MASK and LAST_INJECTION
 ``veto_controls`` and ``last_injection``. Release 1.2 built its testbench
 and model as patched copies beside release 1.1's. From release 2.0 they are
 the testbench and model of the design: the bench has its twelve runs, every
-case file is in ``tests/cases``, and ``make vectors`` writes all twelve. The
-ten runs of section 4 read the same stimulus and expect the same results as
-in release 1.2.
+case file is in ``tests/cases``, and ``make vectors`` writes those of the
+twelve and of the runs of section 10. The runs of section 4 other than
+markers read the same stimulus and expect the same results as in release
+1.2.
 
 9.1 Testbench additions
 -----------------------
@@ -538,3 +545,80 @@ The release 1.2 runs do not cover the items below.
   away from the ``lastread`` probes are placed only where the register does
   not change from 12 crossings before the read to 40 after it.
 * A CTRL write interrupted by an aclk reset is not run.
+
+10. Re-alignment runs
+=====================
+
+An early or late ``turn_marker`` moves the slot counter and the turn count
+while slots decided on the old count are still in the detector and the
+divider. These runs place markers where that work meets the fill pattern's
+two ports and the phase buffer's two ports. Any failed assertion at a
+macro's ports stops the run, and a run passes only on ``BENCH PASS``.
+
+10.1 Runs
+---------
+
+The markers run of section 4 holds the re-alignment case of the 32-context
+build. Slots 325 to 329 carry charges near 2000 over references of 0 to 300.
+VETO_TURNS is 2 while they are armed, so each pass of them either detects
+the bunch or counts its veto down, and writes back on port A. A second
+marker comes four edges after a regular one, and later a missing marker is
+followed by one four edges late. Three of the slots' fill words are read
+back after the faults. CNT_INJECTIONS, LAST_INJECTION and CNT_RECORDS are
+read before the first fault, and CTRL.CLEAR clears the counters once the
+slots are disarmed and their veto has run out, so the end values count the
+last wave alone.
+
+The three runs below are outside the bench's list of twelve. ``make
+bench-markers`` runs them, the first on the bench build and the other two
+on a build with ``CONTEXTS`` at 54. That build compiles a copy of
+``rtl/ipm.sv`` whose parameter default is 54, because the testbench
+instantiates ``ipm`` without parameters. Each case file names its context
+count, which the testbench compares with the CONTEXTS register.
+
+================ ======== ====== ===============================================================
+Run              Contexts Turns  What it checks
+================ ======== ====== ===============================================================
+marker_sweep     32       98     One marker every two turns: after a regular marker at counts 1
+                                 to 20, 40, 80, 150 and 300, then after a missing one at counts
+                                 1 to 20. The regular marker that follows an early one at count
+                                 ``c`` comes at count 330 - ``c``, which covers the counts across
+                                 the turn. Sixty fitted slots, every sixth from slot 2 to 314
+                                 and slot 320 with six more above it, and every slot from 300
+                                 to 30 are armed far below their charge with two veto turns, so
+                                 nearly every word near the turn start is written back in every
+                                 pass. Windows of 512 turns stay open to the end
+marker_phase_54  54       24     Sixty fitted bunches injected in one turn, so that context 53
+                                 owns slot 320 and six bunches find no context, with windows of
+                                 16 turns and two veto turns. Markers at count 9 and at count
+                                 14. At count 14 the phase of slot 320 decided before the marker
+                                 reaches the phase buffer in the cycle in which frame 53 reads
+                                 its word. The threshold is raised after the injection turn, so
+                                 every counter is exact
+marker_sweep_54  54       98     The sweep of marker_sweep, with contexts 51 to 53 on slots 308,
+                                 314 and 320
+================ ======== ====== ===============================================================
+
+10.2 What is compared
+---------------------
+
+*Interface*, section 5.5 fixes that operation goes on after a re-alignment,
+and *Specification*, section 3 that no macro address is read on one port in
+the cycle in which the other port writes it. Which slots are passed and
+decided around the marker, and what a window running across it reports, are
+not compared. The runs therefore leave the items below free.
+
+* The veto in the turn of each marker, and in the first 25 and the last 30
+  slots of the turns before and after it.
+* The records of windows that run across a marker, which are checked for
+  context and slot only.
+* CNT_INJECTIONS and CNT_ALLOC_FAIL in the two sweeps, because every armed
+  slot there is detected in every second pass it makes.
+* The veto turns left of a slot written back in every pass, of which a
+  fill-word read expects only that at most one turn is left.
+
+Everything else is compared as in section 4. A slot that is written back in
+every pass is vetoed in every pass, so its veto is compared in every turn
+outside the free ones. CNT_RECORDS, CNT_DROPPED, ACTIVE, ALLOC_FAIL,
+RECORD_DROPPED, TURN_EARLY and TURN_MISSING are compared at the end of each
+run.

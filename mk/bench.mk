@@ -43,3 +43,36 @@ bench: bench-build
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Re-alignment runs
+# ----------------------------------------------------------------------------
+# The bench instantiates ipm without parameters, so the 54-context build
+# compiles a copy of ipm.sv whose CONTEXTS default is 54. Each case file
+# names its build's context count, which the bench compares with the
+# CONTEXTS register.
+WIDE_DIR  := $(BENCH_DIR)/contexts54
+WIDE_RTL  := $(WIDE_DIR)/ipm.sv
+WIDE_RUNS := marker_phase_54 marker_sweep_54
+
+.PHONY: bench-markers bench-wide-build
+
+bench-wide-build:
+	mkdir -p $(WIDE_DIR)
+	sed -E 's/^([[:space:]]*parameter int CONTEXTS[[:space:]]*=[[:space:]]*)[0-9]+/\154/' rtl/ipm.sv > $(WIDE_RTL)
+	grep -Eq 'parameter int CONTEXTS[[:space:]]*=[[:space:]]*54' $(WIDE_RTL)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --timescale 1ns/1ps -DFUNCTIONAL --top-module ipm_tb -Mdir $(WIDE_DIR)/obj \
+	  $(BENCH_MODELS) $(patsubst rtl/ipm.sv,$(WIDE_RTL),$(BENCH_FILES))
+
+bench-markers: bench-build bench-wide-build
+	@status=0; \
+	for run in marker_sweep $(WIDE_RUNS); do \
+	  case " $(WIDE_RUNS) " in *" $$run "*) binary=$(WIDE_DIR)/obj/Vipm_tb ;; *) binary=$(BENCH_DIR)/obj/Vipm_tb ;; esac; \
+	  $$binary +test=$$run +period_ns=8.005 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-28s %s\n' "$$run" "$$last"; \
+	  grep -h 'Assertion failed' $(BENCH_DIR)/$$run.log; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status

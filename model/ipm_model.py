@@ -82,8 +82,10 @@ class Scenario:
 
     late lists (turn, first, last) slot ranges decided without an estimate,
     and unsure the ranges whose outcome is not fixed and which must decide
-    alike either way. release "1.2" marks a run of the veto controls and
-    LAST_INJECTION.
+    alike either way. free lists the ranges whose veto is not compared and
+    which the model does not follow, and free_counters leaves the injection
+    and allocation counters out of the final check. release "1.2" marks a
+    run of the veto controls and LAST_INJECTION.
     """
 
     def __init__(self, name, seed, turns, contexts=48):
@@ -114,6 +116,9 @@ class Scenario:
         self.release = "1.1"
         self.last_reads = []
         self.last_probes = []
+        self.record_reads = []
+        self.free = []
+        self.free_counters = False
 
     def register(self, address, value):
         self.setup.append((address, value))

@@ -34,6 +34,10 @@ RECORD_EXACT, RECORD_OPTIONAL, RECORD_LOOSE = 0, 1, 2
 UNSURE_BEFORE = 10
 UNSURE_AFTER = 4
 
+# Fill words that change in every pass around the re-alignments of the
+# markers run
+REALIGN_SLOTS = range(325, 330)
+
 # No LAST_INJECTION change may come this close to a planned read
 READ_CLEARANCE = 12
 READ_SETTLE = 40
@@ -157,6 +161,24 @@ def control(scenario, turn, slot, value, read_back=True):
     scenario.event(turn, slot, "write", model.REG_CTRL, value)
     if read_back:
         scenario.event(turn, slot + 15, "read", model.REG_CTRL, value & ~CLEAR, 0xFFFFFFFF)
+
+
+def changing(scenario, generator, turn, slots):
+    """Bunches with a charge near 2000 from `turn` on.
+
+    Against a reference of 300 or less and with two veto turns, each pass of
+    an armed slot either detects the bunch or counts the veto down, so the
+    slot's word is written back in every pass.
+    """
+    for slot in slots:
+        first, second = oscillator(generator)
+        scenario.bunches[slot] = (generator.randint(-60, 60), first, second)
+        scenario.injections.append((turn, slot, generator.randint(380, 420), generator.randint(-30, 30)))
+
+
+def fill_check(scenario, turn, slot, target, host):
+    """Fill word read in its pass: host fields, no context and at most one veto turn left."""
+    scenario.event(turn, slot, "read", model.REG_FILL_BASE + 4 * target, host, 0xFF7FFFFF)
 
 
 # ============================================================================
@@ -399,6 +421,28 @@ def markers():
     # TURN_EARLY is cleared by the host before the end, the others stay set
     scenario.event(57, 100, "write", model.REG_STATUS, 1 << 4)
     scenario.status_expect = ((1 << 5) | (1 << 6), (1 << 4) | (1 << 5) | (1 << 6) | (1 << 2))
+
+    # Re-alignment while slots 325 to 329 write back in every pass: a
+    # second marker four edges after a regular one, then a missing marker
+    # and one four edges late. The passes made around a marker are not
+    # fixed, so the counters are read before the first fault, and cleared
+    # once the slots are disarmed and their veto has run out. Neighbouring
+    # slots are armed and disarmed one turn apart, because each fill write
+    # waits for its own pass.
+    realign = random.Random(23)
+    changing(scenario, realign, 0, REALIGN_SLOTS)
+    scenario.event(12, 100, "write", model.REG_VETO_TURNS, 2)
+    for index, slot in enumerate(REALIGN_SLOTS):
+        scenario.event(13 + index, 200, "fill", slot, model.fill_word(75 * index, False, True))
+        scenario.event(29 + index, 200, "fill", slot, model.fill_word(75 * index, False, False))
+    scenario.last_reads.append((20, 150))
+    scenario.record_reads.append((20, 152))
+    scenario.event(22, 2, "turnmarker", 4)
+    scenario.event(26, 100, "turnmarker", 4)
+    for turn, index in ((23, 2), (24, 3), (28, 4)):
+        fill_check(scenario, turn, 100, REALIGN_SLOTS[index], model.fill_word(75 * index, False, True))
+    scenario.event(34, 150, "write", model.REG_VETO_TURNS, 8)
+    scenario.event(35, 100, "write", model.REG_CTRL, ENABLE | FIT_ENABLE | CLEAR)
     return scenario
 
 
@@ -613,6 +657,94 @@ def last_injection():
     return scenario
 
 
+# ============================================================================
+# Re-alignment runs
+# ============================================================================
+# Outside the bench's twelve, because two of them need a build with 54
+# contexts. Context 53 owns slot 320 when the 54 fitted slots take their
+# contexts in slot order in one turn, and the last six find none.
+PHASE_SLOTS = list(range(2, 316, 6)) + [320]
+PHASE_SPARE = [322, 323, 325, 326, 328, 329]
+
+# Marker counts of the sweep: early after a regular marker, and late after a
+# missing one. Each early marker at count c is followed by the regular one at
+# count 330 - c, so the counts across the turn come with them.
+SWEEP_EARLY = list(range(1, 21)) + [40, 80, 150, 300]
+SWEEP_LATE = list(range(1, 21))
+SWEEP_FIRST = 4
+
+
+def marker_sweep_run(name, seed, contexts):
+    """Every marker count of the sweep, two turns apart.
+
+    Fitted slots and the slots from 300 to 30 are armed over references far
+    below their charge, so nearly every word around the turn start is
+    written back in every pass, and the fitted contexts near the turn end
+    have phases on their way at each marker. Windows of 512 turns stay open
+    to the end. Nothing is compared in the turn of a marker, nor in the first
+    25 and last 30 slots of the turns around it.
+    """
+    generator = random.Random(seed)
+    episodes = [(count, False) for count in SWEEP_EARLY] + [(count, True) for count in SWEEP_LATE]
+    scenario = Scenario(name, seed, SWEEP_FIRST + 2 * len(episodes) + 6, contexts)
+    configure(scenario, 512, veto_turns=2)
+
+    fitted = PHASE_SLOTS + PHASE_SPARE
+    near = [slot for slot in list(range(300, frontend.SLOTS)) + list(range(0, 31)) if slot not in fitted]
+    changing(scenario, generator, 1, sorted(fitted + near))
+    for slot in fitted:
+        scenario.fill[slot] = model.fill_word(0, True, True)
+    for index, slot in enumerate(near):
+        scenario.fill[slot] = model.fill_word(100 * (index % 4), False, True)
+
+    scenario.free.append((SWEEP_FIRST - 1, 300, frontend.SLOTS - 1))
+    for index, (count, late) in enumerate(episodes):
+        turn = SWEEP_FIRST + 2 * index
+        if late:
+            scenario.event(turn - 1, 200, "turnmarker", count)
+        else:
+            scenario.event(turn, 0, "turnmarker", count)
+        scenario.skips.append((turn, turn))
+        scenario.free += [(turn + 1, 0, 24), (turn + 1, 300, frontend.SLOTS - 1)]
+
+    # Detections and allocation failures depend on the passes made around
+    # each marker
+    scenario.free_counters = True
+    scenario.status_expect = ((1 << 2) | (1 << 4) | (1 << 5), (1 << 2) | (1 << 3) | (1 << 4) | (1 << 5))
+    return scenario
+
+
+def marker_sweep():
+    return marker_sweep_run("marker_sweep", 0x5EED000D, CONTEXTS)
+
+
+def marker_sweep_54():
+    return marker_sweep_run("marker_sweep_54", 0x5EED000E, 54)
+
+
+def marker_phase_54():
+    """Markers at counts 9 and 14 while context 53 on slot 320 has a phase on its way.
+
+    At count 14 the phase of slot 320, decided before the marker, reaches the
+    phase buffer in the cycle in which frame 53 reads its word. The threshold
+    is raised after the injection turn, so that no bunch is detected again
+    and every count stays exact. The windows run across the markers, so their
+    records are checked for context and slot only.
+    """
+    generator = random.Random(25)
+    scenario = Scenario("marker_phase_54", 0x5EED000F, 24, 54)
+    configure(scenario, 16, veto_turns=2)
+    inject(scenario, generator, 1, PHASE_SLOTS + PHASE_SPARE)
+    scenario.event(2, 100, "write", model.REG_THRESHOLD, 0x3FFF)
+    for turn, count in ((5, 9), (9, 14)):
+        scenario.event(turn, 2, "turnmarker", count)
+        scenario.skips.append((turn, turn + 1))
+        scenario.free.append((turn - 1, 300, frontend.SLOTS - 1))
+    scenario.loose_turns = [(5, 10)]
+    scenario.status_expect = ((1 << 2) | (1 << 4), (1 << 2) | (1 << 3) | (1 << 4) | (1 << 5))
+    return scenario
+
+
 def finish(scenario):
     """Detection off for the last turns, so that the counters stand still."""
     ctrl = dict(scenario.setup)[model.REG_CTRL]
@@ -623,6 +755,9 @@ def finish(scenario):
 # compare the last-injection register.
 RUNS = [workload, train, slot_edges, fill_access, resets, adc_phase, backpressure, markers, config, capture,
         veto_controls, last_injection]
+
+# Runs of make bench-markers, the last two on a build with 54 contexts
+REALIGN_RUNS = [marker_sweep, marker_phase_54, marker_sweep_54]
 
 # Sticky bits compared at the end of the release 1.2 runs. SAMPLE_GAP is left
 # out because an adc_clk reset may or may not leave a gap.
@@ -696,6 +831,15 @@ def add_injection_reads(scenario, result):
         scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "lastread", turn, slot, old, new)
 
 
+def add_record_reads(scenario, result):
+    """CNT_RECORDS reads, placed at least two turns after the last close before them."""
+    for turn, slot in scenario.record_reads:
+        if any(turn - 2 <= record["close"] <= turn for record in result.records):
+            raise ValueError(f"{scenario.name}: a record may be on its way at the read in turn {turn} slot {slot}")
+        count = sum(1 for record in result.records if record["close"] < turn - 2)
+        scenario.event(turn, slot, "read", model.REG_CNT_RECORDS, count, 0xFFFFFFFF)
+
+
 def add_pass_reads(scenario, result):
     """Fill-word reads that expect the word as the pass of their turn read it."""
     for index, (turn, slot, action, *values) in enumerate(scenario.events):
@@ -727,7 +871,7 @@ def write_case(scenario, result, folder):
         lines.append(" ".join(["at", str(turn), str(slot), action] + [str(value) for value in values]))
     for first, last in scenario.skips:
         lines.append(f"skip {first} {last}")
-    for turn, first, last in scenario.unsure:
+    for turn, first, last in scenario.unsure + scenario.free:
         lines.append(f"skipslots {turn} {first} {last}")
     for slot in sorted(result.veto):
         for first, last in intervals(result.veto[slot]):
@@ -753,8 +897,9 @@ def write_case(scenario, result, folder):
     dropped = scenario.dropped
     if dropped is not None:
         lines.append(f"dropped {record_count} {dropped[0]} {dropped[1]}")
-    lines.append(f"expect {model.REG_CNT_INJECTIONS:03x} {counters['injections']:08x} ffffffff")
-    lines.append(f"expect {model.REG_CNT_ALLOC_FAIL:03x} {counters['alloc_fail']:08x} ffffffff")
+    if not scenario.free_counters:
+        lines.append(f"expect {model.REG_CNT_INJECTIONS:03x} {counters['injections']:08x} ffffffff")
+        lines.append(f"expect {model.REG_CNT_ALLOC_FAIL:03x} {counters['alloc_fail']:08x} ffffffff")
     if dropped is None:
         lines.append(f"expect {model.REG_CNT_RECORDS:03x} {counters['records']:08x} ffffffff")
         lines.append(f"expect {model.REG_CNT_DROPPED:03x} 00000000 ffffffff")
@@ -781,7 +926,7 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write, by default all of them")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for build in RUNS:
+    for build in RUNS + REALIGN_RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
         scenario = build()
@@ -789,6 +934,7 @@ def main():
         result = model.simulate(scenario)
         add_views(scenario, result)
         add_injection_reads(scenario, result)
+        add_record_reads(scenario, result)
         add_pass_reads(scenario, result)
         path = write_case(scenario, result, arguments.out)
         print(f"{path}: {len(result.records)} records, {result.counters['injections']} injections, "

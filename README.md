@@ -51,10 +51,13 @@ Release 2.0, in work, re-implements the block from RTL with clock gating
 for lower power and a smaller cell area, keeping release 1.2's function,
 outline, pins and port timing. ECO 1's changes are now part of the RTL,
 the testbench and the model, and the bench has its twelve runs (all in
-`tests/cases`, written by `make vectors` with the same stimulus and results
-as before). The ECO's stage, scripts and sign-off level `ipm_eco1` have
-left the main line (release 1.2 is rebuilt from its own commit,
-*Releases*, section 3.1), and open items are listed in `tb/pending`.
+`tests/cases`, written by `make vectors` with release 1.2's stimulus and
+results except the re-alignment case of the markers run). That case and the
+re-alignment runs of `make bench-markers` (*Test Plan*, section 10) stop on
+the RTL's assertions at the fill-pattern and phase-buffer ports. The ECO's
+stage, scripts and sign-off level `ipm_eco1` have left the main line
+(release 1.2 is rebuilt from its own commit, *Releases*, section 3.1), and
+open items are listed in `tb/pending`.
 
 The gating plan is *Specification*, section 8: 79 gates in the RTL over
 6,836 flip-flops, copied by place at most 64 registers a copy, each copy
@@ -196,7 +199,8 @@ about 12 minutes on 8 threads in a clean clone, and 20 minutes on a
 machine busy with a route.
 
 Other targets: `make lint`, `make bench` (the testbench without signoff),
-`make vectors` (the model's expected results), `make register-activity`
+`make bench-markers` (the re-alignment runs, two of them on a 54-context
+build), `make vectors` (the model's expected results), `make register-activity`
 (each register group's load share on the workload run), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
