@@ -321,12 +321,13 @@ def simulate(scenario, extra_turns=3):
         # carries the reinjected flag for a re-injection decided before its
         # word 0 was written (*Interface*, section 5.4). The model does not
         # follow the close cycle by cycle, so it refuses a decision within two
-        # edges of that write, a word 0 written after this turn, and a later
-        # re-injection that could take a new context once this one is free.
+        # edges of that write, a re-injected window whose word 0 is written
+        # after this turn, and a later re-injection that could take a new
+        # context once this one is free.
         for close_turn, index in [item for item in closing if item[0] == turn - 1]:
             window = windows.pop(index)
             word0 = word0_crossing(close_turn, index, window["slot"])
-            if word0 >= (turn + 1) * frontend.SLOTS:
+            if window["reinjections"] and word0 >= (turn + 1) * frontend.SLOTS:
                 raise ValueError(f"{scenario.name}: word 0 of context {index} comes after turn {turn}")
             for decision, could_allocate in window["reinjections"]:
                 if word0 - 2 <= decision <= word0 + 1 or (decision > word0 + 2 and could_allocate):
