@@ -492,7 +492,9 @@ at least two cycles earlier in the same turn, and its frame reads bank
 ``pb_turn``. Any other context reads bank ``pb_turn - 1``, which the write port
 is not addressing. The choice depends only on ``s`` and ``c``, so it is fixed
 for the context and every phase is read exactly once. A phase waits between 2
-and 331 cycles from its write to its read.
+and 331 cycles from its write to its read. This holds for a regular count.
+After a ``turn_marker`` re-alignment, a write that meets the frame's read of
+its own entry is dropped (*Interface*, section 5.5).
 
 7.4 Latency
 -----------

@@ -453,7 +453,8 @@ Case                                      Outcome
 ``turn_marker`` early or late             The edge at which the marker is sampled becomes the crossing of
                                           slot 0, and STATUS.TURN_EARLY is set. A late marker also sets
                                           TURN_MISSING at the wrap before it. The re-aligned turn skips
-                                          count 0, so the shadow is not loaded in it
+                                          count 0, so the shadow is not loaded in it. Work under way keeps
+                                          the old count, as described below the table
 ``sample_marker`` at a count other than   No slot is estimated before the first marker. A later marker
 0, or missing at 0                        re-aligns the FIFO output and sets STATUS.SAMPLE_MARKER. A slot
                                           whose estimate is then not ready at its decision edge sets
@@ -468,6 +469,19 @@ Sample FIFO empty after its start         STATUS.SAMPLE_GAP is set. The slots wh
 
 The veto is asserted for a slot whose decision is late, which is the safe side
 for the experiment. This holds with CTRL.VETO_MASK set as well.
+
+A re-alignment leaves the slots already read with their passes. The detector
+reads each slot four slots behind the count and writes its fill word back four
+cycles later. A slot that the re-aligned count brings round while its pass is
+still under way is not read again: it keeps the pass and decision of the old
+count, and its veto in the new count is low. A slot that comes round after its
+pass has ended is passed again, and slots that the count skips are not passed
+in that turn. A host access waits for the next pass of its slot. A phase on
+its way to the phase buffer is written under the turn of its decision, and is
+dropped where the frame of the re-aligned count reads that entry in the same
+cycle. The content of a record whose window runs across a re-alignment is
+therefore not defined. Software that sees TURN_EARLY discards the records that
+leave the block within WINDOW_TURNS + 2 turns after it.
 
 5.6 Veto controls
 -----------------

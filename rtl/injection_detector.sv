@@ -141,9 +141,13 @@ module injection_detector
   // ==========================================================================
 
   logic [SLOT_BITS:0]   read_difference;
+  logic [SLOT_BITS-1:0] read_next;
   logic [1:0]           read_turn;
+  logic                 read_in_flight;
 
   assign read_difference = {1'b0, slot_now} - (SLOT_BITS + 1)'(READ_OFFSET - 1);
+  assign read_next       = read_difference[SLOT_BITS] ? read_difference[SLOT_BITS-1:0] + SLOT_BITS'(SLOTS)
+                                                      : read_difference[SLOT_BITS-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,14 +155,9 @@ module injection_detector
       read_slot  <= '0;
       read_turn  <= '0;
     end else begin
-      read_valid <= pass_enable;
-      if (read_difference[SLOT_BITS]) begin
-        read_slot <= read_difference[SLOT_BITS-1:0] + SLOT_BITS'(SLOTS);
-        read_turn <= turn_now - 2'd1;
-      end else begin
-        read_slot <= read_difference[SLOT_BITS-1:0];
-        read_turn <= turn_now;
-      end
+      read_valid <= pass_enable && !read_in_flight;
+      read_slot  <= read_next;
+      read_turn  <= read_difference[SLOT_BITS] ? turn_now - 2'd1 : turn_now;
     end
   end
 
@@ -371,6 +370,17 @@ module injection_detector
     decide_charge    <= measured ? charge : '0;
   end
 
+  // Repeated reads
+  // A turn_marker that moves the count back can bring a slot round again
+  // while its pass is still under way. Its write-back lands four cycles
+  // after its read, so a second read would meet that write on the other
+  // port, or read the word before it. Such a read is dropped, and the slot
+  // keeps the one pass that it has already had.
+  assign read_in_flight = (read_valid   && read_slot   == read_next) ||
+                          (macro_valid  && macro_slot  == read_next) ||
+                          (word_valid   && lookup_slot == read_next) ||
+                          (decide_valid && decide_slot == read_next);
+
   assign alloc_slot       = decide_slot;
   assign injection_charge = decide_charge;
   assign reinject_index = decide_word[FP_CTX_LSB +: CONTEXT_BITS];
@@ -462,7 +472,8 @@ module injection_detector
   end
 
   // The two ports hold different slots in every cycle: the write-back trails
-  // the read by four slots and the first read follows the last sweep write.
+  // the read by four slots, a read of a slot whose pass is under way is
+  // dropped, and the first read follows the last sweep write.
   always_ff @(posedge clk) begin
     if (port_a_enable && read_valid) begin
       assert (port_a_address != read_slot);

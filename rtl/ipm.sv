@@ -409,9 +409,19 @@ module ipm
   // Phase buffer
   // ==========================================================================
 
+  // A phase reaches the write port 26 cycles after its slot's decision,
+  // with the turn of that decision. After a turn_marker re-alignment the
+  // frame of the re-aligned count can read the same entry in that cycle,
+  // which the bank choice excludes only for a regular count. The macro has
+  // no conflict handling, so the write is dropped and the frame reads the
+  // entry's old phase (Interface, section 5.5).
+  logic pb_write_kept;
+
+  assign pb_write_kept = pb_write_enable && !(pb_read_enable && pb_read_address == pb_write_address);
+
   ipm_sram_2p256x32 phase_buffer (
     .write_clk     (bclk_root),
-    .write_enable  (pb_write_enable),
+    .write_enable  (pb_write_kept),
     .write_address (pb_write_address),
     .write_data    (pb_write_data),
     .read_clk      (bclk_root),
@@ -422,7 +432,7 @@ module ipm
 
   // The macro has no conflict handling between its two ports.
   always_ff @(posedge bclk_root) begin
-    if (pb_write_enable && pb_read_enable) begin
+    if (pb_write_kept && pb_read_enable) begin
       assert (pb_write_address != pb_read_address);
     end
   end

@@ -52,9 +52,9 @@ for lower power and a smaller cell area, keeping release 1.2's function,
 outline, pins and port timing. ECO 1's changes are now part of the RTL,
 the testbench and the model, and the bench has its twelve runs (all in
 `tests/cases`, written by `make vectors` with release 1.2's stimulus and
-results except the re-alignment case of the markers run). That case and the
-re-alignment runs of `make bench-markers` (*Test Plan*, section 10) stop on
-the RTL's assertions at the fill-pattern and phase-buffer ports. The ECO's
+results except the additions to the train, resets and markers runs). The
+re-alignment runs of `make bench-markers` (*Test Plan*, section 10) check a
+turn_marker at every count at 32 and 54 contexts. The ECO's
 stage, scripts and sign-off level `ipm_eco1` have left the main line
 (release 1.2 is rebuilt from its own commit, *Releases*, section 3.1), and
 open items are listed in `tb/pending`.
