@@ -195,9 +195,9 @@ Release 2.0 adds clock gating (*Specification*, section 8). Its request was
 reviewed before it was filed, which gave P1 to P5. The gating plan and the
 gated RTL were then reviewed by one reviewer who had no part in them, who
 worked failing cases through them and through the first trial through the
-tree (run r26), which gave G1 to G12. All G rows are open: their fixes are
-not made yet. None of the covering runs has been made on a routed layout of
-release 2.0.
+tree (run r26), which gave G1 to G12. G1 to G4 have their fixes, checked
+through the tree stage in run r27. The other G rows are open. None of the
+covering runs has been made on a routed layout of release 2.0.
 
 ==== ========================================= ========== ======================================== ============================
 ID   Failing case                              Severity   Fix or reason                            Covered by
@@ -218,20 +218,22 @@ P4   Release 1.2 cannot be signed off from     low        Rebuilt in a worktree 
 P5   A four-state run on the final netlist     low        The four-state and scan shift            Four-state and scan shift
      in Icarus reads new values behind a                  simulations stay on release 1.2's views  simulations in release
      deep clock tree                                                                               2.0's record
-G1   Mean flip-flop arrival misses 0.2 ns      high       Enter each copy at the depth of its      Clock-tree script at the
-     of release 1.2's in every domain in run              tap's own ungated tree; no forced        tree stage and on the final
-     r26 (aclk 2.19 against 1.19 ns at the                levels in small domains; balance shift   database, both modes, three
-     tree stage); gates force three levels                trees toward release 1.2's means         corners
-G2   Copies cut by count only: 108 of 153      high       Cut by tap region and a span limit,      Copy span report at
-     copies have a register over 200 um                   then by 64; report each copy's span      placement; skew per domain
-     away; aclk skew 0.74 ns in run r26
-G3   Port registers now gated (AXI address,    high       Leave port-path registers ungated, with  ``signoff run --only
-     data, read data, readout data) land up               the reason written, and keep gated       clocks,slack`` in both modes
-     to 0.47 ns off the mean                              registers off the chain ends
-G4   Power goal set from the estimate with     high       Count each copy's root buffer and the    Power check on a trial
-     no allowance; copies' root buffers and               gate's open share; take the goal from    database after the tree
-     the step gate's open share left out                  a post-tree power check
-     (about 0.7 mW)
+G1   Mean flip-flop arrival misses 0.2 ns      high       Copies enter three levels above the      Clock-tree script at the
+     of release 1.2's in every domain in run              registers where the tap needs three,     tree stage (run r27, within
+     r26 (aclk 2.19 against 1.19 ns at the                else two with a delay cell on each       0.11 ns) and on the final
+     tree stage); gates force three levels                ungated branch; aclk and dclk ungated;   database, both modes, three
+                                                          domains raised to release 1.2's means    corners
+G2   Copies cut by count only: 108 of 153      high       Cut at the strips, then to a span of     Copy span report at
+     copies have a register over 200 um                   400 um (200 um from the copy), then by   placement (run r27: 322
+     away; aclk skew 0.74 ns in run r26                   64; each copy's span in                  copies, widest 399.8 um);
+                                                          ``place_gates.txt``                      skew per domain
+G3   Port registers now gated (AXI address,    high       aclk and dclk registers ungated, so no   ``signoff run --only
+     data, read data, readout data) land up               port-path register is gated              clocks,slack`` in both modes
+     to 0.47 ns off the mean                              (*Specification*, section 8.2)
+G4   Power goal set from the estimate with     high       Root buffers, the step gate's share,     Sign-off's power check on
+     no allowance; copies' root buffers and               the extra copies and the ungated         the final database
+     the step gate's open share left out                  domains counted: goal 129.0 mW
+     (about 0.7 mW)                                       (*Specification*, section 8.6)
 G5   ``gate_enables.tcl`` at synthesis drops   medium     Keep the reported arrival and replace    Script figures against
      launch edge, input delay and source                  only high-fanout stages; budget per      ``report_checks`` for the
      latency for cross-domain enables                     pair of clocks                           four gates named

@@ -838,9 +838,15 @@ about 0.17 ns later than two (run r27's trial tree). The tree below each tap
 is built from the registers up, and a copy enters it three levels above the
 registers where the tap's ungated registers need three levels or more, and
 two levels above them elsewhere, so a tap with few ungated registers gives
-them a second level. The taps are balanced as before, over gated and
+them a second level. Where copies enter two levels above the registers,
+each ungated branch at that level gets a sg13g2_buf_8 ahead of it, which
+halves the difference. The taps are balanced as before, over gated and
 ungated registers together, and a domain whose latest tap is earlier than
-release 1.2's mean arrival at the same stage is raised to it.
+release 1.2's mean arrival at the same stage is raised to it. In run r27's
+trial tree (estimated wires, slow corner, ``func``) this gave bclk a skew of
+0.524 ns with its SRAM pins, against 0.649 ns without the delay cells, and
+mean arrivals within 0.11 ns of release 1.2's at the same stage in every
+domain.
 
 A copy fed from a leaf would put its registers about 0.8 ns after the
 others at the slow corner (the gate, two sg13g2_buf_16 and a sg13g2_buf_8 at
@@ -932,8 +938,19 @@ All                   6,703        39.37        5.85
 6,703 of the 6,836 gated flip-flops have a name in release 1.2's database;
 the others are counted as nothing saved. The estimate is 159.82 - 39.37 +
 5.85 = 126.3 mW on the same workload, 21% below release 1.2. It is lower
-than 135.8 mW, 15% below release 1.2, so the power goal is the estimate:
-``power_mw`` at most 126.3.
+than 135.8 mW, 15% below release 1.2.
+
+The layout differs from that count in four ways, which the goal includes.
+The aclk and dclk registers stay ungated (section 8.2), which gives up
+1.38 mW of saving and 0.24 mW of cost. The copies are cut by span as well
+as by count (section 8.3), so run r27's placement has 322 gates and copies
+where the count assumed about 140, which adds 0.35 mW at 1.94 uW each. Each
+copy's sg13g2_buf_16 adds about 3.1 uW at its gate's share (0.47 mW for 153
+copies in the design review, *Design Review*, section 4, G4), 0.99 mW in
+all. The fit engine's step gate is open in two cycles of six rather than
+its counted share, 0.21 mW. The estimate for the layout is therefore 126.3
++ 1.14 + 0.35 + 0.99 + 0.21 = 129.0 mW, 19% below release 1.2, and the
+power goal is ``power_mw`` at most 129.0.
 
 Synthesis gives back the feedback multiplexers: release 1.2's RTL
 synthesizes to 86,668 cells and 1,239,449 um2, the gated RTL to 76,932

@@ -372,8 +372,10 @@ The runs do not cover the items below.
 * The passes and decisions of the slots around a re-alignment and the
   record of a window that runs across one are not compared (section 10).
 
-Two mutants of the RTL survive the runs, and no test at the ports can reach
-either of them. They are listed below.
+Four mutants of the RTL survive the twelve runs. Three cannot be reached by
+a test at the ports of the 32-context build, and the fourth is killed by the
+54-context runs of section 10, which are not among the twelve. They are
+listed below.
 
 ======================== ===================================================================
 Mutant                   Reason no port test reaches it
@@ -387,6 +389,13 @@ the unused state 3 in    state. State 3 differs from FILL_DONE only in leaving w
 injection_detector       ``fill_req_valid`` falls, which needs an aclk reset between the
                          acceptance and the serve (3 bclk cycles), and the AXI port then
                          stays closed for longer than that
+A constant bit of the    The view of a context at or above CONTEXTS is never selected,
+context view out of      because the register decode answers those addresses with SLVERR
+range in context_table   and data 0
+The phase buffer's       The frame's read and a phase write meet on one entry only at
+write kept whatever the  frames 51 to 53, beyond 32 contexts. With the mutant,
+read address (ipm)       marker_phase_54 and marker_sweep_54 of ``make bench-markers``
+                         stop on the phase-buffer assertion
 ======================== ===================================================================
 
 8. Reset and scan simulations

@@ -347,10 +347,40 @@ proc split_loads {loads count} {
   return [concat [split_loads $lower $first] [split_loads $upper [expr {$count - $first}]]]
 }
 
-# A clock gate enters at the level three stages above the registers, as
-# the gate, the buffer beside it and its leaves are three stages to its own
-# registers.
-set gate_level 3
+# A clock gate with the sg13g2_buf_16 beside it and its leaves puts its
+# registers about 0.17 ns later than two levels of buffers do at the slow
+# corner, and about as late as three (run r27's trial tree). A gate
+# therefore enters a region's tree three levels above the registers where
+# the region's ungated registers need three levels or more, and two levels
+# above them elsewhere, which gives a small region's ungated registers a
+# second level. Three forced levels added a stage to every ungated register
+# of regions under 513 registers.
+set gate_level_min 2
+set gate_level_max 3
+
+# Where copies enter two levels above the registers, each ungated branch
+# there gets one delay cell ahead of it, which halves that difference and
+# brings the bclk taps' latest registers nearer their SRAM pins.
+set entry_pad sg13g2_buf_8
+
+proc entry_delay {iterm name} {
+  set inst [$iterm getInst]
+  set buffer [new_buffer $name $::entry_pad {*}[location $inst]]
+  set net [new_clock_net $name]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  incr ::tree_buffers
+  return [$buffer findITerm A]
+}
+
+proc tree_levels {count} {
+  set levels 0
+  while {$count > 8} {
+    set count [expr {int(ceil($count / 8.0))}]
+    incr levels
+  }
+  return $levels
+}
 
 proc build_tree {net loads name} {
   set nodes {}
@@ -362,9 +392,15 @@ proc build_tree {net loads name} {
       lappend nodes $iterm
     }
   }
+  set entry [expr {max($::gate_level_min, min($::gate_level_max, [tree_levels [llength $nodes]]))}]
+  lappend ::gate_entries [list $name [llength $nodes] [llength $gates] $entry]
   set level 0
   while {1} {
-    if {$level == $::gate_level} {
+    if {$level == $entry} {
+      if {$entry < $::gate_level_max && [llength $gates]} {
+        set index 0
+        set nodes [lmap iterm $nodes {entry_delay $iterm ${name}_pad[incr index]}]
+      }
       set nodes [concat $nodes $gates]
       set gates {}
     }
@@ -401,6 +437,7 @@ proc build_tree {net loads name} {
   }
 }
 set tree_buffers 0
+set gate_entries {}
 
 # A leaf drives its sinks with a sg13g2_buf_8 unless they spread over more
 # than leaf_span (width plus height of their box). In a stack channel a leaf
@@ -428,7 +465,8 @@ proc add_taps {domain regions sources} {
 # Each clock gate drives one sg13g2_buf_16 beside it, and that buffer drives
 # the leaves of the gate's registers, at most 8 of them for 64 registers.
 # A gate with eight registers or fewer still gets one leaf, so that every
-# gated register is three stages below its gate.
+# gated register is three stages below its gate. A gate that drove one or
+# two leaves itself left them up to 0.19 ns later (run r27's third tree).
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -449,6 +487,7 @@ foreach gate $gates {
   [$buffer findITerm A] connect $gated
   set root [new_clock_net ${name}_root]
   [$buffer findITerm X] connect $root
+  incr tree_buffers
   set index 0
   foreach part [split_loads $loads [expr {int(ceil([llength $loads] / 8.0))}]] {
     set master sg13g2_buf_16
@@ -466,7 +505,6 @@ foreach gate $gates {
     incr tree_buffers
     incr index
   }
-  incr tree_buffers
 }
 puts "cts: [llength $gates] clock gates with gated trees"
 
@@ -766,12 +804,17 @@ proc tap_means {} {
 
 # The target stays the latest tap before any delay is added, so that a tap
 # that a first cell takes past it does not raise the others in the second
-# round.
+# round. A domain whose latest tap is earlier than release 1.2's mean
+# register arrival at this stage (run r21's tree, estimated wires, slow
+# corner) is raised to it, because the port budgets and the hand-off views
+# count from that arrival.
+set release_mean [dict create bclk 2.184 aclk 1.433 adc_clk 1.199 dclk 0.898]
 set means_before [tap_means]
 set means $means_before
 foreach domain {bclk aclk adc_clk dclk} {
   set domain_taps($domain) [lmap entry [lsearch -all -inline -index 0 $taps $domain] {lindex $entry 1}]
-  set latest($domain) [tcl::mathfunc::max {*}[lmap tap $domain_taps($domain) {dict get $means $tap}]]
+  set latest($domain) [tcl::mathfunc::max [dict get $release_mean $domain] \
+    {*}[lmap tap $domain_taps($domain) {dict get $means $tap}]]
 }
 foreach round {1 2} {
   foreach domain {bclk aclk adc_clk dclk} {
@@ -868,6 +911,13 @@ puts $file [format "%-48s %10s %10s %10s %6s" line target_ns first_ns reached_ns
 foreach entry $landing {
   lassign $entry name domain goal measure
   puts $file [format "%-48s %10.3f %10.3f %10.3f %6d" $name $target($name) $reached($name) [eval $measure] $pad_count($name)]
+}
+close $file
+
+set file [open $out/cts_gate_entries.txt w]
+puts $file [format "%-28s %8s %6s %6s" tap ungated gates level]
+foreach entry $gate_entries {
+  puts $file [format "%-28s %8d %6d %6d" {*}$entry]
 }
 close $file
 

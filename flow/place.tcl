@@ -105,31 +105,98 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # ----------------------------------------------------------------------------
 # The RTL has one gate for each enable, and one enable can load a few
 # thousand registers spread over the fit engine. The registers of a gate are
-# cut by place into parts of at most gate_registers, and each part gets its
-# own copy of the gate at the middle of its registers, on the gate's clock,
-# enable and scan enable. The tree step then hangs each copy where its
-# gated tree lands with the ungated registers.
+# cut by place, and each part gets its own copy of the gate, on the gate's
+# clock, enable and scan enable, beside the register nearest the middle of
+# its box. The middle itself can fall in a macro. The tree step
+# then hangs each copy on the tree of the region it stands in.
+#
+# A part is cut first at the middle of every context_state strip that it
+# reaches across, as the bclk regions are, so that no gated tree crosses a
+# strip. It is then halved at the middle of its longer side until its box
+# is at most copy_span wide plus high, so that no register lies more than
+# 200 um from its copy at the box's middle, and last cut by count into parts
+# of at most gate_registers. Cut by count alone, 108 of 153 copies had a
+# register more than 200 um away, and those registers set the skew of their
+# domain. A span of 200 um, the leaf span of the tree step, gave 543 copies
+# for 79 gates.
 set gate_registers 64
+set copy_span 400.0
 
-proc cut_by_place {loads count} {
+proc load_point {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+proc load_box {loads} {
+  set xs [lmap iterm $loads {lindex [load_point $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [load_point $iterm] 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc cut_at_strips {loads} {
+  lassign [load_box $loads] x0 y0 x1 y1
+  foreach strip $::strips {
+    lassign $strip west south east north
+    set middle [expr {($south + $north) / 2.0}]
+    if {$x1 < $west - $::macro_halo || $x0 > $east + $::macro_halo || $y0 >= $middle || $y1 < $middle} {
+      continue
+    }
+    set lower {}
+    set upper {}
+    foreach iterm $loads {
+      if {[lindex [load_point $iterm] 1] < $middle} {
+        lappend lower $iterm
+      } else {
+        lappend upper $iterm
+      }
+    }
+    return [concat [cut_at_strips $lower] [cut_at_strips $upper]]
+  }
+  return [list $loads]
+}
+
+proc cut_by_span {loads} {
+  lassign [load_box $loads] x0 y0 x1 y1
+  if {$x1 - $x0 + $y1 - $y0 <= $::copy_span} {
+    return [list $loads]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set middle [expr {$axis == 0 ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+  set lower {}
+  set upper {}
+  foreach iterm $loads {
+    if {[lindex [load_point $iterm] $axis] <= $middle} {
+      lappend lower $iterm
+    } else {
+      lappend upper $iterm
+    }
+  }
+  return [concat [cut_by_span $lower] [cut_by_span $upper]]
+}
+
+proc cut_by_count {loads count} {
   if {$count <= 1} {
     return [list $loads]
   }
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  lassign [load_box $loads] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap iterm $loads {list [lindex [load_point $iterm] $axis] $iterm}]]
   set first [expr {$count / 2}]
   set cut [expr {int(round([llength $sorted] * $first / double($count)))}]
   set lower [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}]
   set upper [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]
-  return [concat [cut_by_place $lower $first] [cut_by_place $upper [expr {$count - $first}]]]
+  return [concat [cut_by_count $lower $first] [cut_by_count $upper [expr {$count - $first}]]]
+}
+
+proc cut_by_place {loads} {
+  set parts {}
+  foreach region [cut_at_strips $loads] {
+    foreach area [cut_by_span $region] {
+      lappend parts {*}[cut_by_count $area [expr {int(ceil([llength $area] / double($::gate_registers)))}]]
+    }
+  }
+  return $parts
 }
 
 set block [ord::get_db_block]
@@ -149,7 +216,7 @@ foreach gate $gates {
       lappend loads $iterm
     }
   }
-  set parts [cut_by_place $loads [expr {int(ceil([llength $loads] / double($gate_registers)))}]]
+  set parts [cut_by_place $loads]
   set index 0
   foreach part $parts {
     set copy $gate
@@ -166,21 +233,30 @@ foreach gate $gates {
       }
       incr copies
     }
-    set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]
-    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [load_box $part] x0 y0 x1 y1
+    set middle_x [expr {($x0 + $x1) / 2.0}]
+    set middle_y [expr {($y0 + $y1) / 2.0}]
+    set nearest [lindex [lsort -real -index 0 [lmap iterm $part {
+      lassign [load_point $iterm] x y
+      list [expr {abs($x - $middle_x) + abs($y - $middle_y)}] $iterm
+    }]] 0 1]
+    $copy setLocation {*}[[$nearest getInst] getLocation]
     $copy setPlacementStatus PLACED
-    lappend gate_table [list [$copy getName] [llength $part]]
+    lassign [load_box $part] x0 y0 x1 y1
+    lappend gate_table [list [$copy getName] [llength $part] [expr {$x1 - $x0 + $y1 - $y0}]]
     incr index
   }
 }
 set file [open $out/place_gates.txt w]
 foreach entry $gate_table {
-  puts $file [format "%-64s %4d" {*}$entry]
+  puts $file [format "%-64s %4d %8.1f" {*}$entry]
 }
 close $file
-puts "place: [llength $gates] clock gates, $copies copies added, at most $gate_registers registers each"
+set widest [tcl::mathfunc::max {*}[lmap entry $gate_table {lindex $entry 2}]]
+puts "place: [llength $gates] clock gates, $copies copies added, at most $gate_registers registers and $copy_span um each, widest [format %.1f $widest] um"
+if {$widest > $copy_span} {
+  fail "a gate copy spans [format %.1f $widest] um, over $copy_span um"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM pins and crossings
@@ -242,10 +318,14 @@ repair_timing -setup -setup_margin $setup_margin_second -repair_tns 100 -skip_bu
 # Detailed placement
 # ----------------------------------------------------------------------------
 # With the default window of 500 sites and 100 rows one fit-engine
-# flip-flop found no site in a trial of release 2.0, after setup repair had
-# filled its neighbourhood. The legalizer takes the first free site it
-# finds, so a wider window changes only cells that would otherwise fail.
-detailed_placement -max_displacement {1000 200}
+# flip-flop found no site in a trial, after setup repair had filled its
+# neighbourhood. Legalizing in a window of 1000 by 200 um from the start
+# moved cells by up to 785 um and left a sample_input path 3 ns short, so
+# the wide window is only the fallback.
+if {[catch {detailed_placement} message]} {
+  puts "place: legalization in the default window failed ($message), retried in 1000 by 200 um"
+  detailed_placement -max_displacement {1000 200}
+}
 optimize_mirroring
 check_placement -verbose
 
