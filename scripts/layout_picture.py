@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -32,9 +33,10 @@ def unit_of(name):
     return len(UNITS) - 1
 
 
-# Cells that BASE_BOXES, the boxes of an earlier database, does not hold
-# are drawn again as squares of this size in um, so that an ECO's few cells
-# show at the picture's scale of about 2.4 um a pixel.
+# Cells that BASE_BOXES, the boxes of an earlier database, does not hold,
+# or whose names match MARK_NAMES (a regular expression, such as the clock
+# gates' gate_cell), are drawn again as squares of this size in um, so that
+# a few cells show at the picture's scale of about 2.4 um a pixel.
 MARK_SIZE = 14.0
 MARK_COLOUR = 0xff00ff
 
@@ -56,6 +58,7 @@ def main(boxes_path, png_path, title):
                 fields = line.split()
                 if fields[0] != "die":
                     base_names.add(fields[1])
+    mark_names = re.compile(os.environ["MARK_NAMES"]) if os.environ.get("MARK_NAMES") else None
     marked = 0
 
     die = []
@@ -70,7 +73,8 @@ def main(boxes_path, png_path, title):
                 top.shapes(macro_layer).insert(box)
             else:
                 top.shapes(cell_layers[unit_of(fields[1])]).insert(box)
-                if base_names is not None and fields[1] not in base_names:
+                if ((base_names is not None and fields[1] not in base_names)
+                        or (mark_names is not None and mark_names.search(fields[1]))):
                     centre = box.center()
                     half = MARK_SIZE / 2
                     top.shapes(mark_layer).insert(
@@ -102,8 +106,8 @@ def main(boxes_path, png_path, title):
     view.max_hier()
     view.zoom_fit()
     view.save_image_with_options(png_path, 900, 900, 0, 0, 0, db.DBox(), False)
-    if base_names is not None:
-        print(f"{png_path}: {marked} cells not in {os.environ['BASE_BOXES']} marked")
+    if base_names is not None or mark_names is not None:
+        print(f"{png_path}: {marked} cells marked")
     print(f"{png_path}: {title}")
 
 
