@@ -144,27 +144,39 @@ proc pin_edge {box} {
   } elseif {[$box xMin] == 0} {
     return west
   } elseif {[$box yMax] == $::notch_y && [$box xMin] >= $::notch_x} {
-    return notch
+    return notch_south
   } elseif {[$box xMax] == $::notch_x && [$box yMin] >= $::notch_y} {
-    return notch
+    return notch_west
   }
   return other
 }
 
 set pin_rules {
-  {notch {sample_data* sample_valid sample_marker adc_clk adc_rst_n}}
-  {south {turn_marker injection_trigger injection_veto bclk bclk_rst_n}}
-  {south {s_axi_* aclk aclk_rst_n}}
-  {south {scan_clk test_mode scan_en scan_in* scan_out*}}
-  {west  {readout_* dclk dclk_rst_n}}
+  {notch_south {adc_clk adc_rst_n sample_valid {sample_data\[[0-9]\]} {sample_data\[[1-3][0-9]\]}}}
+  {notch_west  {sample_marker {sample_data\[[4-7][0-9]\]}}}
+  {south       {turn_marker injection_trigger injection_veto bclk bclk_rst_n}}
+  {south       {s_axi_* aclk aclk_rst_n}}
+  {south       {scan_clk test_mode scan_en scan_in* scan_out*}}
+  {west        {readout_* dclk dclk_rst_n}}
 }
-set corner_reach [expr {round(250.0 * $dbu)}]
+
+# Notch pins are measured at their centre, along their own edge from the
+# inner corner.
+set notch_segment {10.0 245.0}
+proc notch_distance {box edge} {
+  if {$edge eq "notch_south"} {
+    return [um [expr {([$box xMin] + [$box xMax]) / 2.0 - $::notch_x}]]
+  }
+  return [um [expr {([$box yMin] + [$box yMax]) / 2.0 - $::notch_y}]]
+}
+
 set signal_terms {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] ni {POWER GROUND}} {
     lappend signal_terms $term
   }
 }
+set pins_in_place 0
 foreach term $signal_terms {
   set name [$term getName]
   set side ""
@@ -184,15 +196,20 @@ foreach term $signal_terms {
   set edge [pin_edge $box]
   if {$edge ne $side} {
     check 0 "port $name on the $side edge (found $edge)"
-  } elseif {[string match sample_* $name]
-            && [$box xMin] - $notch_x > $corner_reach && [$box yMin] - $notch_y > $corner_reach} {
-    check 0 "port $name within 250 um of the notch's inner corner"
-  } else {
-    incr pins_on_side
+    continue
   }
+  if {[string match notch_* $edge]} {
+    set distance [notch_distance $box $edge]
+    lassign $notch_segment nearest farthest
+    if {$distance < $nearest || $distance > $farthest} {
+      check 0 "port $name [format %.2f $distance] um from the notch's inner corner, within $nearest to $farthest um"
+      continue
+    }
+  }
+  incr pins_in_place
 }
-check [expr {$failures == 0 || [info exists pins_on_side]}] \
-  "[expr {[info exists pins_on_side] ? $pins_on_side : 0}] of [llength $signal_terms] signal ports on their edges"
+check [expr {$pins_in_place == [llength $signal_terms]}] \
+  "$pins_in_place of [llength $signal_terms] signal ports on their edges, notch ports inside their segment"
 
 # ----------------------------------------------------------------------------
 # Macros
