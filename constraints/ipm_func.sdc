@@ -159,22 +159,26 @@ set_false_path -hold -from [get_ports dclk_rst_n]
 # ----------------------------------------------------------------------------
 # Sample FIFO, adc_clk and bclk
 # ----------------------------------------------------------------------------
-# The write pointer crosses in Gray code into a two-flop synchronizer. Its
-# delay is bounded to one bclk period so that no two bits arrive a cycle
-# apart. The hold check is removed because the clocks are asynchronous.
+# The write pointer crosses in Gray code into a two-flop synchronizer, and an
+# entry is read only after its pointer has passed the synchronizer.
 set write_pointer_sync [get_cells u_sample_input.u_write_pointer_sync.capture*]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks adc_clk] -to $write_pointer_sync
+set sample_entries [get_cells {u_sample_input.entry_word* u_sample_input.entry_written*}]
+
+# The first stage must take the pointer of the latest slot one bclk edge after
+# its write, so the bound is the period less both skew limits and the setup
+# uncertainty (Front End, section 2.1).
+set_max_delay -ignore_clock_latency 6.56 -from [get_clocks adc_clk] -to $write_pointer_sync
+# Write pointer, asynchronous clocks, no hold check
 set_false_path -hold -from [get_clocks adc_clk] -to $write_pointer_sync
 
-# An entry is read only after its write pointer has passed the synchronizer,
-# so it has been stable for two bclk cycles when bclk reads it. The read mux
-# is bounded to one bclk period, with no hold check.
-set sample_entries [get_cells {u_sample_input.entry_word* u_sample_input.entry_written*}]
-set_max_delay -ignore_clock_latency 8.0 -from $sample_entries -to [get_clocks bclk]
+# An entry is read two bclk cycles after its pointer reaches the first stage,
+# so the pointer's bound leaves the read mux one period spare.
+set_max_delay -ignore_clock_latency 6.56 -from $sample_entries -to [get_clocks bclk]
+# Entries, read only once stable, no hold check
 set_false_path -hold -from $sample_entries -to [get_clocks bclk]
 
 # Each side's reset state reaches the other side through a synchronizer,
-# bounded like the pointer.
+# bounded to one bclk period, since no fixed latency rests on it.
 set writer_reset_sync [get_cells u_sample_input.u_writer_reset_sync.capture*]
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks adc_clk] -to $writer_reset_sync
 set_false_path -hold -from [get_clocks adc_clk] -to $writer_reset_sync

@@ -93,6 +93,35 @@ veto of slot ``s`` is driven at E\ :sub:`s+10`. Counted from the input
 register's adc_clk edge, the veto latency is at least 9 and less than 10 bclk
 periods, and it is the same in every turn and after every reset.
 
+That latest case holds only if the first stage takes a write pointer launched
+at E\ :sub:`s+2` at E\ :sub:`s+3`. Both edges of the window in *Interface*,
+section 2.1 are taken at registers, so the pointer's register can be clocked
+after the sample-bus input register and the first stage before the
+``turn_marker`` register, each by up to its domain's skew limit of 0.6 ns
+(*Specification*, section 2.3). A max-delay bound carries no clock
+uncertainty, so the 3% setup uncertainty of bclk is kept as the margin. The
+bound on the path from the pointer's clock pin to the first stage is derived
+below.
+
+=================================================== ============
+Term                                                Time (ns)
+=================================================== ============
+bclk period                                         8.005
+adc_clk skew, pointer after the input register      -0.600
+bclk skew, first stage before ``turn_marker``       -0.600
+Margin, setup uncertainty of bclk                   -0.241
+Bound (``set_max_delay -ignore_clock_latency``)     6.564
+Setup of the first stage, slow corner               about -0.34
+Left for clock to output and wire                   about 6.2
+=================================================== ============
+
+The constraints round the bound down to 6.56 ns, and the timer deducts the
+first stage's setup from it at the path's own slews. The kit's slow table for
+``sg13g2_sdfrbpq_1`` gives 0.32 ns rising and 0.34 ns falling at its sharpest
+slews, and more at slower data. The FIFO entries are read two bclk cycles
+after their pointer reaches the first stage, and the entry read mux takes the
+same bound, which leaves it one period spare.
+
 The phase-buffer write offset is W = 26, the decision edge plus the 18
 registers of the divider. ``pb_slot`` and ``pb_turn`` from timebase name the
 slot whose phase is at the write port in the current cycle, which is

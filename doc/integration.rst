@@ -283,8 +283,10 @@ that *Interface*, section 2.1 defines. Any adc_clk phase inside the window
 is allowed, and the veto keeps its fixed latency of 10 bclk edges from the
 crossing. The chip must set the offset between ``turn_marker`` and the
 front-end's ``sample_marker`` so that the window holds at every corner and
-over the whole phase drift of adc_clk. A word outside its window is
-forbidden, and the block does not reliably detect it. A word is used if it
+over the whole phase drift of adc_clk. The window is defined at the block's
+registers, so at the pins it is moved by the insertion delays of the bclk and
+adc_clk trees, which the timing views give for every corner (section 2). A
+word outside its window is forbidden, and the block does not reliably detect it. A word is used if it
 reaches the slot buffer, tagged with the slot that ``sample_marker`` numbers
 it, before that slot's decision edge. A slot whose estimate is not there at
 its decision edge is decided late, which sets DECISION_LATE and asserts the

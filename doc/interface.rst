@@ -76,7 +76,9 @@ reads 1 after ``E(n+1)``. Edge ``E(s)`` below means the crossing of slot
 
 The word of slot ``s`` must be loaded into the sample-bus input register by an
 adc_clk edge after ``E(s)`` and no later than ``E(s+1)``, at any phase, with
-``sample_marker`` high on the word of slot 0. ``injection_veto`` for slot
+``sample_marker`` high on the word of slot 0. Both edges are taken at the
+clock pins of those registers, ``E(s)`` at the ``turn_marker`` register and
+the adc_clk edge at the sample-bus input register. ``injection_veto`` for slot
 ``s`` is driven by the output register at ``E(s+10)``.
 
 A slot is an injection when the detector is enabled, the slot is armed, its
