@@ -48,27 +48,50 @@ table gives the measured size of each unit.
 ## Status
 
 Release 2.0, in work, re-implements the block from RTL with clock gating
-for lower power and a smaller cell area, keeping release 1.2's function,
-outline, pins and port timing. ECO 1's changes are now part of the RTL,
-the testbench and the model, and the bench has its twelve runs (all in
+for lower power and a smaller cell area, keeping release 1.2's outline,
+pins and port timing. ECO 1's changes are now part of the RTL, the
+testbench and the model, and the bench has its twelve runs (all in
 `tests/cases`, written by `make vectors` with release 1.2's stimulus and
 results except the additions to the train, resets and markers runs). The
 re-alignment runs of `make bench-markers` (*Test Plan*, section 10) check a
-turn_marker at every count at 32 and 54 contexts. The ECO's
-stage, scripts and sign-off level `ipm_eco1` have left the main line
-(release 1.2 is rebuilt from its own commit, *Releases*, section 3.1), and
-open items are listed in `tb/pending`.
+turn_marker at every count at 32 and 54 contexts. The ECO's stage, scripts
+and sign-off level `ipm_eco1` have left the main line (release 1.2 is
+rebuilt from its own commit, *Releases*, section 3.1), and open items are
+listed in `tb/pending`.
 
-The gating plan is *Specification*, section 8: 79 gates in the RTL over
-6,836 flip-flops, copied by place at most 64 registers a copy, each copy
-entering its tree three stages above its registers. Its estimate is
-126.3 mW on the workload against release 1.2's 159.82 mW, which sets the
-power goal, and release 1.2's 1,762,270 um2 is the cell-area goal; both are
-in `signoff/ipm.toml`. The gated RTL passes `signoff run --only
-lock,design,bench,mutants,coverage` and synthesizes to 76,932 cells and
-1,146,522 um2 (release 1.2's RTL: 86,668 and 1,239,449). **Release 2.0 is
-not signed off yet:** no layout of it has been through routing or
-sign-off, and the figures in the table below are release 1.1's and 1.2's.
+The RTL on the main line also mends five faults of release 1.2, each with a
+test that fails on release 1.2's RTL:
+- an early or late turn_marker made the fill pattern and the phase buffer
+  read an entry that their other port wrote in the same cycle (*Interface*,
+  section 5.5, which now states what a re-alignment does to the work under
+  way);
+- a re-injection in the last 104 cycles before a record's word 0 was
+  missing from its reinjected flag (*Fit Engine*, section 8);
+- BVALID and RVALID stayed high one edge into an aclk reset (*Resets*,
+  section 2.2);
+- a bclk reset alone withdrew a word from the readout stream (*Resets*,
+  sections 1 and 2.1);
+- after a bclk reset whose first turn_marker fell on the counter's first
+  wrap, SLOTS_MIN read 322 and two slots were decided with no estimate
+  (*Interface*, section 3.1, and *Resets*, section 3.3).
+The floorplan check now judges each notch pin along its own edge, and the
+sample FIFO's crossing is bounded by the veto latency's budget (6.56 ns,
+*Front End*, section 2.1). **None of these changes is in a signed-off
+layout.** Release 1.2 below still has the five faults.
+
+The gating plan is *Specification*, section 8: 61 gates in the RTL over
+6,439 bclk and adc_clk flip-flops (aclk and dclk stay ungated), copied by
+place into parts at most 400 um across and of at most 64 registers, each
+copy entering its tree two or three levels above its registers. The
+estimate for the layout is 129.0 mW on the workload against release 1.2's
+159.82 mW, which sets the power goal, and release 1.2's 1,762,270 um2 is
+the cell-area goal; both are in `signoff/ipm.toml`. The RTL passes `signoff
+run --only lock,design,bench,mutants,coverage` and synthesizes to 78,132
+cells and 1,155,585 um2 (release 1.2's RTL: 86,668 and 1,239,449). Run r27
+tried the copies and trees through the tree stage. **Release 2.0 is not
+signed off yet:** the layout of the main line (run r28, `make signoff` from
+a clean checkout of commit `f1afdd1`) was started but has not finished, and
+the figures in the table below are release 1.1's and 1.2's.
 
 Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
 and LAST_INJECTION at 0x064 (*ECO 1*, and *Interface*, sections
@@ -193,7 +216,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module
 `.ci/run` installs what it uses and runs it. It runs `signoff run
 signoff/ipm.toml --only lock,design,bench,mutants,coverage`, `make
 unit-infra` (the result FIFO, the AXI registers and the AXI responses in an
-aclk reset), the flow through
+aclk reset), `make bench-markers` (the re-alignment runs), the flow through
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`. It took
