@@ -255,3 +255,39 @@ G12  No hold-cell figure for the gated         medium     Measure after G1 and G
      design; hold WNS -1.06 ns before repair                                                       and mode
 ==== ========================================= ========== ======================================== ============================
 
+
+5. Weaknesses of the repairs after release 1.2
+==============================================
+
+The repairs of the re-alignment, the reinjected flag, the AXI and readout
+resets and the slot statistics left the weaknesses below, found while the
+mends and their tests were written. They are open.
+
+==== ========================================= ========== ======================================== ============================
+ID   Failing case                              Severity   Fix or reason                            Covered by
+==== ========================================= ========== ======================================== ============================
+W1   A bclk reset clears the result FIFO's     medium     None yet. A dclk synchronizer on the     Not covered: sign-off does
+     read side at any point of a dclk cycle,              bclk reset would keep offering words     not judge reset-domain
+     while the readout, now on the dclk reset             for up to three dclk cycles of the bclk  crossings
+     alone, samples its valid and data. A                 reset. The record is cut short either
+     word may be taken or not, or captured                way
+     metastable, in that cycle
+W2   The locked readout checker resets its     low        Top-level cases hold the stream on word  Run resets; ``fifo_tb``
+     word position only on a dclk reset, so a             3 or check the cut record in the unit    checks a bclk reset at
+     top-level bclk reset inside a record is              test                                     eight phases
+     misjudged after the cut record
+W3   The kit's SRAM model returns the old      low        The runs stop on the RTL's assertions    Runs markers, marker_sweep,
+     word on a port collision, so a mend that             at both macros' ports. With the phase    marker_sweep_54,
+     removed the assertions would pass the                buffer's write gated, its assertion      marker_phase_54
+     re-alignment runs                                    holds by construction
+W4   A re-injection within two edges of word   low        The model refuses such a case; the       Run train (118 edges before
+     0 and a word 0 after the record turn are             documents give word 0 at E(6c+131) or    to 27 after word 0)
+     not compared, and the model places word              E(6c+132)
+     0 at E(6c+131)
+W5   Slot statistics with the first marker     low        Not run                                  Not covered
+     after a bclk reset dropped and a single
+     marker 345 to 365 edges after the port
+     fell
+W6   BVALID and RVALID in an aclk reset are    low        Fill accesses keep their response in     ``axi_reset`` unit test,
+     tested on register accesses only                     the same valid registers                 register accesses
+==== ========================================= ========== ======================================== ============================
