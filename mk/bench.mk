@@ -13,6 +13,10 @@ BENCH_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(wildcard tests/models/*.v)
 
+# Port collisions at the two-port SRAMs, bound into the wrappers so that the
+# locked bench stays as it is
+BENCH_CHECKS := tests/checks/sram_collision.sv
+
 .PHONY: vectors bench bench-build
 
 # ----------------------------------------------------------------------------
@@ -28,7 +32,7 @@ bench-build:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --timescale 1ns/1ps -DFUNCTIONAL --top-module ipm_tb -Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_MODELS) $(BENCH_FILES)
+	  $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS)
 
 bench: bench-build
 	@status=0; \
@@ -39,7 +43,7 @@ bench: bench-build
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$(echo $$run | tr '@=+' '_-_').log | tail -n 1); \
 	  end=$$(date +%s.%N); \
 	  printf '%-28s %6.1f s  %s\n' "$$arguments" $$(echo "$$end - $$start" | bc) "$$last"; \
-	  grep -h '^FIGURE' $(BENCH_DIR)/$$(echo $$run | tr '@=+' '_-_').log; \
+	  grep -h '^FIGURE\|SRAM COLLISION' $(BENCH_DIR)/$$(echo $$run | tr '@=+' '_-_').log; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
@@ -63,7 +67,7 @@ bench-wide-build:
 	grep -Eq 'parameter int CONTEXTS[[:space:]]*=[[:space:]]*54' $(WIDE_RTL)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --timescale 1ns/1ps -DFUNCTIONAL --top-module ipm_tb -Mdir $(WIDE_DIR)/obj \
-	  $(BENCH_MODELS) $(patsubst rtl/ipm.sv,$(WIDE_RTL),$(BENCH_FILES))
+	  $(BENCH_MODELS) $(patsubst rtl/ipm.sv,$(WIDE_RTL),$(BENCH_FILES)) $(BENCH_CHECKS)
 
 bench-markers: bench-build bench-wide-build
 	@status=0; \

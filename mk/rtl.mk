@@ -61,13 +61,14 @@ UNIT_FIFO_FILES  := rtl/ipm_pkg.sv rtl/ipm_sync.sv rtl/ipm_reset_sync.sv \
                     rtl/ipm_sram_2p256x32.sv rtl/result_fifo.sv rtl/readout.sv \
                     $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                     $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                    tests/unit/infra/fifo_tb.sv
+                    tests/checks/sram_collision.sv tests/unit/infra/fifo_tb.sv
 
 UNIT_AXI_FILES   := rtl/ipm_pkg.sv rtl/fe_pkg.sv rtl/ipm_reset_sync.sv rtl/ipm_clock_gate.sv rtl/axi_registers.sv \
                     tests/models/sg13g2_slgcp_1.v tests/unit/infra/axi_tb.sv
 
 # The aclk reset test drives the block at its ports, so it needs every file.
-UNIT_RESET_FILES  = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tests/unit/infra/axi_reset_tb.sv
+UNIT_RESET_FILES  = $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tests/checks/sram_collision.sv \
+                    tests/unit/infra/axi_reset_tb.sv
 
 # Every run starts from random flip-flop and memory contents.
 UNIT_INFRA_SEEDS := 1 2 3
@@ -83,5 +84,5 @@ unit-infra:
 	  $(BUILD)/infra/axi/Vaxi_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/infra/axi_$$seed.log 2>&1; \
 	  grep '^UNIT PASS axi_registers' $(BUILD)/infra/axi_$$seed.log || { tail -n 5 $(BUILD)/infra/axi_$$seed.log; exit 1; }; \
 	  $(BUILD)/infra/axi_reset/Vaxi_reset_tb +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/infra/axi_reset_$$seed.log 2>&1; \
-	  grep '^UNIT PASS axi_reset' $(BUILD)/infra/axi_reset_$$seed.log || { grep 'UNIT FAIL' $(BUILD)/infra/axi_reset_$$seed.log; exit 1; }; \
+	  grep '^UNIT PASS axi_reset' $(BUILD)/infra/axi_reset_$$seed.log || { grep 'UNIT FAIL\|SRAM COLLISION' $(BUILD)/infra/axi_reset_$$seed.log; exit 1; }; \
 	done
