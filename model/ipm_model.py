@@ -55,6 +55,8 @@ CTRL_VETO_MASK    = 5
 ST_DECISION_LATE  = 1
 ST_ALLOC_FAIL     = 2
 ST_RECORD_DROPPED = 3
+ST_TURN_EARLY     = 4
+ST_TURN_MISSING   = 5
 ST_SAMPLE_MARKER  = 6
 
 # The detector decides slot s at E(s+8), so a shadow loaded at E(1) of turn t

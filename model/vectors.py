@@ -291,6 +291,12 @@ def fill_access():
 # Edges from the fall of bclk_rst_n to a turn_marker after it
 MARKER_DISTANCES = range(325, 366)
 
+# The internal bclk reset of a reset event is released 13 edges after the
+# event's crossing: the port is sampled low at the next 8 edges, and the
+# synchronizer adds five. The slot counter reads 0 at that edge, so the first
+# turn_marker that the block samples is 14 edges after the crossing or later.
+RELEASE_EDGES = 13
+
 
 def resets():
     generator = random.Random(15)
@@ -374,6 +380,28 @@ def resets():
         scenario.event(marker + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
         scenario.event(marker + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
         scenario.event(marker + 2, 62, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
+
+    # bclk alone at the same distances, with the first turn_marker that the
+    # block samples after the release dropped. Up to 343 edges that is the
+    # marker of the sweep, and the next one meets the free-running counter at
+    # counts 312 to 330. From 344 edges it is the marker 14 to 35 edges after
+    # the fall, and the marker of the sweep is the single one that aligns the
+    # counter, at counts 1 to 22. The first whole turn starts at the first
+    # marker sampled, and the statistics are read in the turn after it, before
+    # a second turn can be reported. That marker is the first since the reset,
+    # so it raises neither TURN_EARLY nor TURN_MISSING.
+    first_marker = 88 + 4 * len(MARKER_DISTANCES)
+    scenario.turns += 4 * len(MARKER_DISTANCES)
+    status_checked = (1 << model.ST_DECISION_LATE) | (1 << model.ST_TURN_EARLY) | (1 << model.ST_TURN_MISSING)
+    for index, distance in enumerate(MARKER_DISTANCES):
+        marker = first_marker + 4 * index
+        start = marker * frontend.SLOTS - distance
+        dropped = marker - 1 if start + RELEASE_EDGES < (marker - 1) * frontend.SLOTS else marker
+        scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "reset", BCLK, 2500, 0)
+        scenario.event(dropped - 1, 100, "turnmarker", 0)
+        scenario.event(dropped + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
+        scenario.event(dropped + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
+        scenario.event(dropped + 2, 62, "read", model.REG_STATUS, 0, status_checked)
 
     scenario.skips = [(28, 31), (32, 36), (37, 42), (72, 73), (74, 75), (80, 81)]
     scenario.optional_turns = [(17, 20)]
