@@ -15,6 +15,7 @@ module axi_reset_tb;
   logic        aclk_rst_n = 1'b0;
   logic        adc_rst_n = 1'b0;
   logic        dclk_rst_n = 1'b0;
+  logic        turn_marker = 1'b0;
 
   logic [11:0] s_axi_awaddr = '0;
   logic        s_axi_awvalid = 1'b0;
@@ -42,6 +43,11 @@ module axi_reset_tb;
 
   int          errors = 0;
 
+  // A fill access waits for its slot's pass, at most 334 bclk cycles
+  localparam int          FILL_SLOT       = 100;
+  localparam logic [11:0] FILL_ADDRESS    = REG_FILL_BASE + 12'(4 * FILL_SLOT);
+  localparam int          FILL_WAIT_EDGES = 200;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -68,6 +74,17 @@ module axi_reset_tb;
 
   always #5.0 dclk = ~dclk;
 
+  // turn_marker every turn, half a cycle ahead of the edge that samples it,
+  // so that the detector's passes serve fill accesses
+  initial begin
+    forever begin
+      repeat (SLOTS - 1) @(negedge bclk);
+      turn_marker = 1'b1;
+      @(negedge bclk);
+      turn_marker = 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -85,7 +102,7 @@ module axi_reset_tb;
     .sample_data       (80'd0),
     .sample_valid      (1'b0),
     .sample_marker     (1'b0),
-    .turn_marker       (1'b0),
+    .turn_marker       (turn_marker),
     .injection_trigger (1'b0),
     .injection_veto    (injection_veto),
     .s_axi_awaddr      (s_axi_awaddr),
@@ -130,23 +147,27 @@ module axi_reset_tb;
   // Response held by the master while aclk_rst_n falls
   // ==========================================================================
 
-  // The handshake is at edge A0 and the response is raised at A2. The port
-  // falls just before A(3 + hold), with the response still waiting, and the
-  // response valid must be low from the next edge while the port stays low.
-  task automatic response_in_reset(bit read, int hold);
+  // The handshake is at edge A0. A register access raises its response at
+  // A2, and a fill access when the detector has served it, at edge AR. The
+  // port falls just before A(3 + hold) or A(R + 1 + hold), with the response
+  // still waiting, and the response valid must be low from the next edge
+  // while the port stays low.
+  task automatic response_in_reset(bit read, logic [11:0] address, logic [31:0] data, int hold);
     string name;
+    bit    fill;
     int    edge_count;
     logic  response_valid;
-    name = read ? "RVALID" : "BVALID";
+    fill = address >= REG_FILL_BASE;
+    name = $sformatf("%s of %h", read ? "RVALID" : "BVALID", address);
 
     before_edge();
     if (read) begin
-      s_axi_araddr  = REG_THRESHOLD;
+      s_axi_araddr  = address;
       s_axi_arvalid = 1'b1;
     end
     else begin
-      s_axi_awaddr  = REG_THRESHOLD;
-      s_axi_wdata   = 32'h0000_0123;
+      s_axi_awaddr  = address;
+      s_axi_wdata   = data;
       s_axi_wstrb   = 4'hF;
       s_axi_awvalid = 1'b1;
       s_axi_wvalid  = 1'b1;
@@ -171,8 +192,23 @@ module axi_reset_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
 
-    // Response raised at A2, then held
-    repeat (2 + hold) before_edge();
+    // Response raised, then held
+    if (fill) begin
+      edge_count = 0;
+      while ((read ? s_axi_rvalid : s_axi_bvalid) !== 1'b1) begin
+        before_edge();
+        edge_count++;
+        if (edge_count > FILL_WAIT_EDGES) begin
+          $display("UNIT FAIL axi_reset: no %s within %0d aclk edges", name, FILL_WAIT_EDGES);
+          errors++;
+          return;
+        end
+      end
+      repeat (hold) before_edge();
+    end
+    else begin
+      repeat (2 + hold) before_edge();
+    end
     aclk_rst_n = 1'b0;
     response_valid = read ? s_axi_rvalid : s_axi_bvalid;
     if (response_valid !== 1'b1) begin
@@ -238,9 +274,19 @@ module axi_reset_tb;
     read_back(REG_ID, IPM_ID);
 
     for (int hold = 0; hold < 4; hold += 3) begin
-      response_in_reset(1'b0, hold);
+      response_in_reset(1'b0, REG_THRESHOLD, 32'h0000_0123, hold);
       read_back(REG_THRESHOLD, 32'(THRESHOLD_RESET));
-      response_in_reset(1'b1, hold);
+      response_in_reset(1'b1, REG_THRESHOLD, '0, hold);
+      read_back(REG_ID, IPM_ID);
+    end
+
+    // Fill-pattern accesses, whose responses wait in the same valid
+    // registers. The detector has finished the write before its response, so
+    // the host fields read back as written.
+    for (int hold = 0; hold < 4; hold += 3) begin
+      response_in_reset(1'b0, FILL_ADDRESS, {16'hFFFF, 16'h1000 + 16'(hold)}, hold);
+      read_back(FILL_ADDRESS, {16'h0000, 16'h1000 + 16'(hold)});
+      response_in_reset(1'b1, FILL_ADDRESS, '0, hold);
       read_back(REG_ID, IPM_ID);
     end
 
