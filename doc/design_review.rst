@@ -261,7 +261,8 @@ G12  No hold-cell figure for the gated         medium     Measure after G1 and G
 
 The repairs of the re-alignment, the reinjected flag, the AXI and readout
 resets and the slot statistics left the weaknesses below, found while the
-mends and their tests were written. They are open.
+mends and their tests were written. W3 and W6 are now covered by tests. W5 is
+covered by a run that fails on the current RTL, and the others are open.
 
 ==== ========================================= ========== ======================================== ============================
 ID   Failing case                              Severity   Fix or reason                            Covered by
@@ -276,18 +277,25 @@ W2   The locked readout checker resets its     low        Top-level cases hold t
      word position only on a dclk reset, so a             3 or check the cut record in the unit    checks a bclk reset at
      top-level bclk reset inside a record is              test                                     eight phases
      misjudged after the cut record
-W3   The kit's SRAM model returns the old      low        The runs stop on the RTL's assertions    Runs markers, marker_sweep,
-     word on a port collision, so a mend that             at both macros' ports. With the phase    marker_sweep_54,
-     removed the assertions would pass the                buffer's write gated, its assertion      marker_phase_54
-     re-alignment runs                                    holds by construction
+W3   The kit's SRAM model returns the old      low        A monitor bound into both two-port       Every run of ``make bench``
+     word on a port collision, so a mend that             wrappers stops the run on a read of an   and ``make bench-markers``,
+     removed the assertions would pass the                address that the other port writes at    ``fifo_tb`` and
+     re-alignment runs                                    that edge, whatever the RTL asserts.     ``axi_reset_tb``
+                                                          The result FIFO's two clocks are judged  (*Test Plan*, section 1.3)
+                                                          only where their edges coincide
 W4   A re-injection within two edges of word   low        The model refuses such a case; the       Run train (118 edges before
      0 and a word 0 after the record turn are             documents give word 0 at E(6c+131) or    to 27 after word 0)
      not compared, and the model places word              E(6c+132)
      0 at E(6c+131)
-W5   Slot statistics with the first marker     low        Not run                                  Not covered
-     after a bclk reset dropped and a single
-     marker 345 to 365 edges after the port
-     fell
-W6   BVALID and RVALID in an aclk reset are    low        Fill accesses keep their response in     ``axi_reset`` unit test,
-     tested on register accesses only                     the same valid registers                 register accesses
+W5   Slot statistics with the first marker     low        None yet. The statistics turn ends only  Run resets (41 bclk resets
+     after a bclk reset dropped and a single              where the counter wraps by itself, so    with the first marker
+     marker 345 to 365 edges after the port               the turn from its first wrap through     dropped). Fails at 40 of
+     fell                                                 the first re-alignment is reported       them: 331 to 333, or 146
+                                                          whole. SLOTS_LAST and SLOTS_MIN read     and 147 at 341 and 342
+                                                          more than a turn, or 146 and 147 where   edges, against 330
+                                                          the count reaches 658 and 659 in 9 bits,
+                                                          and SLOTS_MIN keeps that until a clear
+W6   BVALID and RVALID in an aclk reset are    low        None needed. Fill accesses keep their    ``axi_reset`` unit test,
+     tested on register accesses only                     response in the same valid registers,    register and fill-pattern
+                                                          and the test now holds both kinds        accesses
 ==== ========================================= ========== ======================================== ============================

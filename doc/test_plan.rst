@@ -72,6 +72,43 @@ before the next, so a combinational ready is seen as the design drives it.
 The readout sink works in the same way on dclk, and the veto is sampled at
 the falling edge of bclk.
 
+1.3 Port collision monitor
+--------------------------
+
+The macros have no conflict handling between their two ports (*Specification*,
+section 3), but the kit's simulation model returns the old word when one port
+reads an address that the other port writes at the same edge, so a collision
+alone fails no check. The monitor ``tests/checks/sram_collision.sv`` is
+therefore bound into both two-port wrappers. It records the enable and
+address of each port at every rising edge of that port's clock, compares the
+two records once both edges of a time step have been taken, and stops the
+simulation with ``$fatal`` on a line beginning ``SRAM COLLISION`` that names
+the instance, the address and the edge. It is compiled beside the RTL by the
+builds of ``make bench`` and ``make bench-markers`` and by the ``fifo_tb`` and
+``axi_reset_tb`` builds of ``make unit-infra``, so the locked testbench stays
+as it is. Sign-off's bench check builds the files of ``design.json`` only and
+runs without it.
+
+The instances are judged as listed below.
+
+================ ======================== ==================================================
+Instance         Port clocks              Edges judged
+================ ======================== ==================================================
+fill_pattern     bclk on both ports       Every edge
+phase_buffer     bclk on both ports       Every edge
+result_ram       bclk write, dclk read    Only an edge of both clocks in one time step
+================ ======================== ==================================================
+
+The result FIFO's clocks are asynchronous, and the kit's datasheet gives no
+separation of the two ports' edges below which an access is undefined, so no
+window around an edge is judged there. In the testbench, ``fifo_tb`` and
+``axi_reset_tb`` the bclk and dclk edge times never coincide, so the monitor
+judges result_ram only in the capture run, where ``scan_clk`` drives both
+trees. The FIFO keeps its ports apart by its pointers: a word is read only
+after its record's commit has crossed a two-flop synchronizer into dclk, and
+an entry is written again only after the read pointer has passed it and
+crossed into bclk. ``fifo_tb`` checks those rules at the FIFO's ports.
+
 2. Beam generator
 =================
 
@@ -211,7 +248,7 @@ fill_access    58      Every slot armed with a bunch and no reference, so that e
                        and a reload of all 330 words in mid-traffic. A read returns the
                        host fields last written, every access is answered within 400
                        bclk cycles, and veto and records are unchanged
-resets         256     dclk reset alone on each word of a record, aclk reset alone in
+resets         420     dclk reset alone on each word of a record, aclk reset alone in
                        each of six aclk cycles of a fill write with the set-up written
                        again, and once just after a register write with every register
                        read back at its reset value. Fill words read back, adc_clk reset
@@ -226,7 +263,11 @@ resets         256     dclk reset alone on each word of a record, aclk reset alo
                        times, 325 to 365 edges before a ``turn_marker`` (343 is the first
                        wrap of the restarted counter). Two turns after the marker
                        SLOTS_LAST and SLOTS_MIN read 330 and DECISION_LATE is clear, and
-                       the veto stays low after each reset
+                       the veto stays low after each reset. The same 41 resets again with
+                       the first ``turn_marker`` that the block samples dropped, so that
+                       the counter runs free past its first wrap. In the turn after the
+                       first whole turn SLOTS_LAST and SLOTS_MIN read 330, and
+                       DECISION_LATE, TURN_EARLY and TURN_MISSING are clear
 adc_phase      46      adc_clk phase swept by 2 ps a cycle from 15 ps after a bclk edge
                        to 15 ps before the next and back, with two adc_clk resets and
                        injections spread over the sweep. The veto is compared in every
@@ -257,6 +298,20 @@ capture        22      ``test_mode`` high and ``scan_en`` low, with ``scan_clk``
                        WINDOW_TURNS written below 16 and above 512, and every AXI
                        response held for two cycles before it is taken
 ============== ======= ==================================================================
+
+In the second sweep of the resets run the internal bclk reset is released
+13 edges after the crossing of the reset, and the counter reads 0 there. Up
+to a distance of 343 edges the marker dropped is the sweep's own, and the
+next one meets the free-running counter at counts 312 to 330. From 344 edges
+it is the marker 14 to 35 edges after the fall, and the sweep's marker is the
+single one that aligns the counter, at counts 1 to 22. The sample stream
+starts at its first ``sample_marker`` after the release. A marker moves the
+crossing of slot 0 to its own edge (*Interface*, section 5.5), so the turn
+that it cuts short is not a whole turn, and the first whole turn after the
+reset starts at the first marker sampled (*Interface*, section 3.1). The
+reads are placed in the turn after it, where that turn is the only one
+reported, and every slot of it is estimated. That marker is the first since
+the reset, so it raises no marker flag.
 
 The FIFO holds 64 records, so the backpressure run keeps 64 of the 96
 records of its first three waves. The words that the readout holds beyond
@@ -339,6 +394,11 @@ S3          resets (aclk reset in each cycle of a fill access, fill words read b
 S4          train, config (releases and allocations around window close)
 S5          workload, train (``result_latency_turns``)
 S6          resets (dclk reset on each record word), backpressure
+W3          every run of ``make bench`` and ``make bench-markers``, ``fifo_tb`` and
+            ``axi_reset_tb`` (port collision monitor, section 1.3)
+W5          resets (first ``turn_marker`` after a bclk reset dropped, single marker 344
+            to 365 edges after the fall)
+W6          ``axi_reset`` unit test (register and fill-pattern accesses, section 8.3)
 =========== ================================================================================
 
 R4 is also covered by the four-state simulation and R5 by the scan shift
@@ -371,6 +431,9 @@ The runs do not cover the items below.
   since the testbench overrides no parameter.
 * The passes and decisions of the slots around a re-alignment and the
   record of a window that runs across one are not compared (section 10).
+* The port collision monitor judges the result FIFO's two ports only where
+  their edges coincide, which only the capture run gives (section 1.3), and
+  sign-off's bench runs without the monitor.
 
 Four mutants of the RTL survive the twelve runs. Three cannot be reached by
 a test at the ports of the 32-context build, and the fourth is killed by the
@@ -457,14 +520,22 @@ mid-shift fails the run (finding R5). The run passes on the line ``SCAN PASS``.
 
 The testbench does not judge the response valids while ``aclk_rst_n`` is
 low, so ``tests/unit/infra/axi_reset_tb.sv`` drives ``ipm`` at its ports for
-this case alone. After all four resets and the sweep, it writes THRESHOLD with
-``s_axi_bready`` low and reads it with ``s_axi_rready`` low. The handshake is
-sampled at aclk edge A0 and the response must be waiting at A3. ``aclk_rst_n``
-falls 1 ns before A3 or before A6 and is held for two aclk cycles. The
-response valid must be low at every edge from the one after the first edge
-that samples the port low until four edges after the release, and a register
-read after the reset returns the reset value. Outputs are sampled and inputs
-driven 1 ns before each aclk edge. ``make unit-infra`` builds it with the other
+this case alone, with ``turn_marker`` at every 330th bclk edge so that the
+detector's passes run. After all four resets and the sweep, it writes
+THRESHOLD with ``s_axi_bready`` low and reads it with ``s_axi_rready`` low.
+The handshake is sampled at aclk edge A0 and the response must be waiting at
+A3. ``aclk_rst_n`` falls 1 ns before A3 or before A6 and is held for two aclk
+cycles. The response valid must be low at every edge from the one after the
+first edge that samples the port low until four edges after the release, and
+a register read after the reset returns the reset value.
+
+The same is then done with a write and a read of the fill word of slot 100
+(0x990). Their responses come when the detector has served them (*Interface*,
+section 5.1), at edge AR, and ``aclk_rst_n`` falls 1 ns before AR+1 or AR+4.
+The write carries ones in bits 31:16, and a read of the word after the reset
+returns the host fields as written with bits 31:16 zero, because the detector
+had finished the write before its response (*Interface*, section 5.2).
+Outputs are sampled and inputs driven 1 ns before each aclk edge. ``make unit-infra`` builds it with the other
 infrastructure tests and runs it from three random start states, and it
 passes on the line ``UNIT PASS axi_reset``.
 
@@ -595,7 +666,8 @@ An early or late ``turn_marker`` moves the slot counter and the turn count
 while slots decided on the old count are still in the detector and the
 divider. These runs place markers where that work meets the fill pattern's
 two ports and the phase buffer's two ports. Any failed assertion at a
-macro's ports stops the run, and a run passes only on ``BENCH PASS``.
+macro's ports, and any collision that the monitor of section 1.3 sees, stops
+the run, and a run passes only on ``BENCH PASS``.
 
 10.1 Runs
 ---------
