@@ -263,6 +263,7 @@ The repairs of the re-alignment, the reinjected flag, the AXI and readout
 resets and the slot statistics left the weaknesses below, found while the
 mends and their tests were written. W3 and W6 are now covered by tests. W5 is
 covered by a run that fails on the current RTL, and the others are open.
+Release 2.0 is laid out with W5 and W7 unmended.
 
 ==== ========================================= ========== ======================================== ============================
 ID   Failing case                              Severity   Fix or reason                            Covered by
@@ -287,14 +288,20 @@ W4   A re-injection within two edges of word   low        The model refuses such
      0 and a word 0 after the record turn are             documents give word 0 at E(6c+131) or    to 27 after word 0)
      not compared, and the model places word              E(6c+132)
      0 at E(6c+131)
-W5   Slot statistics with the first marker     low        None yet. The statistics turn ends only  Run resets (41 bclk resets
-     after a bclk reset dropped and a single              where the counter wraps by itself, so    with the first marker
+W5   Slot statistics with the first marker     medium     None yet. The statistics turn ends only  Run resets_dropped (41 bclk
+     after a bclk reset dropped and a single              where the counter wraps by itself, so    resets with the first marker
      marker 345 to 365 edges after the port               the turn from its first wrap through     dropped). Fails at 40 of
      fell                                                 the first re-alignment is reported       them: 331 to 333, or 146
                                                           whole. SLOTS_LAST and SLOTS_MIN read     and 147 at 341 and 342
                                                           more than a turn, or 146 and 147 where   edges, against 330
                                                           the count reaches 658 and 659 in 9 bits,
                                                           and SLOTS_MIN keeps that until a clear
+W7   An early or late ``turn_marker`` in       medium     None yet. Same cause as W5: the turn     Not covered. Found by
+     operation: the turn that it cuts short               that the marker cuts short and the       reading the RTL, not run.
+     and the re-aligned turn are counted as               re-aligned turn have no turn start       The markers run reads the
+     one, so SLOTS_LAST and SLOTS_MIN can read            between them                             statistics only after a
+     more than 330, or a value wrapped in 9                                                        clear
+     bits
 W6   BVALID and RVALID in an aclk reset are    low        None needed. Fill accesses keep their    ``axi_reset`` unit test,
      tested on register accesses only                     response in the same valid registers,    register and fill-pattern
                                                           and the test now holds both kinds        accesses

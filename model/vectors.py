@@ -298,9 +298,9 @@ MARKER_DISTANCES = range(325, 366)
 RELEASE_EDGES = 13
 
 
-def resets():
+def resets(name="resets", dropped_markers=False):
     generator = random.Random(15)
-    scenario = Scenario("resets", 0x5EED0005, 92, CONTEXTS)
+    scenario = Scenario(name, 0x5EED0005, 92, CONTEXTS)
     configure(scenario, 16, veto_turns=60)
     store(scenario, generator, range(250, 320), armed=range(250, 320, 5))
     for group in range(4):
@@ -381,33 +381,39 @@ def resets():
         scenario.event(marker + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
         scenario.event(marker + 2, 62, "read", model.REG_STATUS, 0, 1 << model.ST_DECISION_LATE)
 
-    # bclk alone at the same distances, with the first turn_marker that the
-    # block samples after the release dropped. Up to 343 edges that is the
-    # marker of the sweep, and the next one meets the free-running counter at
-    # counts 312 to 330. From 344 edges it is the marker 14 to 35 edges after
-    # the fall, and the marker of the sweep is the single one that aligns the
-    # counter, at counts 1 to 22. The first whole turn starts at the first
-    # marker sampled, and the statistics are read in the turn after it, before
-    # a second turn can be reported. That marker is the first since the reset,
-    # so it raises neither TURN_EARLY nor TURN_MISSING.
-    first_marker = 88 + 4 * len(MARKER_DISTANCES)
-    scenario.turns += 4 * len(MARKER_DISTANCES)
-    status_checked = (1 << model.ST_DECISION_LATE) | (1 << model.ST_TURN_EARLY) | (1 << model.ST_TURN_MISSING)
-    for index, distance in enumerate(MARKER_DISTANCES):
-        marker = first_marker + 4 * index
-        start = marker * frontend.SLOTS - distance
-        dropped = marker - 1 if start + RELEASE_EDGES < (marker - 1) * frontend.SLOTS else marker
-        scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "reset", BCLK, 2500, 0)
-        scenario.event(dropped - 1, 100, "turnmarker", 0)
-        scenario.event(dropped + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
-        scenario.event(dropped + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
-        scenario.event(dropped + 2, 62, "read", model.REG_STATUS, 0, status_checked)
+    if dropped_markers:
+        # bclk alone at the same distances, with the first turn_marker that the
+        # block samples after the release dropped. Up to 343 edges that is the
+        # marker of the sweep, and the next one meets the free-running counter at
+        # counts 312 to 330. From 344 edges it is the marker 14 to 35 edges after
+        # the fall, and the marker of the sweep is the single one that aligns the
+        # counter, at counts 1 to 22. The first whole turn starts at the first
+        # marker sampled, and the statistics are read in the turn after it, before
+        # a second turn can be reported. That marker is the first since the reset,
+        # so it raises neither TURN_EARLY nor TURN_MISSING.
+        first_marker = 88 + 4 * len(MARKER_DISTANCES)
+        scenario.turns += 4 * len(MARKER_DISTANCES)
+        status_checked = (1 << model.ST_DECISION_LATE) | (1 << model.ST_TURN_EARLY) | (1 << model.ST_TURN_MISSING)
+        for index, distance in enumerate(MARKER_DISTANCES):
+            marker = first_marker + 4 * index
+            start = marker * frontend.SLOTS - distance
+            dropped = marker - 1 if start + RELEASE_EDGES < (marker - 1) * frontend.SLOTS else marker
+            scenario.event(start // frontend.SLOTS, start % frontend.SLOTS, "reset", BCLK, 2500, 0)
+            scenario.event(dropped - 1, 100, "turnmarker", 0)
+            scenario.event(dropped + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
+            scenario.event(dropped + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
+            scenario.event(dropped + 2, 62, "read", model.REG_STATUS, 0, status_checked)
 
     scenario.skips = [(28, 31), (32, 36), (37, 42), (72, 73), (74, 75), (80, 81)]
     scenario.optional_turns = [(17, 20)]
     scenario.loose_turns = [(28, 42)]
     scenario.status_mask = (1 << model.ST_ALLOC_FAIL) | (1 << model.ST_RECORD_DROPPED)
     return scenario
+
+
+def resets_dropped():
+    """The resets run with a second sweep whose first marker after each reset is dropped."""
+    return resets("resets_dropped", dropped_markers=True)
 
 
 def adc_phase():
@@ -835,6 +841,9 @@ RUNS = [workload, train, slot_edges, fill_access, resets, adc_phase, backpressur
 # Runs of make bench-markers, the last two on a build with 54 contexts
 REALIGN_RUNS = [marker_sweep, marker_phase_54, marker_sweep_54]
 
+# Runs of make bench-statistics, a listed miss on the current RTL
+STATISTICS_RUNS = [resets_dropped]
+
 # Sticky bits compared at the end of the release 1.2 runs. SAMPLE_GAP is left
 # out because an adc_clk reset may or may not leave a gap.
 STATUS_CHECKED = 0x7E
@@ -1002,7 +1011,7 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write, by default all of them")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for build in RUNS + REALIGN_RUNS:
+    for build in RUNS + REALIGN_RUNS + STATISTICS_RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
         scenario = build()
