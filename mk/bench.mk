@@ -13,6 +13,10 @@ BENCH_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(wildcard tests/models/*.v)
 
+# Port collisions at the two-port SRAMs, bound into the wrappers so that the
+# locked bench stays as it is
+BENCH_CHECKS := tests/checks/sram_collision.sv
+
 .PHONY: vectors bench bench-build
 
 # ----------------------------------------------------------------------------
@@ -28,7 +32,7 @@ bench-build:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --timescale 1ns/1ps -DFUNCTIONAL --top-module ipm_tb -Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_MODELS) $(BENCH_FILES)
+	  $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS)
 
 bench: bench-build
 	@status=0; \
@@ -39,7 +43,7 @@ bench: bench-build
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$(echo $$run | tr '@=+' '_-_').log | tail -n 1); \
 	  end=$$(date +%s.%N); \
 	  printf '%-28s %6.1f s  %s\n' "$$arguments" $$(echo "$$end - $$start" | bc) "$$last"; \
-	  grep -h '^FIGURE' $(BENCH_DIR)/$$(echo $$run | tr '@=+' '_-_').log; \
+	  grep -h '^FIGURE\|SRAM COLLISION' $(BENCH_DIR)/$$(echo $$run | tr '@=+' '_-_').log; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
@@ -63,7 +67,7 @@ bench-wide-build:
 	grep -Eq 'parameter int CONTEXTS[[:space:]]*=[[:space:]]*54' $(WIDE_RTL)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --timescale 1ns/1ps -DFUNCTIONAL --top-module ipm_tb -Mdir $(WIDE_DIR)/obj \
-	  $(BENCH_MODELS) $(patsubst rtl/ipm.sv,$(WIDE_RTL),$(BENCH_FILES))
+	  $(BENCH_MODELS) $(patsubst rtl/ipm.sv,$(WIDE_RTL),$(BENCH_FILES)) $(BENCH_CHECKS)
 
 bench-markers: bench-build bench-wide-build
 	@status=0; \
@@ -76,3 +80,17 @@ bench-markers: bench-build bench-wide-build
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Slot statistics after a bclk reset with its first turn_marker dropped
+# ----------------------------------------------------------------------------
+# A listed miss on the current RTL (tb/pending, bench-statistics), kept out
+# of CI so that the checks of every other run still gate a landing.
+.PHONY: bench-statistics
+
+bench-statistics: bench-build
+	@$(BENCH_DIR)/obj/Vipm_tb +test=resets_dropped +period_ns=8.005 > $(BENCH_DIR)/resets_dropped.log 2>&1; \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/resets_dropped.log | tail -n 1); \
+	printf '%-28s %s\n' resets_dropped "$$last"; \
+	grep -h 'SRAM COLLISION' $(BENCH_DIR)/resets_dropped.log; \
+	case "$$last" in "BENCH PASS") ;; *) exit 1 ;; esac
