@@ -165,7 +165,9 @@ them all, CTRL.CLEAR clears all but STATUS, and an aclk reset clears none. The c
 wrap. The slot statistics count the estimates of slots 0 to 329 of one turn,
 from the estimate of slot 0 at E\ :sub:`8` to the next. They start with the
 first whole turn after a reset or a clear, and SLOTS_MIN reads 0x1FF until
-then.
+then. A ``turn_marker`` that re-aligns the counter (section 5.5) ends the turn
+in progress, which is not a whole turn and is not reported, and the turn that
+it starts is counted from its own E\ :sub:`8`.
 
 3.2 Fields
 ----------
