@@ -35,6 +35,7 @@ module axi_registers
   input  logic        s_axi_rready,
 
   input  logic        turn_start_pulse,
+  input  logic        turn_realign_pulse,
   output logic        cfg_enable,
   output logic        cfg_trigger_gate,
   output logic        cfg_fit_enable,
@@ -695,26 +696,35 @@ module axi_registers
 
   // Slots per turn
   // The estimate of slot s is counted at E(s+8), so a turn of estimates runs
-  // from eight edges after one turn start to eight edges after the next.
+  // from eight edges after one turn start to eight edges after the next. A
+  // re-aligning turn_marker also starts a turn, and the turn that it cuts
+  // short is not reported.
   logic [DECISION_OFFSET-1:0] turn_start_delay;
+  logic [DECISION_OFFSET-1:0] turn_realign_delay;
   logic                       estimate_turn_start;
+  logic                       estimate_turn_realign;
+  logic                       estimate_turn_boundary;
 
   always_ff @(posedge bclk or negedge bclk_rst_n) begin
     if (!bclk_rst_n) begin
-      turn_start_delay <= '0;
+      turn_start_delay   <= '0;
+      turn_realign_delay <= '0;
     end else begin
-      turn_start_delay <= {turn_start_delay[DECISION_OFFSET-2:0], turn_start_pulse};
+      turn_start_delay   <= {turn_start_delay[DECISION_OFFSET-2:0], turn_start_pulse};
+      turn_realign_delay <= {turn_realign_delay[DECISION_OFFSET-2:0], turn_realign_pulse};
     end
   end
 
-  assign estimate_turn_start = turn_start_delay[DECISION_OFFSET-1];
+  assign estimate_turn_start    = turn_start_delay[DECISION_OFFSET-1];
+  assign estimate_turn_realign  = turn_realign_delay[DECISION_OFFSET-1];
+  assign estimate_turn_boundary = estimate_turn_start | estimate_turn_realign;
 
   always_ff @(posedge bclk or negedge bclk_rst_n) begin
     if (!bclk_rst_n) begin
       slots_this_turn <= 9'd0;
     end else if (counter_clear) begin
       slots_this_turn <= 9'd0;
-    end else if (estimate_turn_start) begin
+    end else if (estimate_turn_boundary) begin
       slots_this_turn <= 9'(slot_estimated_pulse);
     end else begin
       slots_this_turn <= slots_this_turn + 9'(slot_estimated_pulse);
@@ -726,7 +736,7 @@ module axi_registers
   logic slot_statistics_enable;
   logic slot_statistics_clk;
 
-  assign slot_statistics_enable = estimate_turn_start | counter_clear | ~bclk_rst_n;
+  assign slot_statistics_enable = estimate_turn_boundary | counter_clear | ~bclk_rst_n;
 
   ipm_clock_gate u_slot_statistics_gate (
     .clk       (bclk),
@@ -746,7 +756,7 @@ module axi_registers
       turn_seen  <= 1'b0;
     end else begin
       turn_seen <= 1'b1;
-      if (turn_seen) begin
+      if (turn_seen && !estimate_turn_realign) begin
         slots_last <= slots_this_turn;
         if (slots_this_turn < slots_min) begin
           slots_min <= slots_this_turn;

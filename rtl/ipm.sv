@@ -154,6 +154,7 @@ module ipm
   logic [SLOT_BITS-1:0]           slot_now;
   logic [1:0]                     turn_now;
   logic                           turn_start_pulse;
+  logic                           turn_realign_pulse;
   logic                           turn_locked;
   logic                           turn_early_pulse;
   logic                           turn_missing_pulse;
@@ -268,6 +269,7 @@ module ipm
     .slot_now           (slot_now),
     .turn_now           (turn_now),
     .turn_start_pulse   (turn_start_pulse),
+    .turn_realign_pulse (turn_realign_pulse),
     .turn_locked        (turn_locked),
     .turn_early_pulse   (turn_early_pulse),
     .turn_missing_pulse (turn_missing_pulse),
@@ -541,6 +543,7 @@ module ipm
     .s_axi_rvalid              (s_axi_rvalid),
     .s_axi_rready              (s_axi_rready),
     .turn_start_pulse          (turn_start_pulse),
+    .turn_realign_pulse        (turn_realign_pulse),
     .cfg_enable                (cfg_enable),
     .cfg_trigger_gate          (cfg_trigger_gate),
     .cfg_fit_enable            (cfg_fit_enable),

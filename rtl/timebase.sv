@@ -13,6 +13,7 @@ module timebase
   output logic [1:0]           turn_now,
   output logic                 turn_locked,
   output logic                 turn_start_pulse,
+  output logic                 turn_realign_pulse,
   output logic                 turn_early_pulse,
   output logic                 turn_missing_pulse,
   output logic [SLOT_BITS-1:0] pb_slot,
@@ -40,7 +41,8 @@ module timebase
   end
 
   // A marker that re-aligns the counter skips slot 0, so the turn still counts.
-  assign turn_step = (slot_next == '0) || (turn_marker_q && slot_now != '0);
+  assign turn_realign_pulse = turn_marker_q && slot_now != '0;
+  assign turn_step          = (slot_next == '0) || turn_realign_pulse;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -113,6 +113,7 @@ module axi_tb;
     .s_axi_rvalid              (s_axi_rvalid),
     .s_axi_rready              (s_axi_rready),
     .turn_start_pulse          (turn_start_pulse),
+    .turn_realign_pulse        (1'b0),
     .cfg_enable                (cfg_enable),
     .cfg_trigger_gate          (cfg_trigger_gate),
     .cfg_fit_enable            (cfg_fit_enable),
