@@ -82,15 +82,21 @@ bench-markers: bench-build bench-wide-build
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Slot statistics after a bclk reset with its first turn_marker dropped
+# Slot statistics across re-alignments
 # ----------------------------------------------------------------------------
 # A listed miss on the current RTL (tb/pending, bench-statistics), kept out
 # of CI so that the checks of every other run still gate a landing.
+STATISTICS_RUNS := resets_dropped marker_statistics
+
 .PHONY: bench-statistics
 
 bench-statistics: bench-build
-	@$(BENCH_DIR)/obj/Vipm_tb +test=resets_dropped +period_ns=8.005 > $(BENCH_DIR)/resets_dropped.log 2>&1; \
-	last=$$(grep -v '^- ' $(BENCH_DIR)/resets_dropped.log | tail -n 1); \
-	printf '%-28s %s\n' resets_dropped "$$last"; \
-	grep -h 'SRAM COLLISION' $(BENCH_DIR)/resets_dropped.log; \
-	case "$$last" in "BENCH PASS") ;; *) exit 1 ;; esac
+	@status=0; \
+	for run in $(STATISTICS_RUNS); do \
+	  $(BENCH_DIR)/obj/Vipm_tb +test=$$run +period_ns=8.005 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-28s %s\n' "$$run" "$$last"; \
+	  grep -h 'SRAM COLLISION' $(BENCH_DIR)/$$run.log; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status

@@ -416,6 +416,72 @@ def resets_dropped():
     return resets("resets_dropped", dropped_markers=True)
 
 
+# Marker episodes of the statistics run, five turns apart: single early
+# markers at a count, late markers a count after the wrap of a missing one,
+# and two early markers within one turn
+STATISTICS_EARLY = [5, 100, 181, 182, 200, 329]
+STATISTICS_LATE = [3, 50, 300]
+STATISTICS_PAIRS = [(100, 104), (60, 250)]
+STATISTICS_FIRST = 4
+STATISTICS_STEP = 5
+
+
+def marker_statistics():
+    """Slot statistics around early and late turn markers in operation.
+
+    The testbench drives the next regular marker at slot 0 as before, so it
+    re-aligns the counter once more and the first whole turn after the
+    episode is the turn after the marker turn. It is reported at E(8) of
+    the turn after it, where both statistics read 330. Each early episode
+    clears the statistics in the turn before its marker, so nothing is
+    reported in the turn after the marker. Each late episode clears them a
+    turn earlier, so the turn that the missing marker ends by the wrap is
+    whole and reads 330 there.
+    """
+    generator = random.Random(26)
+    episodes = ([("early", (count,)) for count in STATISTICS_EARLY]
+                + [("late", (count,)) for count in STATISTICS_LATE]
+                + [("early", pair) for pair in STATISTICS_PAIRS])
+    turns = STATISTICS_FIRST + STATISTICS_STEP * len(episodes) + 4
+    scenario = Scenario("marker_statistics", 0x5EED0010, turns, CONTEXTS)
+    configure(scenario, 16)
+    store(scenario, generator, range(250, 320))
+
+    early_flags = 1 << model.ST_TURN_EARLY
+    marker_flags = early_flags | 1 << model.ST_TURN_MISSING
+    for index, (kind, counts) in enumerate(episodes):
+        turn = STATISTICS_FIRST + STATISTICS_STEP * index
+        late = kind == "late"
+
+        # Statistics and marker flags cleared ahead of the episode
+        scenario.event(turn - 1, 100, "write", model.REG_STATUS, marker_flags)
+        scenario.event(turn - 2 if late else turn - 1, 150, "write", model.REG_CTRL, ENABLE | FIT_ENABLE | CLEAR)
+
+        # Markers
+        if late:
+            scenario.event(turn - 1, max(200, counts[0] + 10), "turnmarker", counts[0])
+        else:
+            scenario.event(turn, 0, "turnmarker", counts[0])
+            for before, count in zip(counts, counts[1:]):
+                scenario.event(turn, before + 1, "turnmarker", count)
+
+        # No turn reported since the clear, or the one that the wrap ended
+        last, least = (frontend.SLOTS, frontend.SLOTS) if late else (0, 0x1FF)
+        scenario.event(turn + 1, 60, "read", model.REG_SLOTS_LAST, last, 0x1FF)
+        scenario.event(turn + 1, 61, "read", model.REG_SLOTS_MIN, least, 0x1FF)
+
+        # The first whole turn after the markers
+        scenario.event(turn + 2, 60, "read", model.REG_SLOTS_LAST, frontend.SLOTS, 0x1FF)
+        scenario.event(turn + 2, 61, "read", model.REG_SLOTS_MIN, frontend.SLOTS, 0x1FF)
+        scenario.event(turn + 2, 62, "read", model.REG_STATUS, marker_flags if late else early_flags, marker_flags)
+
+        scenario.free += [(turn - 1, 300, frontend.SLOTS - 1), (turn + 1, 0, 24), (turn + 1, 300, frontend.SLOTS - 1)]
+        scenario.skips.append((turn, turn))
+
+    scenario.status_mask = (1 << model.ST_ALLOC_FAIL) | (1 << model.ST_RECORD_DROPPED)
+    return scenario
+
+
 def adc_phase():
     generator = random.Random(16)
     scenario = Scenario("adc_phase", 0x5EED0006, 46, CONTEXTS)
@@ -842,7 +908,7 @@ RUNS = [workload, train, slot_edges, fill_access, resets, adc_phase, backpressur
 REALIGN_RUNS = [marker_sweep, marker_phase_54, marker_sweep_54]
 
 # Runs of make bench-statistics, a listed miss on the current RTL
-STATISTICS_RUNS = [resets_dropped]
+STATISTICS_RUNS = [resets_dropped, marker_statistics]
 
 # Sticky bits compared at the end of the release 1.2 runs. SAMPLE_GAP is left
 # out because an adc_clk reset may or may not leave a gap.
