@@ -261,9 +261,9 @@ G12  No hold-cell figure for the gated         medium     Measure after G1 and G
 
 The repairs of the re-alignment, the reinjected flag, the AXI and readout
 resets and the slot statistics left the weaknesses below, found while the
-mends and their tests were written. W3 and W6 are now covered by tests. W5 is
-covered by a run that fails on the current RTL, and the others are open.
-Release 2.0 is laid out with W5 and W7 unmended.
+mends and their tests were written. W3 and W6 are now covered by tests. W5
+and W7 are covered by runs that fail on the current RTL, and the others are
+open. Release 2.0 is laid out with W5 and W7 unmended.
 
 ==== ========================================= ========== ======================================== ============================
 ID   Failing case                              Severity   Fix or reason                            Covered by
@@ -296,12 +296,15 @@ W5   Slot statistics with the first marker     medium     None yet. The statisti
                                                           more than a turn, or 146 and 147 where   edges, against 330
                                                           the count reaches 658 and 659 in 9 bits,
                                                           and SLOTS_MIN keeps that until a clear
-W7   An early or late ``turn_marker`` in       medium     None yet. Same cause as W5: the turn     Not covered. Found by
-     operation: the turn that it cuts short               that the marker cuts short and the       reading the RTL, not run.
-     and the re-aligned turn are counted as               re-aligned turn have no turn start       The markers run reads the
-     one, so SLOTS_LAST and SLOTS_MIN can read            between them                             statistics only after a
-     more than 330, or a value wrapped in 9                                                        clear
-     bits
+W7   An early or late ``turn_marker`` in       medium     None yet. Same cause as W5: the turn     Run marker_statistics
+     operation: the turn that it cuts short               that the marker cuts short and the       (early, late and paired
+     and the re-aligned turn are counted as               re-aligned turn have no turn start       markers). Fails in all 11
+     one, so SLOTS_LAST and SLOTS_MIN can read            between them                             episodes: SLOTS_LAST reads
+     more than 330, or a value wrapped in 9                                                        the first count plus 330
+     bits                                                                                          in 9 bits (335, 430, 511,
+                                                                                                   0, 18, 147; 333, 380,
+                                                                                                   118; 430, 390), against
+                                                                                                   330
 W6   BVALID and RVALID in an aclk reset are    low        None needed. Fill accesses keep their    ``axi_reset`` unit test,
      tested on register accesses only                     response in the same valid registers,    register and fill-pattern
                                                           and the test now holds both kinds        accesses

@@ -317,6 +317,41 @@ reads are placed in the turn after it, where that turn is the only one
 reported, and every slot of it is estimated. That marker is the first since
 the reset, so it raises no marker flag.
 
+``make bench-statistics`` also runs marker_statistics, which holds the
+re-alignments of normal operation. It has the set-up of the resets run, so
+every sample is valid and ENABLE and FIT_ENABLE are set, with 70 stored
+bunches that are not armed. Its 63 turns hold the eleven episodes below,
+five turns apart, each around a marker turn ``t``.
+
+=========== =============================================== ==========================
+Episode     Markers in turn ``t``                           Values
+=========== =============================================== ==========================
+Early       One at count ``c``                              ``c`` = 5, 100, 181, 182,
+                                                            200 and 329
+Late        None at slot 0, so the counter wraps, then one  ``k`` = 3, 50 and 300
+            ``k`` edges after the wrap
+Two early   At slots ``c1`` and ``c2`` of the regular       (``c1``, ``c2``) = (100,
+            count, so at counts ``c1`` and ``c2 - c1``      104) and (60, 250)
+=========== =============================================== ==========================
+
+The testbench goes on driving the regular marker at every crossing of slot 0
+(section 1.2), so that marker re-aligns the counter once more at the start
+of turn ``t+1``. Every turn from the start of turn ``t`` to there is cut
+short, and the first whole turn is turn ``t+1``. It is reported at
+E\ :sub:`8` of turn ``t+2`` (*Interface*, section 3.1). In turn ``t+2``
+SLOTS_LAST and SLOTS_MIN must read 330, TURN_EARLY must be set, and
+TURN_MISSING must be set after a late marker only (*Interface*, section
+5.5). Both flags are cleared in turn ``t-1``.
+
+The statistics are also read in turn ``t+1``, where no cut turn may have
+been reported. An early episode clears them with CTRL.CLEAR in turn ``t-1``,
+so they read 0 and 0x1FF there. A late episode clears them in turn ``t-2``,
+so the turn that the wrap ends at the start of turn ``t`` is whole and both
+read 330. The counts 181 and 182 put ``c`` + 330 at 511 and 512, on either
+side of the nine-bit range of the registers. The veto is left free as in section 10.2,
+and DECISION_LATE is not compared. The run fails on the current RTL in every
+episode and is part of the listed miss.
+
 The FIFO holds 64 records, so the backpressure run keeps 64 of the 96
 records of its first three waves. The words that the readout holds beyond
 the FIFO are not specified, so one record more may be kept and 31 or 32 are
@@ -402,6 +437,8 @@ W3          every run of ``make bench`` and ``make bench-markers``, ``fifo_tb`` 
             ``axi_reset_tb`` (port collision monitor, section 1.3)
 W5          resets_dropped, ``make bench-statistics`` (first ``turn_marker`` after a bclk
             reset dropped, single marker 344 to 365 edges after the fall), failing
+W7          marker_statistics, ``make bench-statistics`` (early, late and paired markers
+            in operation, statistics read in the two turns after), failing
 W6          ``axi_reset`` unit test (register and fill-pattern accesses, section 8.3)
 =========== ================================================================================
 
