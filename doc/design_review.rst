@@ -261,9 +261,8 @@ G12  No hold-cell figure for the gated         medium     Measure after G1 and G
 
 The repairs of the re-alignment, the reinjected flag, the AXI and readout
 resets and the slot statistics left the weaknesses below, found while the
-mends and their tests were written. W3 and W6 are now covered by tests. W5
-and W7 are covered by runs that fail on the current RTL, and the others are
-open. Release 2.0 is laid out with W5 and W7 unmended.
+mends and their tests were written. W3, W5, W6 and W7 are covered by tests,
+and W5 and W7 are mended. The others are open.
 
 ==== ========================================= ========== ======================================== ============================
 ID   Failing case                              Severity   Fix or reason                            Covered by
@@ -288,24 +287,25 @@ W4   A re-injection within two edges of word   low        The model refuses such
      0 and a word 0 after the record turn are             documents give word 0 at E(6c+131) or    to 27 after word 0)
      not compared, and the model places word              E(6c+132)
      0 at E(6c+131)
-W5   Slot statistics with the first marker     medium     None yet. The statistics turn ends only  Run resets_dropped (41 bclk
-     after a bclk reset dropped and a single              where the counter wraps by itself, so    resets with the first marker
-     marker 345 to 365 edges after the port               the turn from its first wrap through     dropped). Fails at 40 of
-     fell                                                 the first re-alignment is reported       them: 331 to 333, or 146
-                                                          whole. SLOTS_LAST and SLOTS_MIN read     and 147 at 341 and 342
-                                                          more than a turn, or 146 and 147 where   edges, against 330
-                                                          the count reaches 658 and 659 in 9 bits,
-                                                          and SLOTS_MIN keeps that until a clear
-W7   An early or late ``turn_marker`` in       medium     None yet. Same cause as W5: the turn     Run marker_statistics
-     operation: the turn that it cuts short               that the marker cuts short and the       (early, late and paired
-     and the re-aligned turn are counted as               re-aligned turn have no turn start       markers). Fails in all 11
-     one, so SLOTS_LAST and SLOTS_MIN can read            between them                             episodes: SLOTS_LAST reads
-     more than 330, or a value wrapped in 9                                                        the first count plus 330
-     bits                                                                                          in 9 bits (335, 430, 511,
-                                                                                                   0, 18, 147; 333, 380,
-                                                                                                   118; 430, 390), against
-                                                                                                   330
+W5   Slot statistics with the first marker     medium     Mended. A re-aligning ``turn_marker``    Run resets_dropped (41 bclk
+     after a bclk reset dropped and a single              ends the counted turn, which is not      resets with the first marker
+     marker 345 to 365 edges after the port               reported (*Interface*, section 3.1).     dropped). Before the mend
+     fell                                                 The turn from the counter's first wrap   40 of them failed with 331
+                                                          through the first re-alignment was       to 333, or 146 and 147,
+                                                          reported whole                           against 330
+W7   An early or late ``turn_marker`` in       medium     Mended with W5, which has the same       Run marker_statistics
+     operation: the turn that it cuts short               cause                                    (early, late and paired
+     and the re-aligned turn are counted as                                                        markers). Before the mend
+     one, so SLOTS_LAST and SLOTS_MIN can read                                                     all 11 episodes failed:
+     more than 330, or a value wrapped in 9                                                        SLOTS_LAST read the first
+     bits                                                                                          count plus 330 in 9 bits
 W6   BVALID and RVALID in an aclk reset are    low        None needed. Fill accesses keep their    ``axi_reset`` unit test,
      tested on register accesses only                     response in the same valid registers,    register and fill-pattern
                                                           and the test now holds both kinds        accesses
+W8   After a lone early or late                low        The sample stream keeps its own slot 0,  Not compared: the
+     ``turn_marker`` the slots are decided                so estimates are not in the slot buffer  re-alignment and statistics
+     late, with DECISION_LATE and the veto,               at the re-aligned decision edges. The    runs leave the veto and
+     until the streams agree again.                       safe side, as for ``sample_marker``,     DECISION_LATE free around
+     *Interface*, section 5.5 does not                    but no document or run states it         the marker
+     state it
 ==== ========================================= ========== ======================================== ============================

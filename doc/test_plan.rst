@@ -300,8 +300,7 @@ a second sweep of the same 41 resets in which the first ``turn_marker`` that
 the block samples after the release is dropped, so that the counter runs
 free past its first wrap. In the turn after the first whole turn SLOTS_LAST
 and SLOTS_MIN must read 330, and DECISION_LATE, TURN_EARLY and TURN_MISSING
-must be clear. It fails on the current RTL at 40 of the 41 resets and is a
-listed miss (``tb/pending``), so CI does not run it.
+must be clear.
 
 In that second sweep the internal bclk reset is released
 13 edges after the crossing of the reset, and the counter reads 0 there. Up
@@ -349,8 +348,7 @@ so they read 0 and 0x1FF there. A late episode clears them in turn ``t-2``,
 so the turn that the wrap ends at the start of turn ``t`` is whole and both
 read 330. The counts 181 and 182 put ``c`` + 330 at 511 and 512, on either
 side of the nine-bit range of the registers. The veto is left free as in section 10.2,
-and DECISION_LATE is not compared. The run fails on the current RTL in every
-episode and is part of the listed miss.
+and DECISION_LATE is not compared.
 
 The FIFO holds 64 records, so the backpressure run keeps 64 of the 96
 records of its first three waves. The words that the readout holds beyond

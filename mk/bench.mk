@@ -84,8 +84,6 @@ bench-markers: bench-build bench-wide-build
 # ----------------------------------------------------------------------------
 # Slot statistics across re-alignments
 # ----------------------------------------------------------------------------
-# A listed miss on the current RTL (tb/pending, bench-statistics), kept out
-# of CI so that the checks of every other run still gate a landing.
 STATISTICS_RUNS := resets_dropped marker_statistics
 
 .PHONY: bench-statistics

@@ -907,7 +907,7 @@ RUNS = [workload, train, slot_edges, fill_access, resets, adc_phase, backpressur
 # Runs of make bench-markers, the last two on a build with 54 contexts
 REALIGN_RUNS = [marker_sweep, marker_phase_54, marker_sweep_54]
 
-# Runs of make bench-statistics, a listed miss on the current RTL
+# Runs of make bench-statistics
 STATISTICS_RUNS = [resets_dropped, marker_statistics]
 
 # Sticky bits compared at the end of the release 1.2 runs. SAMPLE_GAP is left
