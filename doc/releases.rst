@@ -29,6 +29,12 @@ Release Commit      Run    Verdict                 Use
 A later commit than a release's may change documents, records and scripts
 that measure, but a release's design is what its own commit builds.
 
+Release 2.0, the gated design, is not a release yet. Its first layout, run
+r28 of commit ``c650e5e``, gave SIGNOFF PASS at ``ipm`` but failed the
+project's clock-tree script at the slow corner, and its RTL lacks the slot
+statistics mend of commit ``00ce6dc``, so its views are not for
+integration.
+
 2. Release 1.1
 ==============
 

@@ -49,7 +49,14 @@ rerouted), while ``ipm`` passed with r16's figures. r24 is a trial of ECO
 is the stage's, on extracted parasitics, and it did not reach sign-off.
 r25 is release 1.2's commit checked out in a worktree with no lock beside
 it and run through ``signoff run --only lock,design,bench`` at both
-levels; it has no layout.
+levels; it has no layout. r27 is a set of trials of the gated design
+through placement and the tree; its row is trial t2's placement. r28 is one
+``make signoff`` of the gated design from a clean checkout; its slack, hold
+and area are sign-off's on extracted parasitics, its cell count is the
+placed cells without fill and decap, and the project's clock-tree script
+failed on it. r29 is the same command on the main line with the slot
+statistics mend; its slack and hold are sign-off's, its DRC had not ended
+when the session's work was handed in.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -88,6 +95,11 @@ r22f  ECO 1 held route, 4 att --        --        --        --       4         -
 r23   ECO 1 sign-off, passed  +0.057    0.000     +0.040    0        0         +232      1,762,265
 r24   ECO 1 route, 1 attempt  +0.057    0.000     +0.016    --       0         +232      --
 r25   release 1.2 bench only  --        --        --        --       --        --        --
+r27   gating trials, t2       -0.906    -39.7     not run   not run  not run   93,487    1,477,582
+r28   sign-off, own clock     +0.040    0.000     +0.011    0        0         110,990   1,667,934
+      script failed
+r29   sign-off, failed setup  -0.401    -0.726    +0.047    0        not run   --        --
+      and clock slew
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

@@ -59,8 +59,8 @@ and sign-off level `ipm_eco1` have left the main line (release 1.2 is
 rebuilt from its own commit, *Releases*, section 3.1), and open items are
 listed in `tb/pending`.
 
-The RTL on the main line also mends five faults of release 1.2, each with a
-test that fails on release 1.2's RTL:
+The RTL on the main line also mends six faults of release 1.2, each with a
+test that fails on the RTL before its mend:
 - an early or late turn_marker made the fill pattern and the phase buffer
   read an entry that their other port wrote in the same cycle (*Interface*,
   section 5.5, which now states what a re-alignment does to the work under
@@ -73,11 +73,15 @@ test that fails on release 1.2's RTL:
   sections 1 and 2.1);
 - after a bclk reset whose first turn_marker fell on the counter's first
   wrap, SLOTS_MIN read 322 and two slots were decided with no estimate
-  (*Interface*, section 3.1, and *Resets*, section 3.3).
+  (*Interface*, section 3.1, and *Resets*, section 3.3);
+- a turn_marker that re-aligned the counter (early, late, or the first
+  after a bclk reset when the counter had already wrapped) made the slot
+  statistics count the turn that it cut short and the next as one, so
+  SLOTS_LAST and SLOTS_MIN read more than 330 or a value wrapped in nine
+  bits (*Interface*, section 3.1).
 The floorplan check now judges each notch pin along its own edge, and the
 sample FIFO's crossing is bounded by the veto latency's budget (6.56 ns,
-*Front End*, section 2.1). **None of these changes is in a signed-off
-layout.** Release 1.2 below still has the five faults.
+*Front End*, section 2.1). Release 1.2 below still has all six faults.
 
 The gating plan is *Specification*, section 8: 61 gates in the RTL over
 6,439 bclk and adc_clk flip-flops (aclk and dclk stay ungated), copied by
@@ -86,12 +90,30 @@ copy entering its tree two or three levels above its registers. The
 estimate for the layout is 129.0 mW on the workload against release 1.2's
 159.82 mW, which sets the power goal, and release 1.2's 1,762,270 um2 is
 the cell-area goal; both are in `signoff/ipm.toml`. The RTL passes `signoff
-run --only lock,design,bench,mutants,coverage` and synthesizes to 78,132
-cells and 1,155,585 um2 (release 1.2's RTL: 86,668 and 1,239,449). Run r27
-tried the copies and trees through the tree stage. **Release 2.0 is not
-signed off yet:** the layout of the main line (run r28, `make signoff` from
-a clean checkout of commit `f1afdd1`) was started but has not finished, and
-the figures in the table below are release 1.1's and 1.2's.
+run --only lock,design,bench,mutants,coverage` and synthesizes to 77,838
+cells and 1,153,620 um2 in run r29 (release 1.2's RTL: 86,668 and
+1,239,449).
+
+**Release 2.0 is not signed off.** Run r28, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `c650e5e` (the
+first five mends, the floorplan check and the crossing bound, but not the
+slot statistics mend of commit `00ce6dc`), gave **SIGNOFF PASS** at `ipm` (29 checks: setup +0.040 ns and hold
++0.011 ns at sign-off, 112.38 mW against the 129.0 mW goal, DRC and LVS
+clean), and its figures are the `ipm` rows of runs/signoff.csv. The project's
+own clock-tree script failed on that database: bclk's flip-flop and SRAM
+clock arrivals spread by 0.716 ns at the slow corner (1.700 to 2.415 ns)
+against the 0.6 ns skew target, and adc_clk's mean flip-flop arrival is
+1.344 ns against release 1.2's 1.124 ns, 0.02 ns outside the 0.2 ns that
+keeps release 1.2's port timing; both pass at typical and fast. Its other
+scripts pass (floorplan rules, hold cells 838 cells and 0.82% of cell
+area, TopMetal2, four-state reset, hand-off views with release 1.2's pin table,
+scan shift through all eight chains), so `make signoff` ended with
+`make signoff: failed: checks-ipm`. The run record
+(runs/r28-release-2.0-layout.rst) gives the figures and the picture. Run
+r29, the same command on commit `00ce6dc`, failed sign-off on setup
+(-0.401 ns on two fit-engine endpoints at slow) and on clock slew (five
+fit-engine clock pins at 162 ps against 150 at typical), and the clock-tree
+script failed on it too (runs/r29-statistics-mend-layout.rst). The figures in the table below are release 1.1's and 1.2's.
 
 Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
 and LAST_INJECTION at 0x064 (*ECO 1*, and *Interface*, sections
@@ -153,7 +175,7 @@ Closed:
   size, bench, placement, structure, grid, crossings, coverage,
   equivalence, RTL equivalence, parasitics, corners, macros, power, IR
   drop, constrained endpoints, exceptions, SDC, gate-level simulation and
-  mutants. runs/signoff.csv is from that run. The project's own scripts
+  mutants. The project's own scripts
   pass on the same database: clock trees (skew, insertion and SRAM clock
   offsets in both modes at three corners), hold-cell area, TopMetal2,
   floorplan rules, four-state reset, scan shift through all eight chains
@@ -176,6 +198,16 @@ Closed:
   *Integration Notes*.
 
 Open:
+- Release 2.0's layout: run r28 missed the project's own clock-tree rules
+  at the slow corner (bclk skew 0.716 ns against 0.6, adc_clk's mean
+  arrival 0.22 ns after release 1.2's against 0.2), and its design lacks
+  the slot statistics mend. Run r29 of the main line missed setup and the
+  clock slew limit as well as the same script. The tree stage reads taps and means on
+  estimated wires, where neither miss showed, so the tree rules of
+  *Specification*, section 8.4 need judging on extracted arrivals before
+  the next run (runs/r28-release-2.0-layout.rst).
+- Design review rows W1, W2, W4 and W8 (weaknesses left by the repairs
+  after release 1.2) are open, with the reasons given there.
 - The setup target after placement (-0.40 ns) is missed at -1.355 ns on
   the wire estimates calibrated to extraction (see the table); the routed
   design meets setup after the route stage's repairs and the ECO.
@@ -216,16 +248,21 @@ OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module
 `.ci/run` installs what it uses and runs it. It runs `signoff run
 signoff/ipm.toml --only lock,design,bench,mutants,coverage`, `make
 unit-infra` (the result FIFO, the AXI registers and the AXI responses in an
-aclk reset), `make bench-markers` (the re-alignment runs), the flow through
+aclk reset), `make bench-markers` (the re-alignment runs), `make
+bench-statistics` (the slot statistics across re-alignments), the flow through
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
---early` on the placed database, and `scripts/check_floorplan.tcl`. It took
+--early` on the placed database, and `scripts/check_floorplan.tcl`. The
+builds of `make bench`, `bench-markers`, `bench-statistics` and
+`unit-infra` bind a monitor into the two-port SRAM wrappers that stops a run
+on a port collision (*Test Plan*, section 1.3); sign-off's bench check runs
+without it. It took
 about 12 minutes on 8 threads in a clean clone, and 20 minutes on a
 machine busy with a route.
 
 Other targets: `make lint`, `make bench` (the testbench without signoff),
 `make bench-markers` (the re-alignment runs, two of them on a 54-context
-build), `make vectors` (the model's expected results), `make register-activity`
+build), `make bench-statistics`, `make vectors` (the model's expected results), `make register-activity`
 (each register group's load share on the workload run), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
