@@ -55,8 +55,8 @@ through placement and the tree; its row is trial t2's placement. r28 is one
 and area are sign-off's on extracted parasitics, its cell count is the
 placed cells without fill and decap, and the project's clock-tree script
 failed on it. r29 is the same command on the main line with the slot
-statistics mend; its slack and hold are sign-off's, its DRC had not ended
-when the session's work was handed in.
+statistics mend; its slack and hold are sign-off's, and sign-off's DRC
+and LVS passed.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -98,7 +98,7 @@ r25   release 1.2 bench only  --        --        --        --       --        -
 r27   gating trials, t2       -0.906    -39.7     not run   not run  not run   93,487    1,477,582
 r28   sign-off, own clock     +0.040    0.000     +0.011    0        0         110,990   1,667,934
       script failed
-r29   sign-off, failed setup  -0.401    -0.726    +0.047    0        not run   --        --
+r29   sign-off, failed setup  -0.401    -0.726    +0.047    0        0         --        --
       and clock slew
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 

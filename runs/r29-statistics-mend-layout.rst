@@ -47,7 +47,7 @@ Sign-off
 The project's clock-tree script failed at slow: bclk skew 0.656 ns against
 0.6 in both modes, and in ``shift`` dclk's mean flip-flop arrival 2.209 ns
 against release 1.2's 1.982 ns (rule 0.20). The other checks that had
-ended (routing, power, IR drop, exceptions, SDC) passed.
+ended passed, DRC and LVS included.
 
 Against r28, whose design differs by the statistics mend alone (eight
 delay flip-flops and a term of the statistics gate's enable), placement
