@@ -221,7 +221,7 @@ proc feeder_mean {iterm} {
   return [clock_mean $times]
 }
 
-proc trim_sram_clocks {block path} {
+proc trim_sram_clocks {block path {bclk_latest ""}} {
   sta::worst_slack_cmd max
   set lines {}
   set file [open $path w]
@@ -232,6 +232,10 @@ proc trim_sram_clocks {block path} {
       set time [clock_arrival [get_pins $name]]
       expr {$time eq "" ? 0.0 : $time}
     }]]
+    # After the tap removals the latest bclk flip-flop is the predicted one.
+    if {$mux eq "u_bclk_mux.root_mux" && $bclk_latest ne ""} {
+      set latest $bclk_latest
+    }
     set entries {}
     foreach iterm $macros {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -303,6 +307,390 @@ proc trim_sram_clocks {block path} {
   }
   puts "eco: $added delay cells added on [llength $lines] SRAM clock lines"
   return $added
+}
+
+# ----------------------------------------------------------------------------
+# Tap delay cells on extracted wires
+# ----------------------------------------------------------------------------
+# The tree stage balances the bclk taps on placement estimates, with a chain
+# of delay cells between a hub and each early tap. Extracted, run r29's taps
+# south_0_0 and south_3_1 held the tree's latest flip-flops (2.339 and 2.319
+# ns at the slow corner, through leaves whose sinks lay 200 um apart), while
+# the earliest sink, an SRAM clock pin, came at 1.683 ns: a skew of 0.656 ns
+# against the specification's 0.6, which the SRAM lines alone could not
+# close, since three of them stood near their 0.2 ns floor. So, ahead of the
+# SRAM lines, while the tree's latest sink is more than clock_skew after its
+# earliest, the tap that holds the latest one loses the last cell of its
+# chain, as long as it has one and the tap's earliest sink stays at or after
+# the tree's earliest. A tap that launches a setup path under zero slack
+# then loses cells too, within the setup slack of its own registers. The
+# repairer removes the cells (a deletion made
+# directly in the database stopped the timer with EST-0104), ahead of the
+# incremental global route, since a removal while it was open crashed the
+# router on run r09.
+proc clock_tree_below {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_slgcp* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc remove_clock_buffer {inst} {
+  remove_buffers [get_cells [$inst getName]]
+}
+
+proc trim_tap_delays {block path} {
+  sta::worst_slack_cmd max
+  # Chains: the last delay cell ahead of each tap, back to the hub.
+  set chains [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match bclk_tap_*_delay* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [string match *_delay* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set tap [[lindex $loads 0] getInst]
+    set chain {}
+    set cell $inst
+    while {[string match bclk_tap_*_delay* [$cell getName]]} {
+      lappend chain $cell
+      set driver [[[$cell findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+    }
+    dict set chains [$tap getName] $chain
+  }
+
+  # Arrivals of every bclk sink, and the tap that holds each.
+  lassign [clock_sinks $block u_bclk_mux.root_mux] registers macros
+  set names [concat $registers [lmap iterm $macros {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  foreach name $names {
+    set time [clock_arrival [get_pins $name]]
+    if {$time eq ""} {
+      fail "$name has no clock arrival"
+    }
+    set times($name) $time
+  }
+  set owner [dict create]
+  dict for {tap chain} $chains {
+    set below($tap) [clock_tree_below [[[$block findInst $tap] findITerm X] getNet]]
+    foreach name $below($tap) {
+      dict set owner $name $tap
+    }
+  }
+
+  set file [open $path w]
+  puts $file [format "%-28s %8s %10s %10s %10s" tap cells latest_ns earliest_ns gain_ns]
+  set removed {}
+  while {1} {
+    set high_name ""
+    set low ""
+    foreach name $names {
+      if {$high_name eq "" || $times($name) > $times($high_name)} {
+        set high_name $name
+      }
+      if {$low eq "" || $times($name) < $low} {
+        set low $times($name)
+      }
+    }
+    set high $times($high_name)
+    if {$high - $low <= $::clock_skew || ![dict exists $owner $high_name]} {
+      break
+    }
+    set tap [dict get $owner $high_name]
+    set chain [dict get $chains $tap]
+    if {![llength $chain]} {
+      break
+    }
+    set cell [lindex $chain 0]
+    set gain [expr {[clock_arrival [get_pins [$cell getName]/X]] - [clock_arrival [get_pins [$cell getName]/A]]}]
+    set tap_low [tcl::mathfunc::min {*}[lmap name $below($tap) {set times($name)}]]
+    if {$tap_low - $gain < $low} {
+      break
+    }
+    foreach name $below($tap) {
+      set times($name) [expr {$times($name) - $gain}]
+    }
+    dict set chains $tap [lrange $chain 1 end]
+    lappend removed $cell
+    puts $file [format "%-28s %8d %10.3f %10.3f %10.3f" $tap 1 [expr {$high - $gain}] [expr {$tap_low - $gain}] $gain]
+  }
+
+  # Launch side: a tap that launches a setup path under zero slack loses
+  # cells of its chain up to the miss plus skew_margin, as long as every
+  # register below it keeps skew_margin of setup slack at its data input and
+  # its earliest sink stays at or after the tree's earliest.
+  set needs [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_property $path_end startpoint]
+    if {[catch {sta::sta_to_db_inst [$start instance]} inst] || $inst eq "NULL"} {
+      continue
+    }
+    set name "[$inst getName]/CLK"
+    if {![dict exists $owner $name]} {
+      continue
+    }
+    set tap [dict get $owner $name]
+    set need [expr {-[get_property $path_end slack] + $::skew_margin}]
+    if {![dict exists $needs $tap] || $need > [dict get $needs $tap]} {
+      dict set needs $tap $need
+    }
+  }
+  dict for {tap need} $needs {
+    set room 1e9
+    foreach name $below($tap) {
+      set inst [lindex [split $name /] 0]
+      set pin [get_pins -quiet $inst/D]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set room [expr {min($room, $slack - $::skew_margin)}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}[lmap name $names {set times($name)}]]
+    set taken 0.0
+    while {$need > 0 && [llength [dict get $chains $tap]]} {
+      set cell [lindex [dict get $chains $tap] 0]
+      set gain [expr {[clock_arrival [get_pins [$cell getName]/X]] - [clock_arrival [get_pins [$cell getName]/A]]}]
+      set tap_low [tcl::mathfunc::min {*}[lmap name $below($tap) {set times($name)}]]
+      if {$tap_low - $gain < $low || $taken + $gain > $room} {
+        break
+      }
+      foreach name $below($tap) {
+        set times($name) [expr {$times($name) - $gain}]
+      }
+      dict set chains $tap [lrange [dict get $chains $tap] 1 end]
+      lappend removed $cell
+      set taken [expr {$taken + $gain}]
+      set need [expr {$need - $gain}]
+      puts $file [format "%-28s %8d %10.3f %10.3f %10.3f  launch" $tap 1 \
+        [tcl::mathfunc::max {*}[lmap name $below($tap) {set times($name)}]] [expr {$tap_low - $gain}] $gain]
+    }
+    puts [format "eco: tap %s launches a path %.3f ns short of the margin, has %.3f ns of room, gives %.3f" $tap [expr {$need + $taken}] $room $taken]
+  }
+
+  set latest [tcl::mathfunc::max {*}[lmap name $names {set times($name)}]]
+  puts $file [format "%-28s %8d %10.3f" "bclk after the removals" [llength $removed] $latest]
+  close $file
+  foreach cell $removed {
+    puts "eco: [$cell getName] removed ahead of its tap"
+    remove_clock_buffer $cell
+  }
+  return [list [llength $removed] $latest]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf slew on extracted wires
+# ----------------------------------------------------------------------------
+# The tree stage cuts a tap's registers at the median, so a leaf can take two
+# groups far apart. On run r29's database bclk_tap_south_0_0_l0_16 drove
+# three registers beside it and five 190 um away, and those five saw 162 ps
+# of clock slew at the typical corner, where sign-off allows 150. So a leaf
+# whose sink slew passes leaf_slew at the typical corner has its sinks cut at
+# the widest gap along the longer side of their box, and the far group gets
+# a buffer of the leaf's size at its centre, fed from the leaf's own input
+# net where that has room under the fanout limit of 8, or else from the leaf.
+set leaf_slew 0.135
+
+proc split_slow_leaves {block path} {
+  set file [open $path w]
+  puts $file [format "%-52s %8s %6s %6s %s" leaf slew_ns sinks moved fed_from]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach mux {u_bclk_mux.root_mux u_aclk_mux.root_mux u_adc_clk_mux.root_mux u_dclk_mux.root_mux} {
+    set queue [list [[[$block findInst $mux] findITerm X] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+          lappend sinks $iterm
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {[llength $sinks] >= 2 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend leaves [list $net $driver $sinks]
+      }
+    }
+  }
+  set split 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    set worst 0.0
+    foreach iterm $sinks {
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $::leaf_slew} {
+      continue
+    }
+    # Widest gap along the longer side of the sinks' box
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    set lower [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}]
+    set upper [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]
+    set leaf_inst [$driver getInst]
+    set here [lindex [$leaf_inst getLocation] $axis]
+    proc centre {group} {
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    }
+    set lower_distance [expr {abs([lindex [centre $lower] $axis] - $here)}]
+    set upper_distance [expr {abs([lindex [centre $upper] $axis] - $here)}]
+    set far [expr {$upper_distance >= $lower_distance ? $upper : $lower}]
+    # Feed
+    set feed [[$leaf_inst findITerm A] getNet]
+    set fed_from [$feed getName]
+    set feed_loads 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr feed_loads
+      }
+    }
+    if {$feed_loads >= 8} {
+      set feed $net
+      set fed_from "the leaf"
+    }
+    set name [$leaf_inst getName]_eco_split
+    set master [$leaf_inst getMaster]
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [centre $far] x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    puts $file [format "%-52s %8.3f %6d %6d %s" [$leaf_inst getName] $worst [llength $sinks] [llength $far] $fed_from]
+    puts "eco: [$leaf_inst getName] hands [llength $far] of [llength $sinks] sinks to $name ([format %.3f $worst] ns of clock slew)"
+    incr split
+  }
+  close $file
+  return $split
+}
+
+# ----------------------------------------------------------------------------
+# Scan balance on extracted wires
+# ----------------------------------------------------------------------------
+# The balance stage puts delay cells between scan_clk and the earlier trees'
+# muxes on placement estimates. Extracted, run r29's dclk tree came out with
+# a mean flip-flop arrival of 2.209 ns in shift mode at the slow corner,
+# against release 1.2's 1.982 and the specification's band of 0.2 ns, which
+# the clock-tree check enforces. So in shift mode each tree whose mean stands
+# more than balance_band above release 1.2's has its last balance cell taken
+# a size down the balance stage's list, one size at a time, and a step that
+# would leave the mean more than balance_band below is taken back.
+set balance_band 0.15
+set balance_sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set release_shift_means {bclk 1.960 aclk 1.884 adc_clk 2.024 dclk 1.982}
+
+proc shift_tree_mean {block mux} {
+  sta::worst_slack_cmd max
+  lassign [clock_sinks $block $mux] registers macros
+  set port [clock_arrival [[sta::top_instance] find_pin scan_clk]]
+  return [expr {[clock_mean [lmap name $registers {clock_arrival [get_pins $name]}]] - $port}]
+}
+
+proc trim_scan_balance {block path} {
+  set file [open $path w]
+  puts $file [format "%-8s %-28s %-22s %-22s %10s %10s %10s" tree cell before after mean_before mean_after release]
+  set changed 0
+  dict for {tree reference} $::release_shift_means {
+    set mux u_${tree}_mux.root_mux
+    set driver [[[[$block findInst $mux] findITerm A1] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match scan_balance_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set cell [$driver getInst]
+    set mean [shift_tree_mean $block $mux]
+    set first [[$cell getMaster] getName]
+    set mean_first $mean
+    while {$mean - $reference > $::balance_band} {
+      set master [[$cell getMaster] getName]
+      set index [lsearch -exact $::balance_sizes $master]
+      if {$index < 0 || $index + 1 >= [llength $::balance_sizes]} {
+        break
+      }
+      set smaller [lindex $::balance_sizes [expr {$index + 1}]]
+      replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$smaller] 0]
+      set after [shift_tree_mean $block $mux]
+      if {$after < $reference - $::balance_band} {
+        replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      set mean $after
+      incr changed
+    }
+    puts $file [format "%-8s %-28s %-22s %-22s %10.3f %10.3f %10.3f" $tree [$cell getName] $first [[$cell getMaster] getName] $mean_first $mean $reference]
+  }
+  close $file
+  puts "eco: $changed scan balance cells taken a size down"
+  return $changed
 }
 
 # ----------------------------------------------------------------------------
@@ -389,8 +777,10 @@ proc isolate_loads {block} {
 # database the worst path after the first ECO crossed a sg13g2_nand3_1 that
 # drove 50 fF over 175 um, with 0.695 ns of slew and 0.655 ns of delay. So a
 # gate on a path under the round's margin whose output slew passes
-# weak_slew gets a sg13g2_buf_4 beside it that drives its whole net.
-set weak_slew 0.40
+# weak_slew gets a sg13g2_buf_4 beside it that drives its whole net. At 0.40
+# ns, run r29's worst path kept three sg13g2_o21ai_1 at 0.36 to 0.37 ns of
+# slew and 0.36 to 0.40 ns of delay each.
+set weak_slew 0.35
 
 proc buffer_weak_drivers {block} {
   set drivers [dict create]
@@ -479,6 +869,103 @@ proc size_launching_registers {} {
     incr sized
   }
   return $sized
+}
+
+# ----------------------------------------------------------------------------
+# Capture clock delay
+# ----------------------------------------------------------------------------
+# Run r29's two worst setup paths ran 550 to 620 um from the south arm to the
+# west arm and were captured 0.21 to 0.29 ns earlier than they were launched
+# (step_saturated_early at 1.860 ns on a leaf of its own, against its launch
+# at 2.150). Sizing gained little on them. So after the sizing, the leaf of
+# each endpoint still under zero slack takes sg13g2_buf_8 cells ahead of it,
+# as many as close the miss plus skew_margin, as long as every register on
+# the leaf keeps skew_margin of setup slack at its output after the delay and
+# the leaf's latest register stays within clock_skew of the earliest bclk
+# sink. The hold rounds that follow see the later capture.
+set skew_margin 0.05
+
+proc delay_capture_leaves {block} {
+  sta::worst_slack_cmd max
+  lassign [clock_sinks $block u_bclk_mux.root_mux] registers macros
+  set earliest 1e9
+  set earliest_name ""
+  foreach name [concat $registers [lmap iterm $macros {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]] {
+    set time [clock_arrival [get_pins $name]]
+    if {$time ne "" && $time < $earliest} {
+      set earliest $time
+      set earliest_name $name
+    }
+  }
+  set window [expr {$earliest + $::clock_skew}]
+  puts [format "eco: earliest bclk sink %s at %.3f ns, so capture clocks up to %.3f" $earliest_name $earliest $window]
+  set leaves [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $::isolate_paths -endpoint_path_count 1 -slack_max 0.0] {
+    set slack [get_property $path_end slack]
+    set pin [get_property $path_end endpoint]
+    set cell [$pin instance]
+    if {[catch {sta::sta_to_db_inst $cell} inst] || $inst eq "NULL"
+        || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set need [expr {-$slack + $::skew_margin}]
+    if {![dict exists $leaves [$leaf getName]] || $need > [dict get $leaves [$leaf getName]]} {
+      dict set leaves [$leaf getName] $need
+    }
+  }
+  set added 0
+  dict for {name need} $leaves {
+    set leaf [$block findInst $name]
+    set net [[$leaf findITerm X] getNet]
+    set latest 0.0
+    set room 1e9
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {![string match sg13g2_sdf* [[$sink getMaster] getName]]} {
+        set room -1
+        continue
+      }
+      incr sinks
+      set time [clock_arrival [get_pins [$sink getName]/CLK]]
+      set latest [expr {max($latest, $time)}]
+      foreach output {Q} {
+        set slack [get_property [get_pins [$sink getName]/$output] slack_max]
+        if {[string is double -strict $slack]} {
+          set room [expr {min($room, $slack - $::skew_margin)}]
+        }
+      }
+    }
+    set room [expr {min($room, $window - $latest)}]
+    set cells [expr {min(int(ceil($need / $::clock_pad_delay)), int(floor($room / $::clock_pad_delay)))}]
+    puts [format "eco: leaf %s (%d registers) needs %.3f ns, has room for %.3f, gets %d cells" $name $sinks $need $room [expr {max(0, $cells)}]]
+    lassign [$leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set number 0
+    for {set index 0} {$index < $cells} {incr index} {
+      while {[$block findInst ${name}_eco_skew[incr number]] ne "NULL"} {}
+      set buffer_name ${name}_eco_skew$number
+      insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins $name/A] -location $location \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set feed [[$leaf findITerm A] getNet]
+      $feed setSigType CLOCK
+      [[$feed getFirstOutput] getInst] rename $buffer_name
+      incr added
+    }
+  }
+  return $added
 }
 
 # ----------------------------------------------------------------------------
@@ -618,6 +1105,12 @@ if {$step eq "repair"} {
   load_timing $mode $corner $out/eco_input.spef
   set figures [dict create before [timing_figures]]
 
+  # Tap delay cells come out ahead of the incremental global route.
+  set tap_trim {0 ""}
+  if {$round eq "clock" && $mode eq "func" && $corner eq "slow"} {
+    set tap_trim [trim_tap_delays $block $out/eco_clock_taps.txt]
+  }
+
   global_route -start_incremental
 
   # Electrical limits
@@ -641,14 +1134,29 @@ if {$step eq "repair"} {
   # buffering it strung 35 sg13g2_buf_1 along one path, which came out of
   # routing at -2.60 ns against -1.85 ns before. Buffer removal is left out
   # too, because it crashed the router's net removal on routed nets (run r09).
+  # The clock round works on the SRAM lines and the tap chains at the slow
+  # corner, on leaf slew at the typical corner (where sign-off limits clock
+  # slew) and on the scan balance in shift mode.
   if {$round eq "clock"} {
-    set clock_added [trim_sram_clocks $block $out/eco_clock_lines.txt]
+    if {$mode eq "shift"} {
+      set clock_added [trim_scan_balance $block $out/eco_clock_balance.txt]
+    } elseif {$corner eq "typical"} {
+      set clock_added [split_slow_leaves $block $out/eco_clock_leaves.txt]
+    } else {
+      set clock_added [expr {[lindex $tap_trim 0] + [trim_sram_clocks $block $out/eco_clock_lines.txt [lindex $tap_trim 1]]}]
+    }
     set prefix eco_clock_
   } elseif {$round eq "setup"} {
-    isolate_loads $block
-    buffer_weak_drivers $block
-    size_launching_registers
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+    # Three passes: sizing moves the worst path, and on run r29's database
+    # the paths left after one pass crossed sg13g2_o21ai_1 cells with 0.58
+    # to 0.78 ns of slew that the first pass had not seen.
+    foreach pass {1 2 3} {
+      isolate_loads $block
+      buffer_weak_drivers $block
+      size_launching_registers
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+    }
+    delay_capture_leaves $block
     set prefix eco_setup_${corner}_
   } elseif {$round eq "hold"} {
     set protected [protect_setup_room $block $out/eco_setup_room.txt]
@@ -769,9 +1277,15 @@ if {$step eq "repair"} {
   # The others go back after it, because the incremental route drops the
   # detailed wires of every net that is connected while it is open, which
   # rerouted all 375 diode nets of run r13's database.
+  # A diode on the output net of a removed tap delay cell goes with it.
   proc reconnect_diode {block iterm net_name} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
+      if {[string match bclk_tap_*_delay* $net_name]} {
+        puts "eco: diode [[$iterm getInst] getName] removed with net $net_name"
+        odb::dbInst_destroy [$iterm getInst]
+        return
+      }
       fail "net $net_name of a diode is gone"
     }
     $iterm connect $net

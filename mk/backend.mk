@@ -84,7 +84,7 @@ backend: finish
 # One session for each extraction, repair round and report. The first failure
 # stops the stage with its log's tail and leaves no eco.odb. The stage lies
 # between route and finish from run r14 on (see the run records).
-ECO_ROUNDS  := clock:func:slow setup:func:slow hold:func:fast hold:func:typical hold:func:slow hold:shift:fast hold:shift:typical hold:shift:slow
+ECO_ROUNDS  := clock:func:typical clock:func:slow clock:shift:slow setup:func:slow hold:func:fast hold:func:typical hold:func:slow hold:shift:fast hold:shift:typical hold:shift:slow
 ECO_CHECKS  := func:slow func:typical func:fast shift:slow shift:typical shift:fast
 # The stage reroutes a few hundred nets, so six threads serve, and like the
 # route stage its result depends on the count.
