@@ -848,6 +848,21 @@ trial tree (estimated wires, slow corner, ``func``) this gave bclk a skew of
 mean arrivals within 0.11 ns of release 1.2's at the same stage in every
 domain.
 
+The tree stage balances on placement estimates. The post-route ECO corrects
+the tree on extracted wires, in three clock rounds ahead of its setup and
+hold rounds. At the typical corner, a leaf whose sink slew passes 0.145 ns
+has its sinks cut at their widest gap, and the far group gets a buffer of
+its own. At the slow corner, a tap that holds the latest bclk sink, more
+than 0.57 ns after the earliest, loses delay cells from the chain ahead of
+it. A tap that launches a setup path under zero slack loses delay cells
+too, within the setup slack of its own registers. Then the SRAM lines are
+trimmed as before. In shift mode, the last scan balance cell of a tree
+whose mean arrival is more than 0.15 ns after release 1.2's is taken a
+size down. The setup round may then delay the leaf of a failing capture
+register, within the same 0.57 ns of the earliest sink (``flow/eco.tcl``).
+Run r29 needed these rounds: its bclk skew was 0.656 ns, its dclk shift
+mean 2.209 ns, and five registers had 162 ps of clock slew.
+
 A copy fed from a leaf would put its registers about 0.8 ns after the
 others at the slow corner (the gate, two sg13g2_buf_16 and a sg13g2_buf_8 at
 a fanout of 8 on release 1.2's shadow bank, run r23), which breaks both the

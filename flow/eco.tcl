@@ -520,7 +520,12 @@ proc trim_tap_delays {block path} {
 # the widest gap along the longer side of their box, and the far group gets
 # a buffer of the leaf's size at its centre, fed from the leaf's own input
 # net where that has room under the fanout limit of 8, or else from the leaf.
-set leaf_slew 0.135
+# A split moves clock arrivals: at 0.135 ns, run r30 also split
+# dclk_tap_all_l0_23 (0.141 ns, under sign-off's limit), and dclk's skew at
+# the slow corner rose from 0.539 to 0.624 ns. The ECO's extraction read
+# the same slew as sign-off on run r29 (162.3 ps), so the bound stands 5 ps
+# under sign-off's 150 ps.
+set leaf_slew 0.145
 
 proc split_slow_leaves {block path} {
   set file [open $path w]
