@@ -522,7 +522,10 @@ proc trim_tap_delays {block path} {
 # net where that has room under the fanout limit of 8, or else from the leaf.
 # A split moves clock arrivals: at 0.135 ns, run r30 also split
 # dclk_tap_all_l0_23 (0.141 ns, under sign-off's limit), and dclk's skew at
-# the slow corner rose from 0.539 to 0.624 ns. The ECO's extraction read
+# the slow corner rose from 0.539 to 0.624 ns. The split buffer's load on
+# dclk_tap_all_l1_3 made the registers below that net later, and five of
+# their scan inputs missed hold by up to 0.040 ns at the fast corner after
+# routing. The hold round had timed the new net on estimates. The ECO's extraction read
 # the same slew as sign-off on run r29 (162.3 ps), so the bound stands 5 ps
 # under sign-off's 150 ps.
 set leaf_slew 0.145

@@ -56,7 +56,10 @@ and area are sign-off's on extracted parasitics, its cell count is the
 placed cells without fill and decap, and the project's clock-tree script
 failed on it. r29 is the same command on the main line with the slot
 statistics mend; its slack and hold are sign-off's, and sign-off's DRC
-and LVS passed.
+and LVS passed. r30 is the same command after the post-route ECO gained
+its clock rounds, and it restarted from r29's route database (same stage
+keys). Its figures are sign-off's. Only hold at the fast corner failed, and
+the project's clock-tree script failed on dclk skew.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -100,6 +103,8 @@ r28   sign-off, own clock     +0.040    0.000     +0.011    0        0         1
       script failed
 r29   sign-off, failed setup  -0.401    -0.726    +0.047    0        0         --        --
       and clock slew
+r30   sign-off, failed hold   +0.058    0.000     -0.040    0        0         110,641   1,658,030
+      at fast, own clock script
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized
