@@ -94,26 +94,32 @@ run --only lock,design,bench,mutants,coverage` and synthesizes to 77,838
 cells and 1,153,620 um2 in run r29 (release 1.2's RTL: 86,668 and
 1,239,449).
 
-**Release 2.0 is not signed off.** Run r28, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `c650e5e` (the
-first five mends, the floorplan check and the crossing bound, but not the
-slot statistics mend of commit `00ce6dc`), gave **SIGNOFF PASS** at `ipm` (29 checks: setup +0.040 ns and hold
-+0.011 ns at sign-off, 112.38 mW against the 129.0 mW goal, DRC and LVS
-clean), and its figures are the `ipm` rows of runs/signoff.csv. The project's
-own clock-tree script failed on that database: bclk's flip-flop and SRAM
-clock arrivals spread by 0.716 ns at the slow corner (1.700 to 2.415 ns)
-against the 0.6 ns skew target, and adc_clk's mean flip-flop arrival is
-1.344 ns against release 1.2's 1.124 ns, 0.02 ns outside the 0.2 ns that
-keeps release 1.2's port timing; both pass at typical and fast. Its other
-scripts pass (floorplan rules, hold cells 838 cells and 0.82% of cell
-area, TopMetal2, four-state reset, hand-off views with release 1.2's pin table,
-scan shift through all eight chains), so `make signoff` ended with
-`make signoff: failed: checks-ipm`. The run record
-(runs/r28-release-2.0-layout.rst) gives the figures and the picture. Run
-r29, the same command on commit `00ce6dc`, failed sign-off on setup
-(-0.401 ns on two fit-engine endpoints at slow) and on clock slew (five
-fit-engine clock pins at 162 ps against 150 at typical), and the clock-tree
-script failed on it too (runs/r29-statistics-mend-layout.rst). The figures in the table below are release 1.1's and 1.2's.
+**Release 2.0 is not signed off yet.** Its layout is run r31, of
+commit `04750e0`, and the record is runs/r31-release-2.0-layout.rst.
+r31 ran `make eco` and then `make signoff SIGNOFF_FLAGS=--record`. Its
+build folder started from run r29's, whose stages up to routing have the
+same keys. When the session's work was handed in, 25
+of sign-off's 29 checks had ended on r31 and all of them had passed. Setup
+and hold were met in both modes at every corner (worst +0.065 ns and
++0.043 ns), and clocks, LVS, IR drop and the gate-level simulations
+passed too. DRC, the mutant and RTL checks, and the goals had not ended,
+so r31 has no sign-off verdict. The project's own scripts all passed on
+r31, the clock-tree script included (bclk skew 0.528 ns, every mean within
+0.2 ns of release 1.2's).
+
+Three earlier layouts missed:
+- Run r28 (commit `c650e5e`, without the slot statistics mend) gave
+  SIGNOFF PASS. The project's clock-tree script failed on it: bclk skew
+  0.716 ns and adc_clk's mean arrival 0.22 ns after release 1.2's.
+- Run r29 (commit `00ce6dc`) failed on setup (-0.401 ns), on clock slew
+  (162 ps against 150 at typical) and on the same script.
+- Run r30 is r29's route through the post-route ECO's new clock rounds
+  (*Specification*, section 8.4). It met setup, clock slew and bclk skew.
+  A leaf split on dclk made five scan inputs miss hold by 0.040 ns at the
+  fast corner and raised dclk's skew to 0.624 ns. Commit `04750e0` removed
+  that split.
+
+The records are in runs/. The figures in the table below are release 1.1's and 1.2's.
 
 Release 1.2 is release 1.1 with ECO 1: CTRL.VETO_FORCE, CTRL.VETO_MASK
 and LAST_INJECTION at 0x064 (*ECO 1*, and *Interface*, sections
@@ -198,14 +204,9 @@ Closed:
   *Integration Notes*.
 
 Open:
-- Release 2.0's layout: run r28 missed the project's own clock-tree rules
-  at the slow corner (bclk skew 0.716 ns against 0.6, adc_clk's mean
-  arrival 0.22 ns after release 1.2's against 0.2), and its design lacks
-  the slot statistics mend. Run r29 of the main line missed setup and the
-  clock slew limit as well as the same script. The tree stage reads taps and means on
-  estimated wires, where neither miss showed, so the tree rules of
-  *Specification*, section 8.4 need judging on extracted arrivals before
-  the next run (runs/r28-release-2.0-layout.rst).
+- Release 2.0's layout: run r31 (commit `04750e0`) is waiting for the end of
+  sign-off (DRC, mutants, RTL and goals). Every sign-off check that ended
+  passed, and so did the project's scripts (runs/r31-release-2.0-layout.rst).
 - Design review rows W1, W2, W4 and W8 (weaknesses left by the repairs
   after release 1.2) are open, with the reasons given there.
 - The setup target after placement (-0.40 ns) is missed at -1.355 ns on
