@@ -485,7 +485,12 @@ its way to the phase buffer is written under the turn of its decision, and is
 dropped where the frame of the re-aligned count reads that entry in the same
 cycle. The content of a record whose window runs across a re-alignment is
 therefore not defined. Software that sees TURN_EARLY discards the records that
-leave the block within WINDOW_TURNS + 2 turns after it.
+leave the block within WINDOW_TURNS + 7 turns after it. A re-alignment steps
+the two-bit turn count, so a context allocated before it can start its window
+up to three turns late, when its frame next reads its first bank. The period
+adds those three turns to the about two turns from the detection to the first
+phase, the window itself, and the at most two turns from window close to the
+last record word.
 
 5.6 Veto controls
 -----------------
