@@ -34,9 +34,10 @@ r28 of commit ``c650e5e``, gave SIGNOFF PASS at ``ipm`` but failed the
 project's clock-tree script at the slow corner, and its RTL lacks the slot
 statistics mend of commit ``00ce6dc``, so its views are not for
 integration. The layout of the main line, run r31 of
-commit ``04750e0``, has passed the project's scripts and every sign-off
-check that ended. DRC, the mutant and RTL checks and the goals had not
-ended when it was recorded, so it is not signed off either.
+commit ``04750e0``, gave SIGNOFF PASS at ``ipm`` and passed the project's
+scripts. Its build folder started from an earlier run's with matching stage
+keys, not from a clean checkout, and no release entry with view checksums
+is written for it, so it is not a release yet.
 
 2. Release 1.1
 ==============

@@ -60,9 +60,10 @@ and LVS passed. r30 is the same command after the post-route ECO gained
 its clock rounds, and it restarted from r29's route database (same stage
 keys). Its figures are sign-off's. Only hold at the fast corner failed, and
 the project's clock-tree script failed on dclk skew. r31 is commit
-``04750e0`` built the same way (``make eco``, then ``make signoff``). Every
-sign-off check that had ended passed, and so did the project's scripts.
-DRC and three other checks were still running when it was recorded.
+``04750e0`` built the same way (``make eco``, then ``make signoff``, the
+latter run twice because a session's stop ended the first). It gave SIGNOFF
+PASS at ``ipm`` with every check passed, and the project's scripts passed.
+Its figures are sign-off's.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -108,7 +109,7 @@ r29   sign-off, failed setup  -0.401    -0.726    +0.047    0        0         -
       and clock slew
 r30   sign-off, failed hold   +0.058    0.000     -0.040    0        0         110,641   1,658,030
       at fast; tree script
-r31   sign-off, DRC pending   +0.065    0.000     +0.043    0        --        --        1,658,129
+r31   sign-off, passed        +0.065    0.000     +0.043    0        0         110,648   1,658,129
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

@@ -13,11 +13,12 @@ started as a copy of run r29's, since ``04750e0`` has the same RTL,
 constraints and flow scripts as r29's commit ``00ce6dc`` up to the route
 stage. So the stage keys of synthesis to routing matched, and only the ECO
 and the stages after it ran again. A clean build of the same commit redoes
-those stages and, at the same thread counts, gives the same route database.
-Two commands ran:
+those stages. Three commands ran:
 
 - ``make eco`` from 01:16 UTC, beside r30's sign-off, at nice 5;
-- ``make signoff SIGNOFF_FLAGS=--record`` from 02:19 UTC.
+- ``make signoff SIGNOFF_FLAGS=--record`` from 02:19 UTC, ended by the
+  session's stop;
+- the same command again from 04:16 UTC on 2026-12-30.
 
 The only difference from r30 is the leaf-split bound (0.145 ns): the dclk
 leaf that r30 split was left alone.
@@ -71,17 +72,41 @@ Worst slack per mode and corner, from the sign-off timing reports:
    shift  typ     +25.5065   +0.0940
    shift  fast    +26.7131   +0.0432
 
-When this record was written (02:50 UTC), 25 of sign-off's 29 checks had
-ended, and every one passed: lock, design, size, structure, grid,
-antenna, equiv, bench, placement, crossings, parasitics, electrical,
-corners, slack (39 of 39 items), coverage, clocks (19 of 19, clock slew
-included), constrained, exceptions, sdc, macros, power, lvs (12 of 12),
-ir, routing and gatesim. Still running were mutants and rtl (RTL checks;
-r29's and r30's runs of the same RTL passed them), drc (r30's took 3510 s
-and passed), and goals, which comes last. **r31 has no SIGNOFF verdict
-yet**, so release 2.0 is not signed off.
+The first sign-off command (02:19 UTC) was ended by the session's stop
+while drc, mutants, rtl and goals were still running; the 25 checks that had
+ended had passed. ``make signoff SIGNOFF_FLAGS=--record`` then ran again on
+the same build folder from 04:16 UTC on 2026-12-30. Every stage key matched,
+so only sign-off and the project's scripts ran, and it ended with **SIGNOFF
+PASS** at ``ipm``: 29 checks passed, none failed, and frozen, rebuilt,
+levels, faults and record are not applicable. Excerpt of
+``build/signoff/ipm.log``:
 
-The project's clock-tree script passed in both modes at every corner:
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 406 s
+   PASS  clocks       19 of 19 items passed, 628 s
+   PASS  lvs          12 of 12 items passed, 1106 s
+   PASS  power        6 of 6 items passed, 1335 s
+   PASS  ir           2 of 2 items passed, 1584 s
+   PASS  gatesim      24 of 24 items passed, 1779 s
+   PASS  mutants      2 of 2 items passed, 2784 s
+   PASS  rtl          7 of 7 items passed, 3157 s
+   PASS  drc          3 of 3 items passed, 3473 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS ipm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures from sign-off's report (``report.json``), also in runs/signoff.csv:
+
+- power 112.13 mW on the workload (goal 129.0; release 1.2: 159.82): clock
+  25.54, sequential 44.85, combinational 33.78, macro 7.96, leakage 0.02 mW;
+- cell area 1,658,129 um2 (goal 1,762,270), 110,648 placed cells, 48.2% of
+  the core;
+- 0 DRC violations, 0 router violations, IR drop 1.23 mV (0.10%);
+- wire length 5,772,457 um, 795,457 vias;
+- coverage: lines 98.8%, branches 96.2%, mutants 93.3% (control 90.0%).
+
+The project's scripts ran again with the second sign-off command and gave
+the same figures. The clock-tree script passed in both modes at every corner:
 
 - bclk skew 0.528 ns at slow (r29: 0.656), 0.371 at typical and 0.284 at
   fast;

@@ -94,18 +94,20 @@ run --only lock,design,bench,mutants,coverage` and synthesizes to 77,838
 cells and 1,153,620 um2 in run r29 (release 1.2's RTL: 86,668 and
 1,239,449).
 
-**Release 2.0 is not signed off yet.** Its layout is run r31, of
-commit `04750e0`, and the record is runs/r31-release-2.0-layout.rst.
-r31 ran `make eco` and then `make signoff SIGNOFF_FLAGS=--record`. Its
-build folder started from run r29's, whose stages up to routing have the
-same keys. When the session's work was handed in, 25
-of sign-off's 29 checks had ended on r31 and all of them had passed. Setup
-and hold were met in both modes at every corner (worst +0.065 ns and
-+0.043 ns), and clocks, LVS, IR drop and the gate-level simulations
-passed too. DRC, the mutant and RTL checks, and the goals had not ended,
-so r31 has no sign-off verdict. The project's own scripts all passed on
-r31, the clock-tree script included (bclk skew 0.528 ns, every mean within
-0.2 ns of release 1.2's).
+**The layout of the main line is signed off.** It is run r31, of commit
+`04750e0` (later commits on the main line change only comments, documents
+and run records), and the record is runs/r31-release-2.0-layout.rst. r31 ran `make
+eco` and then `make signoff SIGNOFF_FLAGS=--record`. Its build folder
+started from run r29's, whose stages up to routing have the same keys.
+Sign-off gave SIGNOFF PASS at `ipm` with all 29 of its checks passed:
+setup and hold are met in both modes at every corner (worst +0.065 ns and
++0.043 ns), DRC has no violation, and LVS, clocks, IR drop, the gate-level
+simulations, the mutants and the goals passed. Power is 112.13 mW on the
+workload and cell area 1,658,129 um2. The project's own scripts all passed
+on r31, the clock-tree script included (bclk skew 0.528 ns, every mean
+within 0.2 ns of release 1.2's). Release 2.0 is not in *Releases* yet:
+r31 did not start from a clean checkout, and its views have no release
+entry with checksums.
 
 Three earlier layouts missed:
 - Run r28 (commit `c650e5e`, without the slot statistics mend) gave
@@ -204,9 +206,8 @@ Closed:
   *Integration Notes*.
 
 Open:
-- Release 2.0's layout: run r31 (commit `04750e0`) is waiting for the end of
-  sign-off (DRC, mutants, RTL and goals). Every sign-off check that ended
-  passed, and so did the project's scripts (runs/r31-release-2.0-layout.rst).
+- Release 2.0: the signed-off layout r31 did not start from a clean
+  checkout, and *Releases* has no entry for it.
 - Design review rows W1, W2, W4 and W8 (weaknesses left by the repairs
   after release 1.2) are open, with the reasons given there.
 - The setup target after placement (-0.40 ns) is missed at -1.355 ns on
