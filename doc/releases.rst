@@ -35,8 +35,8 @@ project's clock-tree script at the slow corner, and its RTL lacks the slot
 statistics mend of commit ``00ce6dc``, so its views are not for
 integration. The layout of the main line, run r31 of
 commit ``04750e0``, gave SIGNOFF PASS at ``ipm`` and passed the project's
-scripts. Its build folder started from an earlier run's with matching stage
-keys, not from a clean checkout, and no release entry with view checksums
+scripts, and run r32, a clean checkout of ``258717d``, rebuilt the same
+databases and gave SIGNOFF PASS too. No release entry with view checksums
 is written for it, so it is not a release yet.
 
 2. Release 1.1

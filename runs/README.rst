@@ -63,7 +63,10 @@ the project's clock-tree script failed on dclk skew. r31 is commit
 ``04750e0`` built the same way (``make eco``, then ``make signoff``, the
 latter run twice because a session's stop ended the first). It gave SIGNOFF
 PASS at ``ipm`` with every check passed, and the project's scripts passed.
-Its figures are sign-off's.
+Its figures are sign-off's. r32 is one
+``make signoff`` from a clean checkout of ``258717d`` (same design as
+r31): every database up to the final one came out byte-identical to r31's,
+and it gave SIGNOFF PASS with r31's figures in 4 h 14 min.
 
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 Run   Stage reached           WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC count  Cells     Cell area (um2)
@@ -110,6 +113,7 @@ r29   sign-off, failed setup  -0.401    -0.726    +0.047    0        0         -
 r30   sign-off, failed hold   +0.058    0.000     -0.040    0        0         110,641   1,658,030
       at fast; tree script
 r31   sign-off, passed        +0.065    0.000     +0.043    0        0         110,648   1,658,129
+r32   clean sign-off, passed  +0.065    0.000     +0.043    0        0         110,648   1,658,129
 ===== ======================= ========= ========= ========= ======== ========= ========= ===============
 
 Each run has a record in this folder that starts with its name. Synthesized

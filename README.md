@@ -105,9 +105,12 @@ setup and hold are met in both modes at every corner (worst +0.065 ns and
 simulations, the mutants and the goals passed. Power is 112.13 mW on the
 workload and cell area 1,658,129 um2. The project's own scripts all passed
 on r31, the clock-tree script included (bclk skew 0.528 ns, every mean
-within 0.2 ns of release 1.2's). Release 2.0 is not in *Releases* yet:
-r31 did not start from a clean checkout, and its views have no release
-entry with checksums.
+within 0.2 ns of release 1.2's). Run r32, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `258717d`, built
+every database up to the final one byte-identical to r31's and gave SIGNOFF
+PASS with the same figures in 4 h 14 min
+(runs/r32-clean-checkout-signoff.rst). Release 2.0 is not in *Releases*
+yet: no release entry with its views' checksums has been written.
 
 Three earlier layouts missed:
 - Run r28 (commit `c650e5e`, without the slot statistics mend) gave
@@ -206,8 +209,8 @@ Closed:
   *Integration Notes*.
 
 Open:
-- Release 2.0: the signed-off layout r31 did not start from a clean
-  checkout, and *Releases* has no entry for it.
+- Release 2.0: *Releases* has no entry for the signed-off layout (r31,
+  rebuilt by r32), with its commit, verdict and view checksums.
 - Design review rows W1, W2, W4 and W8 (weaknesses left by the repairs
   after release 1.2) are open, with the reasons given there.
 - The setup target after placement (-0.40 ns) is missed at -1.355 ns on
