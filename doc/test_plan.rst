@@ -473,6 +473,10 @@ The runs do not cover the items below.
 * The port collision monitor judges the result FIFO's two ports only where
   their edges coincide, which only the capture run gives (section 1.3), and
   sign-off's bench runs without the monitor.
+* No run of the twelve clips the denominator of an update (*Fit Engine*,
+  section 4.3, step 6): their largest ``q`` is 42, in the workload. The
+  fit_range run of section 11 clips it, with ``q`` at most 48, so a clip
+  amount above 1 is reached by no run.
 
 Four mutants of the RTL survive the twelve runs. Three cannot be reached by
 a test at the ports of the 32-context build, and the fourth is killed by the
@@ -775,3 +779,44 @@ every pass is vetoed in every pass, so its veto is compared in every turn
 outside the free ones. CNT_RECORDS, CNT_DROPPED, ACTIVE, ALLOC_FAIL,
 RECORD_DROPPED, TURN_EARLY and TURN_MISSING are compared at the end of each
 run.
+
+11. Fit range run
+=================
+
+The run fit_range (``make bench-fit``, outside the bench's list of twelve)
+drives the fit engine's denominator past its 48-bit range, where step 6 of
+*Fit Engine*, section 4.3 clips it and the clip amount enters the step
+exponents of steps 9 and 10. That needs ``X - h`` above 47, which takes
+phase swings near the full scale of 16 bits over most of a 512-turn window
+with a large constant regressor. No beam of the other runs comes near it.
+
+================ ======== ====== ===============================================================
+Run              Contexts Turns  What it checks
+================ ======== ====== ===============================================================
+fit_range        32       520    Four bunches injected in turn 1 in slots 40 to 43, with
+                                 FIT_CONFIG 0xFF (``D`` = 15, ``k`` = 15) and windows of 512
+                                 turns. The templates weigh samples 0 and 6 for the charge
+                                 (47 to 113) and give a derivative beyond eight times the
+                                 charge at a beam phase of 1000 or -1000, so the divider
+                                 saturates on every phase. Each window starts with a phase at
+                                 -32768, and a few more at -32768 follow (window phases 2 to 7,
+                                 2 to 13, 5 to 7 and 2 to 3), the rest at 32767. The model
+                                 clips the denominator in 136 to 197 of the 510 updates of each
+                                 window, 701 in all, with ``q`` at 48. The four records, the
+                                 veto and the counters are compared as in section 4
+================ ======== ====== ===============================================================
+
+The phase of each slot is set turn by turn through the beam generator of
+section 2: the bunches sit at phase 1000 with ``a1`` = 8192 and ``a2`` = 0,
+and an injection of no charge sets both previous values to -4000 in each
+turn of a negative phase and to 0 in the turn after it. The threshold is 30,
+and the reference is raised to 16383 two turns after the injection, so no
+slot is detected again.
+
+All four records are saturated (the header's saturated bit is set, the
+offset reads -32768, the damping 0xFFFF and the tune 0 with no
+oscillation), and the clip shows in the equilibrium phase ``mu`` of word 1
+alone. With the load of ``clip_amount[0]`` removed from
+``rtl/fit_engine.sv``, so that the clip amount stays 0, all four records
+differ from the model's in ``mu`` (by 14 to 365 LSB) and the run fails.
+

@@ -98,3 +98,21 @@ bench-statistics: bench-build
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Number ranges of the fit engine
+# ----------------------------------------------------------------------------
+FIT_RUNS := fit_range
+
+.PHONY: bench-fit
+
+bench-fit: bench-build
+	@status=0; \
+	for run in $(FIT_RUNS); do \
+	  $(BENCH_DIR)/obj/Vipm_tb +test=$$run +period_ns=8.005 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-28s %s\n' "$$run" "$$last"; \
+	  grep -h 'SRAM COLLISION\|BENCH FAIL\|record' $(BENCH_DIR)/$$run.log | head -n 20; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status

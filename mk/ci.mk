@@ -12,7 +12,7 @@ ci: ci-signoff ci-unit ci-flow ci-early ci-floorplan
 ci-signoff:
 	signoff run signoff/ipm.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff -j $(THREADS)
 
-ci-unit: unit-infra bench-markers bench-statistics
+ci-unit: unit-infra bench-markers bench-statistics bench-fit
 
 # The placement stage stops on an unconstrained endpoint or a constraint that
 # matches nothing, the floorplan on an illegal macro, and the grid on an

@@ -482,6 +482,58 @@ def marker_statistics():
     return scenario
 
 
+# Phase swings of the fit_range run: for each fitted slot, the indices in its
+# window of the phases at the negative full scale besides the first. Every
+# other phase of the window is at the positive full scale.
+FIT_RANGE_LOWS = {40: range(2, 8), 41: range(2, 14), 42: range(5, 8), 43: range(2, 4)}
+FIT_RANGE_CONFIG = 0xFF
+
+
+def fit_range():
+    """Full-scale phase swings over a 512-turn window with D = 15 and k = 15.
+
+    The divider saturates on every phase, so each phase of the four fitted
+    slots is at the positive or the negative full scale. The first phase of
+    each window and a few after it are negative, and the rest positive. The
+    covariance then shrinks until X - h exceeds 47, so that the denominator
+    is clipped (*Fit Engine*, section 4.3, step 6) in 136 to 197 of the
+    510 updates of each window, and the clip amount enters the step
+    exponents of those updates.
+
+    The templates weigh samples 0 and 6 for the charge, which stays between
+    47 and 113, and give a derivative above eight times the charge at
+    a beam phase of 1000 and below minus eight times it at -1000. The
+    bunches sit at a phase of 1000 with a1 = 0.5 and a2 = 0, and an
+    injection of no charge sets both previous values to -4000 in each turn
+    of a negative phase, which puts the phase at about -1000, and to 0 in
+    the turn after, which puts it back at 1000.
+    """
+    scenario = Scenario("fit_range", 0x5EED0012, 520, CONTEXTS)
+    scenario.window = 512
+    scenario.register(model.REG_TEMPLATE_Q, template((1, 0, 0, 0, 0, 0, 1, 0)))
+    scenario.register(model.REG_TEMPLATE_D, template((2, 2, 2, 0, -2, -2, -2, -2)))
+    scenario.register(model.REG_THRESHOLD, 30)
+    scenario.register(model.REG_VETO_TURNS, 16)
+    scenario.register(model.REG_WINDOW_TURNS, 512)
+    scenario.register(model.REG_FIT_CONFIG, FIT_RANGE_CONFIG)
+    scenario.register(model.REG_CTRL, ENABLE | FIT_ENABLE)
+
+    # Injected in turn 1, so the window's phases come from turns 2 to 513.
+    # The reference is raised out of reach while the veto runs.
+    injection = 1
+    for slot, lows in FIT_RANGE_LOWS.items():
+        scenario.bunches[slot] = (1000, 8192, 0)
+        scenario.injections.append((injection, slot, 400, 0))
+        scenario.fill[slot] = model.fill_word(0, True, True)
+        scenario.event(injection + 2, 200, "fill", slot, model.fill_word(0x3FFF, True, True))
+        negative = {injection + 1 + index for index in [0, *lows]}
+        for turn in sorted(negative):
+            scenario.injections.append((turn, slot, 0, -4000))
+            if turn + 1 not in negative:
+                scenario.injections.append((turn + 1, slot, 0, 0))
+    return scenario
+
+
 def adc_phase():
     generator = random.Random(16)
     scenario = Scenario("adc_phase", 0x5EED0006, 46, CONTEXTS)
@@ -910,6 +962,9 @@ REALIGN_RUNS = [marker_sweep, marker_phase_54, marker_sweep_54]
 # Runs of make bench-statistics
 STATISTICS_RUNS = [resets_dropped, marker_statistics]
 
+# Run of make bench-fit
+FIT_RUNS = [fit_range]
+
 # Sticky bits compared at the end of the release 1.2 runs. SAMPLE_GAP is left
 # out because an adc_clk reset may or may not leave a gap.
 STATUS_CHECKED = 0x7E
@@ -1077,7 +1132,7 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write, by default all of them")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    for build in RUNS + REALIGN_RUNS + STATISTICS_RUNS:
+    for build in RUNS + REALIGN_RUNS + STATISTICS_RUNS + FIT_RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
         scenario = build()

@@ -254,12 +254,13 @@ OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module
 signoff/ipm.toml --only lock,design,bench,mutants,coverage`, `make
 unit-infra` (the result FIFO, the AXI registers and the AXI responses in an
 aclk reset), `make bench-markers` (the re-alignment runs), `make
-bench-statistics` (the slot statistics across re-alignments), the flow through
+bench-statistics` (the slot statistics across re-alignments), `make
+bench-fit` (a window whose denominator is clipped), the flow through
 placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and `scripts/check_floorplan.tcl`. The
-builds of `make bench`, `bench-markers`, `bench-statistics` and
-`unit-infra` bind a monitor into the two-port SRAM wrappers that stops a run
+builds of `make bench`, `bench-markers`, `bench-statistics`, `bench-fit`
+and `unit-infra` bind a monitor into the two-port SRAM wrappers that stops a run
 on a port collision (*Test Plan*, section 1.3); sign-off's bench check runs
 without it. It took
 about 12 minutes on 8 threads in a clean clone, and 20 minutes on a
@@ -267,7 +268,8 @@ machine busy with a route.
 
 Other targets: `make lint`, `make bench` (the testbench without signoff),
 `make bench-markers` (the re-alignment runs, two of them on a 54-context
-build), `make bench-statistics`, `make vectors` (the model's expected results), `make register-activity`
+build), `make bench-statistics`, `make bench-fit` (the fit_range run of
+*Test Plan*, section 11), `make vectors` (the model's expected results), `make register-activity`
 (each register group's load share on the workload run), `make unit-frontend`,
 `make unit-fit`, `make unit-infra`, `make doc`, the flow stages `make
 synth`, `floorplan`, `scan`, `grid`, `place`, `stitch`, `cts`, `route`,
