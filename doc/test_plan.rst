@@ -476,7 +476,9 @@ The runs do not cover the items below.
 * No run of the twelve clips the denominator of an update (*Fit Engine*,
   section 4.3, step 6): their largest ``q`` is 42, in the workload. The
   fit_range run of section 11 clips it, with ``q`` at most 48, so a clip
-  amount above 1 is reached by no run.
+  amount above 1 is reached by no run. The model gives amounts of 3 to 6
+  for other sequences of full-scale phases with FIT_CONFIG 0xE8, found by a
+  search over such sequences, which no run uses.
 
 Four mutants of the RTL survive the twelve runs. Three cannot be reached by
 a test at the ports of the 32-context build, and the fourth is killed by the
